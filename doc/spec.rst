@@ -1,0 +1,481 @@
+.. ============================================================================
+.. spec.rst : resampler specification, floorplan and clocking
+.. ============================================================================
+
+======================================================
+Anamorphic Reference Resampler (ARS): Specification
+======================================================
+
+1. Design
+=========
+
+The anamorphic reference resampler maps the rendered reference image of one
+swath group onto the sensor grid. It applies separate x and y scales of 0.875 to
+1.125, a rotation of up to 2 mrad that changes linearly across the slit, and
+per-segment field corrections. Four identical lanes each produce one 10-bit
+pixel per core cycle, so the block produces four pixels per cycle.
+
+The block is built in two levels. The lane partition ``ars_lane`` is hardened
+once and placed four times as ``u_lane0`` to ``u_lane3``. The top level
+``ars_top`` registers the input slices, carries them to the lanes, merges the
+lane outputs, reads the field corrections, schedules the rows and holds the
+control registers behind an AHB-Lite slave.
+
+The sizing parameter ``TAPS`` (taps per axis) is set in the package ``ars_pkg``
+and is never overridden at an instance. The plan is 6. Every width and index
+below is given for a general ``TAPS`` of 4 to 6, with the figures for 6 in
+parentheses. The ports, registers and the behaviour seen at them are in the
+interface specification (doc/interface.rst). This document gives the function,
+the internal organisation, the floorplan and the budgets.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+============  ==========  ==========================  =============================================
+Clock         Port        Period                      Domain
+============  ==========  ==========================  =============================================
+``clk``       ``clk``     0.689 ns (1.45 GHz)         lanes, spine registers, correction tables,
+                                                      row scheduler, control registers
+``hclk``      ``hclk``    2.5 ns (400 MHz)            AHB-Lite slave, fabric half of the bridge
+shift         both        10 ns                       every scan chain, in mode ``shift``
+============  ==========  ==========================  =============================================
+
+``clk`` and ``hclk`` are asynchronous. The register bridge of section 6.4 is the
+only data crossing. The reset synchronizers of section 2.2 are the only other
+crossings.
+
+2.2 Resets
+----------
+
+There are two resets, ``rst_n`` for the core domain and ``hresetn`` for the
+fabric domain, both active low. Each is sampled by a two-flop synchronizer in
+its own clock domain, so that both its assertion and its release reach the logic
+as a register output of that clock. Every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous reset. A reset asserted at the
+port therefore takes effect in the logic two edges later, and the minimum reset
+lengths of the interface specification include that delay.
+
+The core reset is also sampled by a two-flop synchronizer on ``hclk``. Its output
+clears the fabric half of the bridge and makes the AHB-Lite slave answer every
+access with ERROR while the core is in reset.
+
+The lane receives the synchronized core reset on its ``rst_n`` port and retimes
+it through two flops before it fans out. With ``test_mode`` at 1 the
+synchronizers are bypassed, so that the reset is controllable from the pins
+during test.
+
+2.3 Modes
+---------
+
+The timing modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are held at 1 by case analysis and both clocks run at 100 MHz.
+
+Every flop is on a scan chain except the reset synchronizers. A chain never
+mixes clocks. Each lane has 16 chains. The top has 4 chains of its own, 3 on
+``clk`` and 1 on ``hclk``. Clock gates are ASAP7 ``ICGx1`` cells behind the
+wrapper ``ars_clock_gate``, with the test enable tied to ``scan_en``. Synthesis
+infers further gates on enabled registers. Scan ports stand in the RTL of both
+levels, with the scan outputs driven low until the chains are stitched.
+
+3. Data flow
+============
+
+Each lane owns one input slice and one output pixel. The renderer writes the
+source rows of the lane's 1,024-column swath into the lane's line buffer at two
+pixels per cycle. The lane then produces one output pixel per cycle from a
+``TAPS`` by ``TAPS`` source neighbourhood. All four lanes run in lockstep, so
+the top merges their outputs onto one 40-bit bus with one valid.
+
+A source row holds 1,024 pixels, delivered as 512 beats of two pixels. Source
+rows belong to a strip and are numbered from 0 at the start of each strip. A
+strip holds at most 2,048 source rows. An output row holds ``R`` pixels, where
+``R`` (register field ``COLS``) is a multiple of 16 from 16 to 896. A strip has
+``ROWS`` output rows, 1 to 4,095.
+
+Each strip carries its own transform parameters, its own row span and its own
+correction table. All of them are written into shadow registers and an
+inactive table, committed together by one register write, and made active at
+the strip's first output row (section 6.2).
+
+4. Lane
+=======
+
+4.1 Units
+---------
+
+The lane contains the units in the following table, in data-flow order.
+
+=====================  ========================  ===================================================
+Unit                   Module                    Contents
+=====================  ========================  ===================================================
+Port registers         ``ars_lane``              input skid buffer of the slice, registers on every
+                                                 other input and output next to the pins
+Write packer           ``ars_lane_writer``       packs two beats into one 32-bit word, writes the
+                                                 bank that the bank map gives the current row
+Line buffer            ``ars_line_buffer``       twelve ``ars_sram_256x32`` banks
+                                                 (``fakeram7_256x32``), one source row each
+Bank map               ``ars_bank_map``          bank states, allocation, release, row readiness
+                                                 and the slot-to-bank table of each output row
+Lane control           ``ars_lane_ctrl``         shadow and active configuration, configuration
+                                                 bus, row start delay, row counters, row-rate
+                                                 accumulators, delta queue, error flags
+Position generators    ``ars_position_gen``      one per axis, two-stage accumulators (4.3)
+Coefficient tables     ``ars_coef_table``        two ``ars_sram_128x64`` (``fakeram7_128x64``),
+                                                 one per axis
+Fetch and window       ``ars_window``            word fetch, a window of five words per bank,
+                                                 column shift and row select (4.5)
+Interpolator           ``ars_interpolator``      vertical and horizontal filters, rounding and
+                                                 clipping (4.6)
+=====================  ========================  ===================================================
+
+4.2 Lane timing
+---------------
+
+All times in the lane count clock edges from edge ``E``, at which the lane's
+``row_go`` input register captures a 1. The fixed relations in the following
+table hold for every row.
+
+====================================================  ====================
+Event                                                 Edge
+====================================================  ====================
+row_go captured                                       ``E``
+position register holds pixel ``n``                   ``E + 16 + n``
+line-buffer read slot of pixel ``n``                  ``E + 20 + n``
+lane output register holds pixel ``n``                ``E + 32 + n``
+correction delta of segment ``k`` captured            ``E + 16k + 4l + 1``
+(lane ``l``, section 6.3)
+====================================================  ====================
+
+The read slot of a pixel is the edge at which the banks sample the read address
+of that pixel's cycle. The latency from the read slot to the lane output
+register is 12 cycles. The top adds 3 register stages to the east edge, so the
+latency from a lane's line-buffer read to the east edge is 15 cycles, the same
+for every lane and every row, strip boundaries included.
+
+4.3 Position generation
+-----------------------
+
+Position generation follows the two-stage phase accumulator of *Integrated
+Real-Time Phase Modelling for Trapped Ion Quantum Information Processing*,
+section 3.8 and figure 16a. Each axis (``u`` across the row, ``v`` down the
+strip) holds 40-bit two's-complement values with 12 integer and 28 fraction
+bits. Every addition wraps modulo 2^40.
+
+For output row ``j`` of a strip, the row-rate values are::
+
+    P(j) = P0 + j * DP
+    D(j) = D0 + j * DD
+
+and for pixel ``n`` (0 to ``R - 1``) of that row, with ``C(n)`` the correction
+of segment ``n / 16`` when ``n`` is a multiple of 16 and 0 otherwise::
+
+    S1(0) = D(j)                     S2(0) = P(j) + C(0)
+    S1(n) = S1(n-1) + A              S2(n) = S2(n-1) + S1(n-1) + C(n)
+
+In hardware the registers ``S1`` and ``S2`` update once per pixel as::
+
+    S1 <= row_start ? D(j) : S1 + A
+    S2 <= (row_start ? P(j) : S2) + (row_start ? 0 : S1) + C
+
+``C`` is the segment's delta, sign-extended from 32 to 40 bits and non-zero in
+exactly one cycle, so it persists in ``S2``. ``P0``, ``DP``, ``D0``, ``DD`` and
+``A`` are per-axis, per-lane strip parameters. The ``S2`` update is one 40-bit
+three-input addition with its select, closed in one cycle.
+
+The position of pixel ``n`` is ``S2(n)``. Its integer part ``x = S2[39:28]``
+(signed) selects the source column for ``u`` and the source row for ``v``. Its
+top seven fraction bits ``S2[27:21]`` select the phase.
+
+4.4 Taps, words and rows
+------------------------
+
+With ``LEFT = floor((TAPS-1)/2)`` (2) and ``RIGHT = ceil((TAPS-1)/2)`` (3), the
+taps of integer position ``x`` are ``x - LEFT`` to ``x + RIGHT``. Tap 0 is the
+leftmost or topmost.
+
+For ``u``, the pixel needs source columns ``xu - LEFT`` to ``xu + RIGHT``. These
+lie in words ``lo = floor((xu - LEFT) / 4)`` to ``hi = floor((xu + RIGHT) / 4)``
+of a row, at most three words. A pixel whose columns leave 0 to 1,023 sets
+``SWATH_ERR``.
+
+For ``v``, the pixel needs source rows ``yv - LEFT`` to ``yv + RIGHT``. The row
+set of output row ``j`` is rows ``max(0, B(j) + ROW_LO)`` to ``B(j) + ROW_HI``,
+where ``B(j) = P_v(j)[39:28]`` is the integer part of the row's start position
+without corrections, and ``ROW_LO`` and ``ROW_HI`` are signed per-lane strip
+parameters that software sets to cover the curvature and the accumulated
+corrections of every pixel of the strip. A pixel whose tap rows leave the row
+set sets ``ROW_ERR``. A row set must hold at most ``TAPS + 3`` rows
+(``ROW_HI - ROW_LO + 1``), and ``ROW_LO <= -LEFT`` and ``ROW_HI >= RIGHT``;
+otherwise ``CFG_ERR`` is set when the strip becomes active.
+
+The output value of a pixel that sets ``SWATH_ERR`` or ``ROW_ERR``, and of every
+later pixel of a row that sets ``WINDOW_ERR``, is unspecified. Every other
+output is exactly as section 4.6 gives it.
+
+4.5 Fetch, window and row select
+--------------------------------
+
+Every bank that the writer is not filling is read at the same word address in
+a read slot, because all rows of one pixel use the same columns. A bank is
+single-port, and the writer's bank is never read.
+
+The fetch list of a row is the words ``lo`` to ``hi`` of its first pixel,
+followed by each later pixel's words above the previous pixel's ``hi``. A pixel
+enters the fetch list two slots before its own read slot. In each slot the
+fetch unit reads the oldest entry not yet read, provided that reading it leaves
+the lowest word needed by the pixel of that slot (or, in an idle slot, by the
+next pixel) in the window. The window keeps the five words most recently read
+from each bank, so a row's first words are fetched during the previous row's
+last pixels and rows run back to back.
+
+Within a row, ``hi`` of each pixel must equal ``hi`` or ``hi + 1`` of the
+previous pixel. A ``u`` step per pixel, corrections included, of 0 to 2
+pixels always meets this. A pixel that breaks it sets ``WINDOW_ERR``. When the
+rule holds, every pixel finds its words in the window: a pixel adds at most one
+word to the list, so the list never runs behind, and the words read after a
+pixel's lowest word are at most its own three and those of the next two pixels.
+
+The slot-to-bank table of an output row gives, for each row of its row set, the
+bank that holds it. For a pixel at ``yv``, tap ``t`` reads slot
+``yv - LEFT + t - max(0, B + ROW_LO)`` of that table. The column shift then picks
+``TAPS`` adjacent pixels from the 20-pixel window of the selected bank, starting
+at column ``xu - LEFT``.
+
+4.6 Arithmetic
+--------------
+
+Pixels are 8-bit unsigned. Coefficients are 10-bit two's complement with unity
+at 256. Tap ``k`` of a phase lies in bits ``10k+9:10k`` of the 64-bit table
+word. The bits above tap ``TAPS - 1`` are stored and ignored. The phase of the
+``v`` axis addresses the ``v`` table and gives the vertical coefficients
+``cv[t]``. The phase of ``u`` addresses the ``u`` table and gives ``cu[c]``.
+
+For a pixel, ``p[t][c]`` is the source pixel in tap row ``t`` and tap column
+``c``. Every step is exact in the widths given, and ``>>>`` is an arithmetic
+shift.
+
+==================  =============================================  ================
+Value               Definition                                     Width (signed)
+==================  =============================================  ================
+vertical sum        ``V[c] = sum_t cv[t] * p[t][c]``               21 bits
+vertical result     ``W[c] = (V[c] + 32) >>> 6``                   15 bits
+horizontal sum      ``H = sum_c cu[c] * W[c]``                     28 bits
+rounded             ``Q = (H + 128) >>> 8``                        20 bits
+output              ``min(max(Q, 0), 1023)``                       10 bits unsigned
+==================  =============================================  ================
+
+Both shifts round half up. The output is in units of a quarter source level.
+
+4.7 Bank map
+------------
+
+Each bank is in one of three states: free, filling or full. A filling or full
+bank carries the strip tag (one bit, toggled at each strip) and the source row
+number of its row.
+
+The writer takes the lowest-numbered free bank at the first beat of each source
+row and marks it filling. After the row's 256th word the bank becomes full. With
+no free bank, the writer holds ``src_ready`` low. A beat that starts a strip
+toggles the writer's tag. If any bank is still filling or full with the new tag,
+the strip that last used it has not been released, and the writer holds that
+beat until it is.
+
+The reader's side tracks the next output row to be issued (the go side) and the
+row being generated (the run side). ``row_ready`` is 1 when every row of the
+next output row's row set is full with the reader's tag. For a row that starts
+a strip the next row's parameters are the committed shadow set and the tag is
+the other one. When output row ``j`` starts, every bank of the reader's tag
+whose row is below ``max(0, B(j) + ROW_LO)`` is freed. Once the last slot of a
+strip's last row has passed, every bank of that strip's tag is freed. ``B(j)``
+never decreases within a strip, because ``DP`` of ``v`` must not be negative.
+
+The protocol is checked in Murphi (``make model``, section 9.3).
+
+4.8 Corrections in the lane
+---------------------------
+
+The lane keeps a two-entry delta queue. Each delta captured from the
+correction bus is appended. At pixel ``16k`` of a row, for ``k`` below
+``R / 16``, the head is removed and applied to both axes. A segment number that
+is not ``k``, or an empty queue, sets ``CORR_ERR`` and applies zero.
+
+5. Top level
+============
+
+5.1 Input and output
+--------------------
+
+The slices are registered at the west edge and carried east along the spine to
+their lanes. Every stage on a slice's path is a two-entry skid buffer, so
+``src_ready`` and every ready behind it are registered. ``src_ready`` is the
+ready flop gated by the synchronized core reset and by ``CTRL.ENABLE``, so it
+falls in the cycle in which the internal reset asserts and no beat is taken
+and lost.
+
+Each lane's pixel is carried east through 3 register stages, the same for every
+lane, and the last stage drives the port. ``dst_valid`` and the markers are
+taken from lane 0. The sticky status bit ``LANE_MISMATCH`` records any cycle in
+which the four lanes' valids or markers differ.
+
+5.2 Row lockstep
+----------------
+
+A free-running 4-bit counter defines a 16-cycle grid. The row scheduler issues
+``row_go`` to all four lanes in the same cycle, at a grid point, when all of the
+following hold:
+
+* ``CTRL.ENABLE`` is 1 and all four lanes' ``row_ready`` are 1;
+* at least ``R`` cycles have passed since the previous ``row_go``;
+* for the first row of a strip, ``COMMIT_PENDING`` is 1 and at least ``R + 32``
+  cycles have passed since the previous ``row_go``.
+
+``row_go_strip`` marks a row that starts a strip. With it the top makes the
+committed geometry and correction table active and clears ``COMMIT_PENDING``,
+and each lane copies its shadow set into its active set. The ``row_go`` and
+``row_ready`` paths have the same number of register stages for every lane: 3
+from the scheduler register to the lane's input register. The scheduler reads
+``row_ready`` only at the grid point after the one at which it issued
+``row_go``, by which time it reflects that ``row_go``.
+
+5.3 Field corrections
+---------------------
+
+Two ``ars_sram_256x64`` macros (``fakeram_256x64``) form the ping-pong pair.
+Entry ``64 l + k`` holds the delta of lane ``l``, segment ``k``: ``u`` in bits
+31:0 and ``v`` in bits 63:32, each two's complement in units of 2^-28 pixel.
+For a row whose ``row_go`` register is set at edge ``g``, entry ``64 l + k`` of
+the active table is read at edge ``g + 16k + 4l`` for every ``k`` below ``R/16``.
+The data goes out on the correction bus with a valid for lane ``l`` alone and is
+captured by lane ``l`` at ``E + 16k + 4l + 1``. Correction reads therefore fall
+only on edges whose count is a multiple of 4 from the grid, and AHB-Lite reads
+of the active table use the other edges, so the two never meet.
+
+5.4 Control and the register bridge
+-----------------------------------
+
+The AHB-Lite slave runs on ``hclk``. The control registers, the lanes'
+configuration and all tables are in the core domain. Every access crosses one
+at a time through a four-phase request and acknowledge handshake. Address,
+direction and write data are held stable from the request until the
+acknowledge, and the core captures them on the synchronized request. Read data
+and the response are held by the core until the request falls, and the fabric
+captures them on the synchronized acknowledge. ``ahb_hreadyout`` is low until
+the access completes.
+
+Configuration goes to the lanes over a pipelined bus with one valid per lane.
+Coefficient writes go to all four lanes at once, and reads come back from the
+lane that ``CTRL.READ_LANE`` selects. Table words are 64 bits wide and the
+macros have no write mask, so a low-half write is held in a staging register
+and the high-half write commits the whole word. A low-half read captures the
+whole word for the following high-half read.
+
+``BUSY`` is ``CTRL.ENABLE`` or any row issued whose last pixel has not yet left
+the east edge.
+
+6. Strips and commits
+=====================
+
+6.1 Strip parameters
+--------------------
+
+The strip parameters are the geometry (``COLS``, ``ROWS``), each lane's ten
+position values and its row span, and the inactive correction table.
+
+6.2 Commit
+----------
+
+Software writes the shadow registers and the inactive correction table, then
+writes ``CTRL.COMMIT``. ``COMMIT_PENDING`` is set, and from then until the
+strip's first row is issued every write to a shadow register or to the inactive
+table returns ERROR. A commit with an invalid geometry sets ``GEOM_ERR`` instead
+and is not taken. The first row of the next strip waits for the commit, so a
+strip never starts with half-written parameters or another strip's corrections.
+
+6.3 Strip boundary
+------------------
+
+When a strip's last row has been issued, the lanes' next row is the first row
+of the next strip. Its row set is taken from the committed shadow set and its
+rows must carry the other tag. The writer fills the next strip's rows into the
+banks that the old strip frees, so the mapping is no longer a rotation. The
+output has a gap at each strip boundary, and the latency of section 4.2 holds
+across it.
+
+7. Floorplan
+============
+
+7.1 Lane
+--------
+
+The lane's pins all lie on its north edge, facing the spine. The twelve banks
+stand in a row along the south edge, mirrored in pairs so that each pair's pins
+face a shared channel. The window and row select lie just north of the bank
+row, the interpolator above them, and the coefficient tables, the position
+generators and the lane control near the north edge beside the pins. The write
+packer lies at the north edge and reaches down to the banks. The lane routes on
+M2 to M6 and carries its supply pins on M6.
+
+7.2 Top
+-------
+
+The four lanes stand side by side along the south of the core, lane 0 at the
+west, with channels of at most 12 um between them. The top's own logic lies in
+a spine of about 88 um along the north edge, which carries the AHB-Lite pins and
+the test pins. The 64 slice bits enter at the spine's west end and the 40 pixel
+bits leave at its east end, so they run west to east past the lanes in the
+spine, pipelined by registers placed along it. The correction tables, the
+correction sequencer and the row scheduler lie at the middle of the spine, so
+the correction bus and the row lockstep reach the four lanes with equal stages.
+The AHB-Lite slave, the bridge and the control registers lie beside them under
+the AHB pins. The top routes signals on M2 to M7 and its grid on M7 to M9, fed
+on M9 from bumps 50 um apart for each rail.
+
+8. Budgets
+==========
+
+8.1 Timing
+----------
+
+Every level closes at the slow corner (SS, 0.63 V, 100 C) with 5% OCV on cells
+and nets, a setup uncertainty of 20 ps and a hold uncertainty of 8 ps. Hold is
+also closed at the fast corner. The lane repairs hold with 6 ps of margin beyond
+the uncertainty, because flat timing across the hierarchy reads hold inside a
+block a few picoseconds worse than the block alone. The SRAM views are typical
+only and carry a 10% derate. Port budgets count from the mean clock arrival at
+the port registers.
+
+8.2 Power and area
+------------------
+
+Static IR drop is within 3% per rail, shared as 1.0% inside the lane and 2.0%
+at the top. The IR analysis adds 3 mW per 256x32, 4 mW per 128x64 and 6 mW per
+256x64 macro. SLVT is at most 35% of the cells at every level. The lane's core
+is sized for 63% utilization, counting its standard cells and macros at the
+floorplan. The top's core is sized for 62%, counting each lane at its full
+outline together with the top's own cells and macros.
+
+9. Verification
+===============
+
+9.1 Reference model
+-------------------
+
+The bit-exact reference model (model/ars_model.py) computes every output pixel,
+marker and error flag from the configuration, the tables and the source rows.
+
+9.2 Testbench
+-------------
+
+The self-checking testbench drives the top's ports and compares the east edge
+against the model. Its sustained run ``test=workload`` prints
+``FIGURE pixels_per_cycle``, measured over the steady state inside a strip.
+
+9.3 Protocol model
+------------------
+
+The bank ownership protocol of section 4.7 is model-checked in Murphi.
