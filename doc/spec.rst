@@ -133,6 +133,10 @@ Interpolator           ``ars_interpolator``      vertical and horizontal filters
                                                  clipping (4.6)
 =====================  ========================  ===================================================
 
+The position generators, the coefficient tables, the window and the
+interpolator are grouped in ``ars_pixel_path``, which the lane control drives
+once per row and once per pixel.
+
 4.2 Lane timing
 ---------------
 
