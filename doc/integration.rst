@@ -1,0 +1,55 @@
+.. ============================================================================
+.. integration.rst : notes for chip integration of the resampler
+.. ============================================================================
+
+=============================================
+Anamorphic Reference Resampler: Integration
+=============================================
+
+1. Instances
+============
+
+The ASIC carries six resamplers, one per sensor swath group, ahead of its defect
+comparators. Each is one ``ars_top``, delivered as a hardened block with its
+four lanes inside. The block has its own clock tree from ``clk`` and ``hclk`` and
+its own reset synchronizers, so it needs only the two clocks, the two resets
+and the static test controls at its north edge.
+
+2. Connections
+==============
+
+The renderer connects to the west edge and must follow the slice protocol of
+the interface specification, section 3. It must let any slice lead another by
+up to 8 source rows, and after a core reset it must restart all four slices at
+the same strip. The comparator connects to the east edge, takes every
+``dst_valid`` cycle and aligns the four pixels of a cycle by position, because
+they come from the same output column of the four lanes. The AHB-Lite slave
+sits on the 400 MHz fabric and answers ERROR on every access while the core is
+in reset.
+
+3. Clocks and resets
+====================
+
+``clk`` and ``hclk`` are asynchronous and need no phase relation. Each reset
+must stay asserted for at least 32 ``clk`` cycles and at least 4 ``hclk``
+periods. ``test_mode`` must be 0 in functional operation. In scan shift both
+clocks run at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The scan chains
+are listed in the interface specification, section 1: 16 chains per lane and 4
+of the top, one clock per chain.
+
+4. Power
+========
+
+The block's grid ends on M9 and is fed from bumps 50 um apart for each rail,
+with source points along the M9 straps under each bump's 16 um pad. The block's
+share of the static IR-drop budget is 3% per rail, of which 1.0% inside each
+lane and 2.0% at the top.
+
+5. Software sequence
+====================
+
+Configuration for each strip is written into the shadow registers and the
+inactive correction table, then committed by ``CTRL.COMMIT``. The first row of
+the next strip waits for the commit. Coefficient tables are written only while
+``BUSY`` is 0, that is with ``ENABLE`` cleared and the pipeline drained.
+Table words are written low word first and read low word first.
