@@ -215,11 +215,16 @@ parameters that software sets to cover the curvature and the accumulated
 corrections of every pixel of the strip. A pixel whose tap rows leave the row
 set sets ``ROW_ERR``. A row set must hold at most ``TAPS + 3`` rows
 (``ROW_HI - ROW_LO + 1``), and ``ROW_LO <= -LEFT`` and ``ROW_HI >= RIGHT``;
-otherwise ``CFG_ERR`` is set when the strip becomes active.
+otherwise ``CFG_ERR`` is set when the strip becomes active. Software must also
+keep ``B(j) + ROW_HI`` below 2,048 for every row, because a strip holds at most
+2,048 source rows.
 
-The output value of a pixel that sets ``SWATH_ERR`` or ``ROW_ERR``, and of every
-later pixel of a row that sets ``WINDOW_ERR``, is unspecified. Every other
-output is exactly as section 4.6 gives it.
+The output value of a pixel that sets ``SWATH_ERR`` or ``ROW_ERR`` is
+unspecified, and so is the output of the pixel that sets ``WINDOW_ERR`` and of
+every later pixel of its row. When a lane sets ``CFG_ERR``, every output pixel
+of that lane in the strip is unspecified, while its other flags are still set
+as this section and section 4.5 give them. Every other output is exactly as
+section 4.6 gives it.
 
 4.5 Fetch, window and row select
 --------------------------------
