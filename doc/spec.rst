@@ -343,6 +343,10 @@ following hold:
 * for the first row of a strip, ``COMMIT_PENDING`` is 1 and at least ``R + 32``
   cycles have passed since the previous ``row_go``.
 
+``R`` in these conditions is the row length of the previous row, so the last
+row of a strip has left the position registers and released its banks before
+the next strip's first row starts.
+
 ``row_go_strip`` marks a row that starts a strip. With it the top makes the
 committed geometry and correction table active and clears ``COMMIT_PENDING``,
 and each lane copies its shadow set into its active set. The ``row_go`` and
