@@ -55,7 +55,10 @@ module ars_lane_ctrl
   output logic signed [11:0]         next_lo,
   output logic signed [11:0]         next_hi,
   output logic                       next_tag,
+  output logic                       row_release,
   output logic                       strip_release,
+  output logic signed [11:0]         release_lo,
+  output logic                       release_tag,
 
   // error events
   input  logic                       swath_err,
@@ -375,7 +378,8 @@ module ars_lane_ctrl
   logic                pixel_more;
   logic                segment_start;
   logic [COLS_W-5:0]   last_segment;
-  logic [3:0]          release_delay;
+  logic [3:0]          row_delay;
+  logic [3:0]          strip_delay;
 
   // row_go reaches this block one edge after E, so the count runs
   // to the edge before the row starts.
@@ -423,20 +427,27 @@ module ars_lane_ctrl
     if (launch) begin
       strip_first <= run_strip;
       run_last    <= go_strip_next;
+      release_lo  <= run_lo;
+      release_tag <= run_tag;
     end
   end
 
-  // The last slot of a strip's last row is four edges after its last
-  // pixel leaves the position register.
+  // Releases wait for read slots to pass. Rows below a row's set go at
+  // its first slot, E + 20, because the previous row reads until E + 19
+  // when rows run back to back. A strip's banks go at its last row's last
+  // slot, four edges after that pixel leaves the position register.
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_delay <= '0;
+      row_delay   <= '0;
+      strip_delay <= '0;
     end else begin
-      release_delay <= {release_delay[2:0], pix_valid && pixel_last && run_last};
+      row_delay   <= {row_delay[2:0], row_start};
+      strip_delay <= {strip_delay[2:0], pix_valid && pixel_last && run_last};
     end
   end
 
-  assign strip_release = release_delay[3];
+  assign row_release   = row_delay[3];
+  assign strip_release = strip_delay[3];
 
   // ==========================================================================
   // Delta queue

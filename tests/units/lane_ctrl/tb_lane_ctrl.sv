@@ -50,7 +50,10 @@ module tb_lane_ctrl;
   logic signed [11:0]  next_lo;
   logic signed [11:0]  next_hi;
   logic                next_tag;
+  logic                row_release;
   logic                strip_release;
+  logic signed [11:0]  release_lo;
+  logic                release_tag;
   logic                swath_err;
   logic                row_err;
   logic                window_err;
@@ -153,6 +156,7 @@ module tb_lane_ctrl;
   int pixels;
   int applies;
   int corr_errors;
+  int row_releases;
   int releases [$];
   int rvalid_edges [$];
   logic [63:0] rdata_seen [$];
@@ -227,8 +231,19 @@ module tb_lane_ctrl;
         fail("delta_apply outside a row");
       end
 
+      if (row_release) begin
+        row_t r;
+        r = rows[row_seen-1];
+        row_releases++;
+        if (now != r.go_edge + 20 || release_lo != lo_of(r.strip, r.index) || release_tag != r.strip[0] ^ 1'b1) begin
+          fail($sformatf("row release at E+%0d below %0d tag %0b", now - r.go_edge, release_lo, release_tag));
+        end
+      end
       if (strip_release) begin
         releases.push_back(now);
+        if (release_tag != rows[row_seen-1].strip[0] ^ 1'b1) begin
+          fail("strip release with the wrong tag");
+        end
       end
       if (cfg_rvalid) begin
         rvalid_edges.push_back(now);
@@ -326,6 +341,7 @@ module tb_lane_ctrl;
     pixels       = 0;
     applies      = 0;
     corr_errors  = 0;
+    row_releases = 0;
     row_go       = 1'b0;
     row_go_strip = 1'b0;
     cfg_valid    = 1'b0;
@@ -412,6 +428,9 @@ module tb_lane_ctrl;
     // releases at E+20+R-1 of each strip's last row
     if (releases.size() != 3 || releases[0] != 496 + 67 || releases[1] != 1072 + 99 || releases[2] != 1536 + 35) begin
       fail($sformatf("strip releases at %p", releases));
+    end
+    if (row_releases != 6) begin
+      fail($sformatf("%0d row releases", row_releases));
     end
     if (row_seen != 6 || applies != 3 + 3 + 3 + 5 + 5 + 1 || corr_errors != 2) begin
       fail($sformatf("%0d rows, %0d deltas, %0d bad", row_seen, applies, corr_errors));
