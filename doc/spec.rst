@@ -204,8 +204,9 @@ leftmost or topmost.
 
 For ``u``, the pixel needs source columns ``xu - LEFT`` to ``xu + RIGHT``. These
 lie in words ``lo = floor((xu - LEFT) / 4)`` to ``hi = floor((xu + RIGHT) / 4)``
-of a row, at most three words. A pixel whose columns leave 0 to 1,023 sets
-``SWATH_ERR``.
+of a row, at most three words. Word ``w`` holds columns ``4w`` to ``4w + 3``,
+column ``4w + i`` in bits ``8i+7:8i``. A pixel whose columns leave 0 to 1,023
+sets ``SWATH_ERR``.
 
 For ``v``, the pixel needs source rows ``yv - LEFT`` to ``yv + RIGHT``. The row
 set of output row ``j`` is rows ``max(0, B(j) + ROW_LO)`` to ``B(j) + ROW_HI``,
@@ -235,19 +236,30 @@ single-port, and the writer's bank is never read.
 
 The fetch list of a row is the words ``lo`` to ``hi`` of its first pixel,
 followed by each later pixel's words above the previous pixel's ``hi``. A pixel
-enters the fetch list two slots before its own read slot. In each slot the
-fetch unit reads the oldest entry not yet read, provided that reading it leaves
-the lowest word needed by the pixel of that slot (or, in an idle slot, by the
-next pixel) in the window. The window keeps the five words most recently read
-from each bank, so a row's first words are fetched during the previous row's
-last pixels and rows run back to back.
+enters the fetch list two slots before its own read slot, and the first pixel
+of a row starts a new list. In each slot the fetch unit reads the oldest entry
+not yet read. The window keeps the five words most recently read from each
+bank, so a row's first words are fetched during the previous row's last pixels
+and rows run back to back.
 
-Within a row, ``hi`` of each pixel must equal ``hi`` or ``hi + 1`` of the
-previous pixel. A ``u`` step per pixel, corrections included, of 0 to 2
-pixels always meets this. A pixel that breaks it sets ``WINDOW_ERR``. When the
-rule holds, every pixel finds its words in the window: a pixel adds at most one
-word to the list, so the list never runs behind, and the words read after a
-pixel's lowest word are at most its own three and those of the next two pixels.
+Within a row, every pixel after the first must meet the following rules:
+
+* its ``hi`` equals ``hi`` or ``hi + 1`` of the previous pixel;
+* its ``lo`` is not below ``lo`` of the row's first pixel;
+* its ``hi`` is below ``lo`` of the row's first pixel plus ``R``.
+
+A ``u`` step per pixel, corrections included, of 0 to 2 pixels always meets
+them. The second rule can only fail after a backward step, and the third only
+with steps of nearly 4 pixels. A pixel that breaks a rule sets ``WINDOW_ERR``.
+
+When the rules hold, every pixel finds its words in the window. The first pixel
+adds up to three words to the list and every later pixel at most one, so the
+list is never more than two words behind, and the words read after a pixel's
+lowest word are at most its own three and those of the next two pixels. The
+third rule limits a row to ``R`` words, so its list is empty when the next
+row's first pixel enters. Reading the oldest entry therefore never pushes the
+lowest word needed by the pixel of that slot (or, in an idle slot, by the next
+pixel) out of the window.
 
 The slot-to-bank table of an output row gives, for each row of its row set, the
 bank that holds it. For a pixel at ``yv``, tap ``t`` reads slot
