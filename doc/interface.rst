@@ -151,7 +151,8 @@ lane + ``0x54``   ``LANE_STATUS``             W1C     [0] ``CFG_ERR``, [1] ``ROW
 ``0x3000``        ``CORR_LIVE``               RO      256 entries of 8 bytes, active table
 ================  ==========================  ======  ==================================================
 
-The ``_HI`` registers hold 8 bits, and their upper bits read 0. The lane
+The ``_HI`` registers hold 8 bits, and their upper bits read 0. In every
+register, bits outside the listed fields read 0 and ignore writes. The lane
 registers and ``GEOM`` are shadows. The active copies are not readable.
 
 5.3 Tables
