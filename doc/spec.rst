@@ -218,7 +218,9 @@ set sets ``ROW_ERR``. A row set must hold at most ``TAPS + 3`` rows
 (``ROW_HI - ROW_LO + 1``), and ``ROW_LO <= -LEFT`` and ``ROW_HI >= RIGHT``;
 otherwise ``CFG_ERR`` is set when the strip becomes active. Software must also
 keep ``B(j) + ROW_HI`` below 2,048 for every row, because a strip holds at most
-2,048 source rows.
+2,048 source rows. The rows below the first row's set hold banks until that row
+starts (section 4.7), so ``B(0) + ROW_HI`` must be at most 11 in every lane, or
+the strip's first row never becomes ready.
 
 The output value of a pixel that sets ``SWATH_ERR`` or ``ROW_ERR`` is
 unspecified, and so is the output of the pixel that sets ``WINDOW_ERR`` and of
