@@ -119,6 +119,8 @@ core in reset                                               all
 write                                                       read-only registers, active table
 ==========================================================  ===================================
 
+An address that is not a multiple of 4 is unmapped.
+
 5.2 Registers
 -------------
 
