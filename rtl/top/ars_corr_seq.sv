@@ -210,8 +210,9 @@ module ars_corr_seq
     end
   end
 
-  // a slot read never meets a register access on the same macro
-  assert property (@(posedge clk) rst || (slot_sel & fabric_sel) == '0);
-  assert property (@(posedge clk) rst || !(slot_start && running));
+  // a slot read never meets a register access on the same macro, checked
+  // from the first release of the synchronized reset
+  assert property (@(posedge clk) rst !== 1'b0 || (slot_sel & fabric_sel) == '0);
+  assert property (@(posedge clk) rst !== 1'b0 || !(slot_start && running));
 
 endmodule

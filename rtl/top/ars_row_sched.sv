@@ -154,8 +154,9 @@ module ars_row_sched
     end
   end
 
-  // row_go on the grid and in every lane at once
-  assert property (@(posedge clk) rst || !row_go || phase == '0);
-  assert property (@(posedge clk) rst || lane_row_go == '0 || lane_row_go == '1);
+  // row_go on the grid and in every lane at once, checked from the first
+  // release of the synchronized reset
+  assert property (@(posedge clk) rst !== 1'b0 || !row_go || phase == '0);
+  assert property (@(posedge clk) rst !== 1'b0 || lane_row_go == '0 || lane_row_go == '1);
 
 endmodule
