@@ -1,0 +1,8 @@
+# ============================================================================
+# layout_hooks.mk : viewer command for layout pictures
+# ============================================================================
+
+# OpenROAD draws the pictures from DEF, because it cannot read the router's
+# databases. It needs no display with the offscreen platform.
+VIEWER      := openroad
+picture_run  = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit $(1) > $(2) 2>&1
