@@ -1,0 +1,46 @@
+# ============================================================================
+# settings.tcl : lane floorplan and placement settings
+# ============================================================================
+
+# outline
+set core_utilization  0.63
+set core_margin       1.08
+set site_name         asap7sc7p5t
+
+# bank row along the south edge
+set bank_master       fakeram7_256x32
+set bank_channel      8.0
+
+# coefficient tables at the north edge
+set table_master      fakeram7_128x64
+set table_gap         24.0
+
+# keep-outs and taps
+set macro_halo        1.0
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# layers
+set signal_layers     M2-M6
+set clock_layers      M4-M6
+set pin_layer         M5
+set supply_pin_layer  M6
+
+# placement
+set place_density     0.70
+set place_threads     4
+
+# power grid
+set rail_width        0.018
+set strap_m5_width    0.12
+set strap_m5_pitch    5.4
+set strap_m6_width    0.288
+set strap_m6_pitch    5.4
+
+# scan
+set reset_ports       {rst_n}
+set scan_enable       scan_en
+set scan_chains       {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
+set scan_buffer       BUFx4_ASAP7_75t_R
+set scan_fanout       24
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}

@@ -1,0 +1,99 @@
+# ============================================================================
+# layout.mk : floorplan, power grid, scan and placement of both levels
+# ============================================================================
+
+include tools/layout_hooks.mk
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+LANE_LEF  = $(BUILD)/ars_lane/views/ars_lane.lef
+
+ars_lane_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+ars_top_LEFS  = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE_LEF)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Every stage starts from the previous stage's database in a fresh session:
+# floorplan, power grid, scan swap, global placement, scan stitch, detailed
+# placement. $(1) is the level, $(2) its script folder under flow/.
+layout_env = LEF_FILES="$($(1)_LEFS)" \
+             LIB_FILES="$(CELL_LIBS) $($(1)_MACRO_LIBS)" \
+             SDC=flow/constraints/$(1).sdc \
+             ARS_MODE=func \
+             PLATFORM_DIR=$(PLATFORM_DIR) \
+             KIT_UPDATE=$(KIT_UPDATE) \
+             LEVEL_SETTINGS=flow/$(2)/settings.tcl
+
+# $(3) script, $(4) log name, $(5) further variables
+layout_run = echo "layout $(1): $(4)"; \
+             $(call layout_env,$(1),$(2)) $(5) \
+             $(call router_run,$(3),$(BUILD)/$(1)/logs/$(4).log) > /dev/null \
+             || { tail -30 $(BUILD)/$(1)/logs/$(4).log; exit 1; }
+
+define layout_level
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth.v flow/$(2)/floorplan.tcl flow/$(2)/settings.tcl $($(1)_LEFS)
+	mkdir -p $(BUILD)/$(1)/logs
+	@$$(call layout_run,$(1),$(2),flow/$(2)/floorplan.tcl,1_floorplan,NETLIST=$$< OUT_DB=$$@)
+
+$(BUILD)/$(1)/2_power.odb: $(BUILD)/$(1)/1_floorplan.odb flow/$(2)/pdn.tcl
+	@$$(call layout_run,$(1),$(2),flow/$(2)/pdn.tcl,2_power,IN_DB=$$< OUT_DB=$$@ BUMP_FILE=$(BUILD)/$(1)/bumps.csv)
+
+$(BUILD)/$(1)/3_scan_swap.odb: $(BUILD)/$(1)/2_power.odb flow/scan/swap.tcl flow/scan/trace.tcl
+	@$$(call layout_run,$(1),$(2),flow/scan/swap.tcl,3_scan_swap,IN_DB=$$< OUT_DB=$$@)
+
+$(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/3_scan_swap.odb flow/$(2)/global_place.tcl flow/constraints/$(1).sdc $(KIT_UPDATE)/dont_use.txt
+	@$$(call layout_run,$(1),$(2),flow/$(2)/global_place.tcl,4_global_place,IN_DB=$$< OUT_DB=$$@)
+
+$(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/4_global_place.odb flow/scan/stitch.tcl flow/scan/trace.tcl
+	@$$(call layout_run,$(1),$(2),flow/scan/stitch.tcl,5_scan_stitch,IN_DB=$$< OUT_DB=$$@ CHAIN_FILE=$(BUILD)/$(1)/scan_chains.txt)
+
+$(BUILD)/$(1)/6_detail_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb flow/$(2)/detail_place.tcl $(KIT_UPDATE)/dont_use.txt
+	@$$(call layout_run,$(1),$(2),flow/$(2)/detail_place.tcl,6_detail_place,IN_DB=$$< OUT_DB=$$@)
+
+$(BUILD)/$(1)/reports/place.log: $(BUILD)/$(1)/6_detail_place.odb flow/$(2)/report_place.tcl
+	mkdir -p $$(@D)
+	@$$(call layout_run,$(1),$(2),flow/$(2)/report_place.tcl,report_place,IN_DB=$$<)
+	cp $(BUILD)/$(1)/logs/report_place.log $$@
+	grep -E '^(placement|global route):|^Design area|^Total ' $$@
+
+$(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/6_detail_place.odb flow/check_floorplan.py
+	python3 flow/check_floorplan.py --level $(2) --settings flow/$(2)/settings.tcl \
+	  --floorplan $(BUILD)/$(1)/1_floorplan.def --placed $(BUILD)/$(1)/6_detail_place.def \
+	  --chains $(BUILD)/$(1)/scan_chains.txt --lef $($(1)_LEFS) > $$@.tmp \
+	  || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	cat $$@
+
+doc/img/$(1)_placed.png: $(BUILD)/$(1)/6_detail_place.odb flow/$(2)/picture.tcl
+	mkdir -p $$(@D)
+	LEF_FILES="$($(1)_LEFS)" IN_DEF=$(BUILD)/$(1)/6_detail_place.def OUT_PNG=$$@ \
+	  $$(call picture_run,flow/$(2)/picture.tcl,$(BUILD)/$(1)/logs/picture.log)
+endef
+
+$(eval $(call layout_level,ars_lane,lane))
+$(eval $(call layout_level,ars_top,top))
+
+# The top reads the lane as an abstract of the placed lane until the routed
+# lane writes its own.
+$(LANE_LEF): $(BUILD)/ars_lane/6_detail_place.odb flow/lane/abstract.tcl
+	mkdir -p $(@D)
+	@$(call layout_run,ars_lane,lane,flow/lane/abstract.tcl,abstract,IN_DB=$< OUT_LEF=$@)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: place-lane place-top place-report check-floorplan layout-pictures
+
+place-lane: $(BUILD)/ars_lane/6_detail_place.odb $(LANE_LEF)
+place-top: $(BUILD)/ars_top/6_detail_place.odb
+place-report: $(BUILD)/ars_lane/reports/place.log $(BUILD)/ars_top/reports/place.log
+check-floorplan: $(BUILD)/ars_lane/floorplan_check.txt $(BUILD)/ars_top/floorplan_check.txt
+layout-pictures: doc/img/ars_lane_placed.png doc/img/ars_top_placed.png

@@ -1,0 +1,48 @@
+# ============================================================================
+# settings.tcl : top floorplan and placement settings
+# ============================================================================
+
+# outline
+set core_utilization  0.62
+set core_margin       2.16
+set site_name         asap7sc7p5t
+
+# lanes along the south edge
+set lane_master       ars_lane
+set lane_channel      10.8
+
+# correction tables at the middle of the spine
+set table_master      fakeram_256x64
+set table_gap         21.6
+
+# keep-outs and taps
+set macro_halo        1.0
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# layers
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set hor_pin_layer     M4
+set ver_pin_layer     M5
+
+# power grid
+set rail_width        0.018
+set strap_m7_width    0.544
+set strap_m7_pitch    10.8
+set strap_m8_width    1.6
+set strap_m8_pitch    25.0
+set strap_m9_width    1.6
+set bump_pitch        50.0
+
+# placement
+set place_density     0.70
+set place_threads     4
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# scan
+set reset_ports       {rst_n hresetn}
+set scan_enable       scan_en
+set scan_chains       {clk {64 65 66} hclk {67}}
+set scan_buffer       BUFx4_ASAP7_75t_R
+set scan_fanout       24
