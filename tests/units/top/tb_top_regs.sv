@@ -218,10 +218,10 @@ module tb;
           data = row_table[i][64 * l + k];
           found = 0;
           case (l)
-            0: foreach (u_dut.u_lane0.deltas[j]) if (u_dut.u_lane0.deltas[j] == '{edge_at, k, data}) found++;
-            1: foreach (u_dut.u_lane1.deltas[j]) if (u_dut.u_lane1.deltas[j] == '{edge_at, k, data}) found++;
-            2: foreach (u_dut.u_lane2.deltas[j]) if (u_dut.u_lane2.deltas[j] == '{edge_at, k, data}) found++;
-            default: foreach (u_dut.u_lane3.deltas[j]) if (u_dut.u_lane3.deltas[j] == '{edge_at, k, data}) found++;
+            0: foreach (u_dut.u_lane0.deltas[j]) if (u_dut.u_lane0.deltas[j].edge_at == edge_at && u_dut.u_lane0.deltas[j].seg == k && u_dut.u_lane0.deltas[j].data == data) found++;
+            1: foreach (u_dut.u_lane1.deltas[j]) if (u_dut.u_lane1.deltas[j].edge_at == edge_at && u_dut.u_lane1.deltas[j].seg == k && u_dut.u_lane1.deltas[j].data == data) found++;
+            2: foreach (u_dut.u_lane2.deltas[j]) if (u_dut.u_lane2.deltas[j].edge_at == edge_at && u_dut.u_lane2.deltas[j].seg == k && u_dut.u_lane2.deltas[j].data == data) found++;
+            default: foreach (u_dut.u_lane3.deltas[j]) if (u_dut.u_lane3.deltas[j].edge_at == edge_at && u_dut.u_lane3.deltas[j].seg == k && u_dut.u_lane3.deltas[j].data == data) found++;
           endcase
           check(found == 1, $sformatf("row %0d: lane %0d captures segment %0d at E + %0d",
                                       i, l, k, 16 * k + 4 * l + 1));
