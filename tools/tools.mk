@@ -1,0 +1,61 @@
+# ============================================================================
+# tools.mk : rules and commands of the project's tools
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+THREADS      := 4
+
+SYNTH        := gatesyn
+ROUTER       := laypnr
+SIMULATOR    := poppy
+
+# Other fragments run a layout script as $(call router_run,SCRIPT,LOG),
+# a testbench as $(call simulate,FILELIST,TOP,SEED) and a Verilator build
+# as $(call verilate,OPTIONS).
+router_run = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+simulate   = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
+verilate   = $(SIMULATOR) verilate --build-jobs $(THREADS) $(1)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.SECONDEXPANSION:
+
+# One level a run. The level's sources, macro views and hardened blocks come
+# from the Makefile as LEVEL_RTL, LEVEL_MACRO_LIBS, LEVEL_BLACKBOXES and
+# LEVEL_DONT_TOUCH.
+$(BUILD)/%/synth.v: $(KIT_UPDATE)/dont_use.txt tools/synth.tcl flow/constraints/%.sdc $$($$*_RTL) $$($$*_MACRO_LIBS)
+	rm -rf $(@D)/stages
+	mkdir -p $(@D)
+	printf '%s\n' $($*_RTL) > $(@D)/sources.txt
+	SYNTH_TOP=$* \
+	SYNTH_OUT=$(@D) \
+	SYNTH_FILES=$(@D)/sources.txt \
+	SYNTH_SDC=flow/constraints/$*.sdc \
+	SYNTH_MACRO_LIBS="$($*_MACRO_LIBS)" \
+	SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
+	SYNTH_DONT_TOUCH="$($*_DONT_TOUCH)" \
+	KIT_UPDATE=$(KIT_UPDATE) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) \
+	ARS_MODE=func \
+	TMPDIR=/tmp \
+	$(SYNTH) --run-record $(@D)/synth.run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	python3 tools/synth_summary.py $* $(@D) > $(@D)/summary.txt
+	cat $(@D)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence, synthesized netlist against the RTL
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one folder below.
+$(BUILD)/%/equiv.log: $(BUILD)/%/synth.v tools/equiv.sh
+	PLATFORM_DIR=$(PLATFORM_DIR) tools/equiv.sh $* $(realpath $(BUILD))/$* "$($*_RTL)" "$($*_MACRO_LIBS)" "$($*_BLACKBOXES)" "$($*_CLOCKS)" $(THREADS) > $@.tmp 2>&1 \
+	  || { tail -30 $@.tmp; mv $@.tmp $@.fail; exit 1; }
+	mv $@.tmp $@
