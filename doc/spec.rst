@@ -76,11 +76,16 @@ The timing modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 ``scan_en`` are held at 1 by case analysis and both clocks run at 100 MHz.
 
 Every flop is on a scan chain except the reset synchronizers. A chain never
-mixes clocks. Each lane has 16 chains. The top has 4 chains of its own, 3 on
-``clk`` and 1 on ``hclk``. Clock gates are ASAP7 ``ICGx1`` cells behind the
-wrapper ``ars_clock_gate``, with the test enable tied to ``scan_en``. Synthesis
-infers further gates on enabled registers. Scan ports stand in the RTL of both
-levels, with the scan outputs driven low until the chains are stitched.
+mixes clocks. Each lane has 16 chains. The top has 4 chains of its own, on
+scan bits 64 to 66 for ``clk`` and bit 67 for ``hclk``. The chains of one
+clock differ in length by at most one flop, and no chain ends on the first
+stage of a synchronizer. Every scan flop inverts from its scan input to its
+output, so a chain of ``n`` flops inverts the shifted data ``n`` times. Clock
+gates are ASAP7 ``ICGx1`` cells behind the wrapper ``ars_clock_gate``, with
+the test enable tied to ``scan_en``. Synthesis infers further gates on enabled
+registers, and their test enables are tied to ``scan_en`` when the flops are
+swapped. Scan ports stand in the RTL of both levels, with the scan outputs
+driven low until the chains are stitched.
 
 3. Data flow
 ============

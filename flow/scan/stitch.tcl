@@ -70,6 +70,11 @@ dict for {clock flops} $domains {
   }
 }
 
+puts "synchronizer first stages kept off the chain ends: [llength $first_stages]"
+foreach inst $first_stages {
+  puts "  [$inst getName]"
+}
+
 # chain order
 # Each clock's flops are cut into strips of equal count from west to east.
 # A chain runs south through the west half of its strip and back north
