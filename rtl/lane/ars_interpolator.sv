@@ -92,7 +92,8 @@ module ars_interpolator
     end
   end
 
-  // The last three edges only carry the pixel to the fixed latency.
+  // Three more edges keep the lane latency fixed. They also carry the
+  // pixel north from the interpolator to the lane's port register.
   always_ff @(posedge clk) begin
     out_28   <= clipped;
     out_29   <= out_28;

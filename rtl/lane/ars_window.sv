@@ -18,9 +18,9 @@ module ars_window
 );
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic                          gclk;
-    logic [WIN_WORDS-1:0][31:0]    words;
-    logic [WIN_PIX-1:0][PIX_W-1:0] pixels;
+    logic                        gclk;
+    logic [WIN_WORDS-1:0][31:0]  words;
+    logic [31:0][PIX_W-1:0]      pixels;
 
     ars_clock_gate u_gate (
       .clk    (clk),
@@ -34,8 +34,8 @@ module ars_window
       words <= {rd_data[b], words[WIN_WORDS-1:1]};
     end
 
-    // column shift
-    assign pixels = words;
+    // column shift, over a window padded to the reach of the 5-bit index
+    assign pixels = (32*PIX_W)'(words);
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < TAPS; c++) begin
