@@ -88,6 +88,9 @@ module ars_regs
   logic        geom_valid;
   logic [31:0] reg_rdata;
   logic [63:0] reply_data;
+  logic        reply_done;
+  logic        via_cfg;
+  logic        busy_seen;
 
   // address decode
   logic aligned;
@@ -123,7 +126,7 @@ module ars_regs
   // error cases
   assign refused = !access_size_ok
                 || !mapped
-                || (is_coef && busy)
+                || (is_coef && busy_seen)
                 || (access_write && commit_pending && (is_geom || lane_shadow || is_next))
                 || (access_write && (is_id || is_live));
 
@@ -172,7 +175,7 @@ module ars_regs
     case (access_addr[3:2])
       2'd0:    reg_rdata = ID_VALUE;
       2'd1:    reg_rdata = {26'd0, read_lane, 3'd0, enable};
-      2'd2:    reg_rdata = {28'd0, geom_err, lane_mismatch_flag, commit_pending, busy};
+      2'd2:    reg_rdata = {28'd0, geom_err, lane_mismatch_flag, commit_pending, busy_seen};
       default: reg_rdata = {4'd0, geom_rows, 6'd0, geom_cols};
     endcase
   end
@@ -211,7 +214,7 @@ module ars_regs
           endcase
         end
         default: begin
-          if (cfg_done || table_done) begin
+          if (reply_done) begin
             state       <= IDLE;
             access_done <= 1'b1;
           end
@@ -222,18 +225,25 @@ module ars_regs
 
   always_ff @(posedge clk) begin
     if (state == IDLE && access_valid) begin
-      op <= decoded;
+      op      <= decoded;
+      via_cfg <= decoded == OP_GEOM
+              || decoded == OP_LANE
+              || decoded == OP_COEF_WRITE
+              || decoded == OP_COEF_READ;
     end
   end
 
-  // response
-  assign reply_data = cfg_done ? cfg_rdata : table_rdata;
+  // Register values and the capture register are read at the decode, so
+  // that the response takes no decision of its own. Lane and table data
+  // are taken as they arrive.
+  assign reply_done = cfg_done || table_done;
+  assign reply_data = via_cfg ? cfg_rdata : table_rdata;
 
   always_ff @(posedge clk) begin
-    if (state == EXECUTE) begin
-      access_error <= op == OP_REFUSE;
-      access_rdata <= op == OP_CAPTURE ? capture : reg_rdata;
-    end else if (state == WAIT && (cfg_done || table_done)) begin
+    if (state == IDLE && access_valid) begin
+      access_error <= refused;
+      access_rdata <= is_table && access_addr[2] ? capture : reg_rdata;
+    end else if (reply_done) begin
       access_rdata <= reply_data[31:0];
     end
   end
@@ -243,7 +253,7 @@ module ars_regs
     if (state == EXECUTE && op == OP_STAGE) begin
       staging <= access_wdata;
     end
-    if (state == WAIT && (op == OP_COEF_READ || op == OP_CORR_READ) && (cfg_done || table_done)) begin
+    if (reply_done && (op == OP_COEF_READ || op == OP_CORR_READ)) begin
       capture <= reply_data[63:32];
     end
   end
@@ -272,6 +282,16 @@ module ars_regs
         end
       endcase
       table_wdata <= {access_wdata, staging};
+    end
+  end
+
+  // BUSY is taken one cycle late to keep the drain counter off the decode.
+  // It can only rise after a CTRL write, long before the next access.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_seen <= 1'b0;
+    end else begin
+      busy_seen <= busy;
     end
   end
 
