@@ -12,6 +12,18 @@ BENCHES=${*:-"tb_ahb_bridge tb_row_sched tb_corr_seq tb_top_regs"}
 
 passed=0
 failed=0
+
+# lint of the top-level RTL, with the lane stand-in in place of the lanes
+mkdir -p "$BUILD"
+if verilator --lint-only -Wall --top-module ars_top tests/units/top/lint.vlt \
+     -f tests/units/top/lint.f > "$BUILD/lint.log" 2>&1; then
+  echo "lint: clean"
+  passed=$((passed + 1))
+else
+  echo "lint: FAIL, see $BUILD/lint.log"
+  failed=$((failed + 1))
+fi
+
 for bench in $BENCHES; do
   mkdir -p "$BUILD/$bench"
   if ! verilator --binary --timing --assert -j 4 --timescale 1ps/100fs -Wno-fatal -Wno-lint -Wno-style \
