@@ -17,7 +17,7 @@ LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 ars_lane_RTL        := rtl/ars_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv)
 ars_lane_MACRO_LIBS  = $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram7_128x64.lib
 ars_lane_BLACKBOXES :=
-ars_lane_DONT_TOUCH := rst
+ars_lane_DONT_TOUCH :=
 ars_lane_CLOCKS     := clk
 
 # The lanes are hardened blocks at the top: their slow view once the lane
@@ -32,7 +32,7 @@ ars_top_CLOCKS      := clk hclk
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: kit-update synth-lane synth-top equiv-lane equiv-top model
+.PHONY: kit-update synth-lane synth-top equiv-lane equiv-top sdc-lane sdc-top model
 
 kit-update: $(KIT_UPDATE)/dont_use.txt
 
@@ -45,7 +45,36 @@ synth-top: $(BUILD)/ars_top/synth.v
 equiv-lane: $(BUILD)/ars_lane/equiv.log
 equiv-top: $(BUILD)/ars_top/equiv.log
 
+sdc-lane: $(BUILD)/ars_lane/sdc_func.log $(BUILD)/ars_lane/sdc_shift.log
+sdc-top: $(BUILD)/ars_top/sdc_func.log $(BUILD)/ars_top/sdc_shift.log
+
 model: ; $(MAKE) -C model/murphi
+
+# ----------------------------------------------------------------------------
+# Constraints read on the synthesized netlists
+# ----------------------------------------------------------------------------
+
+STA_LEFS           = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                     $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+STA_LIBS           = $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+ars_lane_VIEW_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+ars_top_VIEW_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/ars_lane/views/ars_lane.lef
+
+# A name in the constraints that matches nothing fails the check; the rest
+# of check_setup's findings stay in the log.
+define sdc_check
+$(BUILD)/$(1)/sdc_$(2).log: $(BUILD)/$(1)/synth.v flow/constraints/$(1).sdc flow/constraints/check.tcl $$($(1)_VIEW_LEFS)
+	LEF_FILES="$$(STA_LEFS) $$($(1)_VIEW_LEFS)" \
+	LIB_FILES="$$(STA_LIBS) $$($(1)_MACRO_LIBS)" \
+	NETLIST=$$< TOP=$(1) SDC=flow/constraints/$(1).sdc ARS_MODE=$(2) \
+	PATHS=$(BUILD)/$(1)/sdc_$(2)_paths.txt \
+	openroad -no_init -no_splash -threads $$(THREADS) -exit flow/constraints/check.tcl > $$@.tmp 2>&1
+	! grep -E "not found|Error|ERROR" $$@.tmp
+	mv $$@.tmp $$@
+	sed -n '/^check_setup:/,/^Startpoint/p' $$@ | head -20
+endef
+
+$(foreach level,ars_lane ars_top,$(foreach mode,func shift,$(eval $(call sdc_check,$(level),$(mode)))))
 
 include tools/tools.mk
 -include flow/layout.mk

@@ -77,10 +77,10 @@ set_load 4 $data_outputs
 # edge at about 150 ps, and about 100 ps for the skew between the top's
 # registers and the lane's and the derate on both. The lane keeps 269 ps
 # for its pin buffer, the short wire to the port register and its setup (or
-# clock-to-output and buffer). In shift the chains keep the same share of
-# the 10 ns period.
+# clock-to-output and buffer). In shift the top takes 4.5 ns each way,
+# which leaves 1 ns for the reset bypass from rst_n to src_ready.
 if {$mode eq "shift"} {
-  set outside 5800
+  set outside 4500
 } else {
   set outside 400
 }
