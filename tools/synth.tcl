@@ -93,6 +93,6 @@ synthesize -stages $out/stages
 write_netlist $out/synth.v
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
-report_checks -path_count 40 -group_path_count 40 > $out/paths.txt
+report_checks -path_count 1000 -group_path_count 1000 > $out/paths.txt
 report_cell_usage -flat > $out/cells.txt
 write_register_record $out/registers.tsv

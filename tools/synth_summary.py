@@ -75,7 +75,7 @@ def main():
     groups = {}
     text = (folder / "paths.txt").read_text()
     for block in text.split("\nEndpoint ")[1:]:
-        head = re.match(r"(\S+), slack (-?[\d.]+)\nStartpoint (\S+)", block)
+        head = re.match(r"(\S+), slack (-?[\d.]+)\nStartpoint ([^\s,]+)", block)
         if not head:
             continue
         end, value, start = head.group(1), float(head.group(2)), head.group(3)
