@@ -335,15 +335,15 @@ module tb;
 
     // fabric reset at every clk edge of a transfer, with slow and fast cores
     landed = 0;
-    for (int step = 0; step < 48; step++) begin
-      latency_min = step < 24 ? 1 : 20;
-      latency_max = step < 24 ? 4 : 40;
+    for (int step = 0; step < 64; step++) begin
+      latency_min = step < 40 ? 1 : 20;
+      latency_max = step < 40 ? 4 : 40;
       tag = 32'h6000_0000 + step;
       first = u_master.results.size();
       u_master.queue.push_back(make(16'h0110, 1'b1, tag));
       @(posedge clk);
       #1;
-      wait_clk(step % 24);
+      wait_clk(step < 40 ? step : step - 40);
       hresetn = 1'b0;
       wait_hclk(4);
       #100;
@@ -359,9 +359,9 @@ module tb;
     end
     latency_min = 1;
     latency_max = 12;
-    $display("fabric reset sweep: %0d of 48 writes landed, %0d withdrawn, %0d re-requested while busy",
+    $display("fabric reset sweep: %0d of 64 writes landed, %0d withdrawn, %0d re-requested while busy",
              landed, withdrawn_done, withdrawn_reused);
-    check(landed > 0 && landed < 48 && withdrawn_done > 0 && withdrawn_reused > 0,
+    check(landed > 0 && landed < 64 && withdrawn_done > 0 && withdrawn_reused > 0,
           "fabric reset sweep reaches every outcome");
 
     // address phase in each of the first cycles after hresetn rises
