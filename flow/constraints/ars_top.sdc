@@ -127,16 +127,20 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[67]}]
 # Resets
 # ----------------------------------------------------------------------------
 
-# Both resets are asynchronous and reach only the first stage of their
-# synchronizers, which any bound within a core period serves. In shift the
-# bypass takes them to every register, within the shift period.
 if {$mode eq "shift"} {
   set reset_bound 10000
 } else {
   set reset_bound 689
 }
+
+# The resets carry an input delay only so that their paths start from a
+# clock; the bound below replaces that clock's requirement.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
+
+# Both resets are asynchronous and reach only the first stage of their
+# synchronizers, which any bound within a core period serves. In shift the
+# bypass takes them to every register, within the shift period.
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n hresetn}]
 
 # No hold check on an asynchronous input; its bound above stays.
