@@ -27,7 +27,7 @@ module ars_row_sched
   output logic              busy
 );
 
-  // The decision is taken three edges before the grid point, because the
+  // The decision is registered two edges before the grid point, because the
   // correction tables sample the first slot address at the grid point itself.
   localparam logic [3:0] DECIDE_PHASE = 4'(GRID - 3);
   localparam logic [1:0] SLOT_PHASE   = 2'(GRID - 2);
