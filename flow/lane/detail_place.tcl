@@ -18,8 +18,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $place_threads
 
 # repair
+# Timing repair here puts repeaters on the long spine and lane wires, which
+# design repair leaves with slews near the library's limit.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # legalization
 detailed_placement

@@ -115,12 +115,14 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master \
 
 # pins
 # Every pin is on the north edge, grouped by function from west to east.
+# The scan group sits near the middle, so that no chain end lies more than
+# half the lane's width from its pin.
 set pin_groups {
-  scan      {scan_in* scan_out* scan_en test_mode}
   slice     {src_* dst_*}
+  correct   {corr_*}
+  scan      {scan_in* scan_out* scan_en test_mode}
   lockstep  {row_go row_go_strip row_ready clk rst_n}
   config    {cfg_*}
-  correct   {corr_*}
 }
 set pin_total 0
 dict for {group patterns} $pin_groups {

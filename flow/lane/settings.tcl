@@ -43,4 +43,6 @@ set scan_enable       scan_en
 set scan_chains       {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
 set scan_buffer       BUFx4_ASAP7_75t_R
 set scan_fanout       24
+set scan_column_width 5.0
+set chain_pins_move   0
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}

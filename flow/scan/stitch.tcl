@@ -77,9 +77,11 @@ foreach inst $first_stages {
 
 # chain order
 # Each clock's flops are cut into strips of equal count from west to east.
-# A chain runs south through the west half of its strip and back north
-# through the east half, so it starts and ends near the north edge.
+# A chain snakes through its strip in columns about one column width wide,
+# south in the first and north in the next, so it starts and ends at the
+# strip's north side. It runs toward the side nearer its scan output pin.
 set chains {}
+set dbu [$block getDefUnits]
 dict for {clock flops} $domains {
   if {![dict exists $scan_chains $clock]} {
     puts "error: [llength $flops] scan flops on clock '$clock', which has no chain"
@@ -87,7 +89,7 @@ dict for {clock flops} $domains {
   }
   set ports {}
   foreach bit [dict get $scan_chains $clock] {
-    lappend ports [list $bit [lindex [center [port_bit scan_in $bit]] 0]]
+    lappend ports [list $bit [lindex [center [port_bit scan_out $bit]] 0]]
   }
   set ports [lsort -integer -index 1 $ports]
   set count [llength $ports]
@@ -101,12 +103,29 @@ dict for {clock flops} $domains {
 
   for {set index 0} {$index < $count} {incr index} {
     set strip [lrange $placed [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set west [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set east [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+    set west [lindex $strip 0 1]
+    set width [expr {[lindex $strip end 1] - $west + 1}]
+    set columns [expr {max(2, 2 * round($width / (2.0 * $scan_column_width * $dbu)))}]
+    set column_flops [dict create]
+    for {set column 0} {$column < $columns} {incr column} {
+      dict set column_flops $column {}
+    }
+    foreach entry $strip {
+      set column [expr {min($columns - 1, ([lindex $entry 1] - $west) * $columns / $width)}]
+      dict lappend column_flops $column $entry
+    }
+    set sequence [lsort -integer [dict keys $column_flops]]
+    if {[lindex $ports $index 1] < $west + $width / 2} {
+      set sequence [lreverse $sequence]
+    }
     set order {}
-    foreach entry [concat $west $east] {
-      lappend order [lindex $entry 0]
+    set southward 1
+    foreach column $sequence {
+      set direction [expr {$southward ? "-decreasing" : "-increasing"}]
+      foreach entry [lsort -integer $direction -index 2 [dict get $column_flops $column]] {
+        lappend order [lindex $entry 0]
+      }
+      set southward [expr {!$southward}]
     }
 
     # move a first stage off the end
@@ -153,6 +172,53 @@ foreach chain $chains {
   } else {
     $bterm disconnect
     $bterm connect $previous
+  }
+}
+
+# chain pins
+# Where the settings free them, each chain's scan pins move to the north
+# edge above the chain's first and last flops.
+# A pin takes the nearest track that stands at least four tracks from
+# every other pin on that edge.
+if {$chain_pins_move} {
+  set dbu [$block getDefUnits]
+  set die_top [[$block getDieArea] yMax]
+  set grid [[$block findTrackGrid [[$db getTech] findLayer $ver_pin_layer]] getGridX]
+  set track_origin [lindex $grid 0]
+  set track_pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+  set moved {}
+  foreach chain $chains {
+    lassign $chain bit clock order
+    lappend moved "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[lsearch -exact $moved [$bterm getName]] < 0 && [$box yMax] == $die_top} {
+      lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  foreach chain $chains {
+    lassign $chain bit clock order
+    foreach {name inst} [list scan_in [lindex $order 0] scan_out [lindex $order end]] {
+      set wanted [expr {$track_origin + round(([lindex [center $inst] 0] - $track_origin) / double($track_pitch)) * $track_pitch}]
+      for {set step 0} {1} {incr step} {
+        set x [expr {$wanted + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $track_pitch}]
+        set clear 1
+        foreach other $taken {
+          if {abs($other - $x) < 4 * $track_pitch} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          break
+        }
+      }
+      lappend taken $x
+      place_pin -pin_name "${name}\[$bit\]" -layer $ver_pin_layer \
+        -location [list [expr {$x / double($dbu)}] [expr {$die_top / double($dbu)}]] -force_to_die_boundary
+    }
   }
 }
 

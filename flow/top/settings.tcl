@@ -39,6 +39,8 @@ set bump_pitch        50.0
 set place_density     0.70
 set place_threads     4
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set unheld_ports      {clk hclk rst_n hresetn test_mode scan_en scan_in* scan_out*}
+set held_per_port     4
 
 # scan
 set reset_ports       {rst_n hresetn}
@@ -46,3 +48,5 @@ set scan_enable       scan_en
 set scan_chains       {clk {64 65 66} hclk {67}}
 set scan_buffer       BUFx4_ASAP7_75t_R
 set scan_fanout       24
+set scan_column_width 5.0
+set chain_pins_move   1
