@@ -452,13 +452,23 @@ generators and the lane control near the north edge beside the pins. The write
 packer lies at the north edge and reaches down to the banks. The lane routes on
 M2 to M6 and carries its supply pins on M6.
 
+Each shared channel is 8 um wide. Inside the 1 um keep-outs of its two banks
+it leaves 6 um of rows for the hold buffers of the pair's 84 inputs, each of
+which may take about five. The bank row therefore sets the lane's core width
+at 148.3 um, and the core's height follows from the utilization of section
+8.2. The two coefficient tables face each other across a 24 um gap at the
+middle of the north edge.
+
 7.2 Top
 -------
 
 The four lanes stand side by side along the south of the core, lane 0 at the
-west, with channels of at most 12 um between them. The top's own logic lies in
-a spine of about 88 um along the north edge, which carries the AHB-Lite pins and
-the test pins. The 64 slice bits enter at the spine's west end and the 40 pixel
+west, with channels of at most 12 um between them (10.8 um in the layout). The
+top's own logic lies in a spine along the north edge, which carries the
+AHB-Lite pins and the test pins. The lane row sets the core's width, and the
+spine takes the height that the utilization of section 8.2 leaves above the
+lanes. With the synthesized sizes that is about 67 um, less than the 88 um
+that the first cell estimates gave. The 64 slice bits enter at the spine's west end and the 40 pixel
 bits leave at its east end, so they run west to east past the lanes in the
 spine, pipelined by registers placed along it. The correction tables, the
 correction sequencer and the row scheduler lie at the middle of the spine, so
