@@ -418,16 +418,24 @@ def run_strip(strip, coef_u, coef_v, taps=TAPS_DEFAULT):
 
             row_out = []
             previous_hi = None
+            first_lo = None
             window_broken = False
             for pos_u, pos_v in zip(u_positions, v_positions):
                 xu = integer_part(pos_u)
                 yv = integer_part(pos_v)
 
                 # error conditions
+                word_lo = (xu - left) // WORD_PIXELS
                 word_hi = (xu + right) // WORD_PIXELS
-                if previous_hi is not None and word_hi not in (previous_hi, previous_hi + 1):
-                    window_broken = True
-                    lane_flags.add("WINDOW_ERR")
+                if first_lo is None:
+                    first_lo = word_lo
+                else:
+                    step_broken = word_hi not in (previous_hi, previous_hi + 1)
+                    behind_first = word_lo < first_lo
+                    past_length = word_hi >= first_lo + strip.cols
+                    if step_broken or behind_first or past_length:
+                        window_broken = True
+                        lane_flags.add("WINDOW_ERR")
                 previous_hi = word_hi
                 off_swath = xu - left < 0 or xu + right >= SOURCE_COLS
                 if off_swath:

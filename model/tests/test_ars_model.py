@@ -496,9 +496,9 @@ def test_window_err_on_a_backward_step():
     for lane in range(4):
         assert result.flags[lane] == {"WINDOW_ERR"}
         row = result.pixels[lane][0]
-        # xu = 40 - n, hi = (43 - n) // 4 first falls at n = 4
-        assert None not in row[:4]
-        assert all(p is None for p in row[4:])
+        # xu = 40 - n, lo = (38 - n) // 4 first falls below the row's first lo at n = 3
+        assert None not in row[:3]
+        assert all(p is None for p in row[3:])
 
 
 def test_two_pixel_step_keeps_the_window():
