@@ -515,3 +515,15 @@ def test_result_shape():
     assert all(len(lane) == 3 and all(len(row) == 32 for row in lane) for lane in result.pixels)
     assert len(result.row_sets) == 4 and len(result.rows_needed) == 4
     assert integer_part(to_u40(-ONE)) == -1
+
+
+def test_window_err_on_a_row_longer_than_its_words():
+    axes = [identity_axes(8, 4, step_u=4 * ONE) for _ in range(4)]
+    strip = make_strip(16, 1, axes)
+    result = impulse_run(strip)
+    for lane in range(4):
+        assert result.flags[lane] == {"WINDOW_ERR"}
+        row = result.pixels[lane][0]
+        # hi = 2 + n reaches the first lo (1) plus 16 at n = 15
+        assert None not in row[:15]
+        assert row[15] is None
