@@ -1,0 +1,7 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+lane_place_1,ars_lane,global route after placement,-12.0,-60.7,-6.8,0,not run,11094,lane_place.rst
+lane_place_2,ars_lane,global route after placement,20.0,0.0,-6.7,0,not run,11160,lane_place.rst
+top_place_1,ars_top,global route after placement,-147.4,-2069.3,-6.5,0,not run,71288,top_place.rst
+top_place_2,ars_top,global route after placement,-143.4,-1010.6,-8.2,0,not run,71311,top_place.rst
+top_place_3,ars_top,global route after placement,-38.6,-237.8,-8.3,0,not run,71325,top_place.rst
+top_place_4,ars_top,global route after placement,-32.5,-32.5,-7.8,0,not run,71276,top_place.rst
