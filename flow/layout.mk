@@ -75,6 +75,7 @@ doc/img/$(1)_placed.png: $(BUILD)/$(1)/6_detail_place.odb flow/$(2)/picture.tcl
 	mkdir -p $$(@D)
 	LEF_FILES="$($(1)_LEFS)" IN_DEF=$(BUILD)/$(1)/6_detail_place.def OUT_PNG=$$@ \
 	  $$(call picture_run,flow/$(2)/picture.tcl,$(BUILD)/$(1)/logs/picture.log)
+	$$(call picture_shrink,$$@)
 endef
 
 $(eval $(call layout_level,ars_lane,lane))

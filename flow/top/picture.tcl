@@ -9,7 +9,7 @@ read_def $::env(IN_DEF)
 
 # The top's cells are below a pixel at this width, so the density map
 # shows where they lie.
-save_image -width 1600 \
+save_image -width 1000 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
