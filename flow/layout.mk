@@ -54,10 +54,10 @@ $(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/3_scan_swap.odb flow/$(2)/global
 $(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/4_global_place.odb flow/scan/stitch.tcl flow/scan/trace.tcl
 	@$$(call layout_run,$(1),$(2),flow/scan/stitch.tcl,5_scan_stitch,IN_DB=$$< OUT_DB=$$@ CHAIN_FILE=$(BUILD)/$(1)/scan_chains.txt)
 
-$(BUILD)/$(1)/6_detail_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb flow/$(2)/detail_place.tcl $(KIT_UPDATE)/dont_use.txt
+$(BUILD)/$(1)/6_detail_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb flow/$(2)/detail_place.tcl flow/constraints/$(1).sdc $(KIT_UPDATE)/dont_use.txt
 	@$$(call layout_run,$(1),$(2),flow/$(2)/detail_place.tcl,6_detail_place,IN_DB=$$< OUT_DB=$$@)
 
-$(BUILD)/$(1)/reports/place.log: $(BUILD)/$(1)/6_detail_place.odb flow/$(2)/report_place.tcl
+$(BUILD)/$(1)/reports/place.log: $(BUILD)/$(1)/6_detail_place.odb flow/$(2)/report_place.tcl flow/constraints/$(1).sdc
 	mkdir -p $$(@D)
 	@$$(call layout_run,$(1),$(2),flow/$(2)/report_place.tcl,report_place,IN_DB=$$<)
 	cp $(BUILD)/$(1)/logs/report_place.log $$@
