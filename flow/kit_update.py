@@ -328,7 +328,7 @@ def update_rules(source, target):
             if not resistance_table:
                 numbers[1] *= CAP_SCALE
             numbers[2] *= CAP_SCALE
-            line = " ".join(f"{n:g}" for n in numbers)
+            line = " ".join(f"{n:.7g}" for n in numbers)
             values += 1
         output.append(line)
     missing = [name for name, count in scaled_tables.items() if count == 0]
