@@ -59,7 +59,15 @@ Ports            Budget                                          Clock
                  ``src_ready``
 ``dst_*``        310 ps output delay                             ``clk``
 ``ahb_*``        1.25 ns input and output delay                  ``hclk``
+``scan_*``       280 ps input and output delay, 4 ns in mode     ``clk``,
+                 ``shift``                                       bit 67
+                                                                 ``hclk``
 ===============  ==============================================  =========
+
+Every input, the clocks and resets included, is driven by a
+``BUFx4_ASAP7_75t_R``, and every output drives 4 fF. The other budgets are the
+same in mode ``shift``. ``rst_n`` and ``hresetn`` are asynchronous and are
+bounded only by the core period on their way to the synchronizers.
 
 3. Swath slices
 ===============
@@ -267,6 +275,12 @@ two-entry skid buffer. ``row_ready`` reflects a captured ``row_go`` within 8
 edges. A read on the configuration bus returns ``cfg_rvalid`` with its data a
 fixed 4 edges after the lane captures the request. The configuration bus carries
 at most one access every 8 cycles.
+
+Every lane port, the scan ports and ``rst_n`` included, has 400 ps of input or
+output delay outside the lane, counted as at the top, and 4.5 ns in mode
+``shift``. The top's spine takes that share of the core period for its register
+and its wire to the lane's edge, and the lane keeps the rest for its port
+registers. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 4 fF.
 
 7.1 Lane addresses
 ------------------
