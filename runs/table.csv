@@ -5,3 +5,5 @@ top_place_1,ars_top,global route after placement,-147.4,-2069.3,-6.5,0,not run,7
 top_place_2,ars_top,global route after placement,-143.4,-1010.6,-8.2,0,not run,71311,top_place.rst
 top_place_3,ars_top,global route after placement,-38.6,-237.8,-8.3,0,not run,71325,top_place.rst
 top_place_4,ars_top,global route after placement,-32.5,-32.5,-7.8,0,not run,71276,top_place.rst
+synth_lane_trial,ars_lane,synthesis estimate,-17.0,not estimated,not timed,not placed,not run,10239,synthesis.rst
+synth_top,ars_top,synthesis estimate,1.0,not estimated,not timed,not placed,not run,2648,synthesis.rst
