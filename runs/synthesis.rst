@@ -50,8 +50,8 @@ drives through a gate::
 
 The groups in the following table need more than the period less 60 ps. The
 slack is at 689 ps with ideal clocks, first with wires by fan-out and no
-buffering (gatesyn), then without wires (OpenROAD), so the two bracket what
-layout will see.
+buffering (the synthesis report), then without wires (OpenROAD), so the two
+bracket what layout will see.
 
 =======================================================  =========  ========  =====
 Start and end (register words)                           By fanout  No wires  Paths
