@@ -23,7 +23,8 @@
   "macros": [
     {"name": "fakeram7_256x32", "model": "tb/models/fakeram7_256x32.sv"},
     {"name": "fakeram7_128x64", "model": "tb/models/fakeram7_128x64.sv"},
-    {"name": "fakeram_256x64", "model": "tb/models/fakeram_256x64.sv"}
+    {"name": "fakeram_256x64", "model": "tb/models/fakeram_256x64.sv"},
+    {"name": "ars_lane"}
   ],
   "platform": "asap7",
   "flow": {"config": "flow/top/settings.tcl", "sdc": ["flow/constraints/ars_top.sdc"]},
