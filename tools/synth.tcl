@@ -88,7 +88,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # ----------------------------------------------------------------------------
 
 file delete -force $out/stages
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 write_netlist $out/synth.v
 report_results > $out/results.txt
