@@ -20,6 +20,7 @@ module ars_lane_writer
   input  logic                 has_free,
   input  logic [1:0]           busy_tag,
   output logic                 alloc,
+  output logic                 alloc_strip,
   output logic                 alloc_tag,
   output logic [ROW_W-1:0]     alloc_row,
   output logic [3:0]           fill_bank,
@@ -61,11 +62,12 @@ module ars_lane_writer
   assign take     = in_valid && in_ready;
 
   // bank map requests
-  assign alloc      = take && need_bank;
-  assign alloc_tag  = in_strip_start ? !tag : tag;
-  assign alloc_row  = in_strip_start ? '0 : row;
-  assign fill_bank  = bank;
-  assign fill_abort = take && in_strip_start && !discard && beat != '0;
+  assign alloc       = take && need_bank;
+  assign alloc_strip = alloc && in_strip_start;
+  assign alloc_tag   = in_strip_start ? !tag : tag;
+  assign alloc_row   = in_strip_start ? '0 : row;
+  assign fill_bank   = bank;
+  assign fill_abort  = take && in_strip_start && !discard && beat != '0;
 
   // row position
   always_ff @(posedge clk) begin

@@ -23,6 +23,7 @@ module tb_lane_writer;
   logic                   has_free;
   logic [1:0]             busy_tag;
   logic                   alloc;
+  logic                   alloc_strip;
   logic                   alloc_tag;
   logic [ROW_W-1:0]       alloc_row;
   logic [3:0]             fill_bank;
@@ -49,6 +50,7 @@ module tb_lane_writer;
     .has_free      (has_free),
     .busy_tag      (busy_tag),
     .alloc         (alloc),
+    .alloc_strip   (alloc_strip),
     .alloc_tag     (alloc_tag),
     .alloc_row     (alloc_row),
     .fill_bank     (fill_bank),
@@ -200,7 +202,7 @@ module tb_lane_writer;
         first   = !drop && (in_strip_start || ref_beat == 0);
         pos     = in_strip_start ? 9'd0 : ref_beat;
 
-        if (alloc != first) begin
+        if (alloc != first || alloc_strip != (first && in_strip_start)) begin
           fail("alloc out of step");
         end
         if (fill_abort != (!drop && in_strip_start && ref_beat != 0)) begin
