@@ -315,12 +315,23 @@ beat until it is.
 
 The reader's side tracks the next output row to be issued (the go side) and the
 row being generated (the run side). ``row_ready`` is 1 when every row of the
-next output row's row set is full with the reader's tag. For a row that starts
+next output row's row set is full with the go side's tag. For a row that starts
 a strip the next row's parameters are the committed shadow set and the tag is
-the other one. When output row ``j`` starts, every bank of the reader's tag
-whose row is below ``max(0, B(j) + ROW_LO)`` is freed. Once the last slot of a
-strip's last row has passed, every bank of that strip's tag is freed. ``B(j)``
-never decreases within a strip, because ``DP`` of ``v`` must not be negative.
+the other one.
+
+At the first read slot of output row ``j`` (edge ``E + 20``), every full bank
+with row ``j``'s own tag whose row is below ``max(0, B(j) + ROW_LO)`` is freed.
+The release waits for that slot because the previous row may read its banks
+until edge ``E + 19``. Once the last slot of a strip's last row has passed,
+every full bank of that row's tag is freed and the tag is closed. A row that the
+writer completes under a closed tag, including one completed at that same edge,
+is freed instead of becoming full, because the renderer may deliver source rows
+beyond the last row set. The writer's next strip start with that tag opens it
+again.
+
+``B(j)`` never decreases within a strip and rises by at most 3 from one output
+row to the next, because the running row's set and the next row's set must fit
+in the twelve banks together. ``DP`` of ``v`` must therefore lie from 0 to 3.
 
 The protocol is checked in Murphi (``make model``, section 9.3).
 
