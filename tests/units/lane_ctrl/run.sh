@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../../.."
 
 BUILD=build/units/lane_ctrl
 SEED=${SEED:-1}
-BENCHES=${*:-"lane_writer lane_ctrl bank_map"}
+BENCHES=${*:-"lane_writer lane_ctrl bank_map lane"}
 
 passed=0
 failed=0

@@ -1,0 +1,21 @@
+rtl/ars_pkg.sv
+rtl/common/ars_skid.sv
+rtl/common/ars_clock_gate.sv
+rtl/common/ars_sram_256x32.sv
+rtl/common/ars_sram_128x64.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+tb/models/fakeram7_256x32.sv
+tb/models/fakeram7_128x64.sv
+rtl/lane/ars_position_gen.sv
+rtl/lane/ars_fetch.sv
+rtl/lane/ars_window.sv
+rtl/lane/ars_row_select.sv
+rtl/lane/ars_coef_table.sv
+rtl/lane/ars_interpolator.sv
+rtl/lane/ars_pixel_path.sv
+rtl/lane/ars_lane_writer.sv
+rtl/lane/ars_line_buffer.sv
+rtl/lane/ars_bank_map.sv
+rtl/lane/ars_lane_ctrl.sv
+rtl/lane/ars_lane.sv
+tests/units/lane_ctrl/tb_lane.sv
