@@ -136,11 +136,16 @@ module ars_bank_map
   // ==========================================================================
 
   // Within one tag every source row sits in one bank at most, so counting
-  // the full banks inside the set is enough.
+  // the full banks inside the set is enough. The count takes an edge of
+  // its own, and row_ready follows a change three edges later.
   logic [BANKS-1:0]   in_set;
   logic signed [11:0] set_rows;
   logic               set_empty;
   logic [3:0]         in_count;
+  logic [3:0]         count;
+  logic [3:0]         size;
+  logic               fits;
+  logic               empty;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
@@ -160,10 +165,17 @@ module ars_bank_map
   end
 
   always_ff @(posedge clk) begin
+    count <= in_count;
+    size  <= set_rows[3:0];
+    fits  <= set_rows[11:4] == '0;
+    empty <= set_empty;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       row_ready <= 1'b0;
     end else begin
-      row_ready <= set_empty || set_rows == 12'(in_count);
+      row_ready <= empty || (fits && size == count);
     end
   end
 
@@ -171,15 +183,21 @@ module ars_bank_map
   // Slot table of the running row
   // ==========================================================================
 
+  // The top of the slot window is registered, so that both bounds are
+  // plain compares and the table settles by E + 5.
+  localparam logic signed [11:0] LAST_SLOT = 12'(MAX_SPAN - 1);
+
+  logic signed [11:0]    window_hi;
   logic [BANKS-1:0]      slot_hit;
   logic [BANKS-1:0][3:0] slot_of;
 
   always_ff @(posedge clk) begin
+    window_hi <= run_lo + LAST_SLOT;
     for (int b = 0; b < BANKS; b++) begin
-      logic signed [11:0] offset;
-      offset = 12'(row[b]) - run_lo;
-      slot_hit[b] <= full[b] && tag[b] == run_tag && offset >= 0 && offset < 12'(MAX_SPAN);
-      slot_of[b]  <= offset[3:0];
+      logic signed [11:0] row_value;
+      row_value = 12'(row[b]);
+      slot_hit[b] <= full[b] && tag[b] == run_tag && row_value >= run_lo && row_value <= window_hi;
+      slot_of[b]  <= row[b][3:0] - run_lo[3:0];
     end
   end
 

@@ -227,8 +227,17 @@ module ars_lane_ctrl
   logic [COLS_W-5:0]  active_segments;
   logic [ROWS_W-1:0]  active_rows;
   logic               strip_go;
+  logic               strip_check;
 
   assign strip_go = row_go && row_go_strip;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      strip_check <= 1'b0;
+    end else begin
+      strip_check <= strip_go;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -245,9 +254,11 @@ module ars_lane_ctrl
   end
 
   // P0 and D0 go straight into the accumulators, so only the step values
-  // have active copies.
+  // have active copies. They load one edge after the strip's row_go, to
+  // keep their 240 enables off row_go's fan-out; the next row_go and any
+  // shadow write come many edges later.
   always_ff @(posedge clk) begin
-    if (strip_go) begin
+    if (strip_check) begin
       active_u_dp <= shadow_pos[U_DP];
       active_u_dd <= shadow_pos[U_DD];
       active_v_dp <= shadow_pos[V_DP];
@@ -259,12 +270,19 @@ module ars_lane_ctrl
 
   // go side: P of v for the next row to be issued
   logic [POS_W-1:0]  go_v_p;
+  logic [POS_W-1:0]  shadow_v_p1;
   logic [ROWS_W-1:0] go_count;
   logic              go_strip_next;
 
+  // The second row's P of a committed strip is summed ahead, so that
+  // row_go only selects and the go-side adder has a cycle of its own.
+  always_ff @(posedge clk) begin
+    shadow_v_p1 <= shadow_pos[V_P0] + shadow_pos[V_DP];
+  end
+
   always_ff @(posedge clk) begin
     if (strip_go) begin
-      go_v_p <= shadow_pos[V_P0] + shadow_pos[V_DP];
+      go_v_p <= shadow_v_p1;
     end else if (row_go) begin
       go_v_p <= go_v_p + active_v_dp;
     end
@@ -347,7 +365,6 @@ module ars_lane_ctrl
   localparam logic signed [5:0] ROW_LO_MAX  = 6'(-LEFT);
   localparam logic signed [5:0] ROW_HI_MIN  = 6'(RIGHT);
 
-  logic              strip_check;
   logic              span_bad;
   logic signed [6:0] span_diff;
 
@@ -356,13 +373,6 @@ module ars_lane_ctrl
                   || active_row_lo > ROW_LO_MAX
                   || active_row_hi < ROW_HI_MIN;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      strip_check <= 1'b0;
-    end else begin
-      strip_check <= strip_go;
-    end
-  end
 
   // ==========================================================================
   // Row sequencing

@@ -77,9 +77,9 @@ module ars_lane_writer
       tag     <= 1'b0;
       row     <= '0;
     end else if (take && !drop) begin
-      beat <= beat_pos + 9'd1;
+      beat <= in_strip_start ? 9'd1 : beat + 9'd1;
       if (alloc) begin
-        row <= alloc_row + 1'b1;
+        row <= in_strip_start ? ROW_W'(1) : row + 1'b1;
       end
       if (in_strip_start) begin
         discard <= 1'b0;

@@ -202,7 +202,7 @@ module tb_bank_map;
         if (now_ready != ready_ref) begin
           ready_ref     = now_ready;
           ready_changed = edge_count;
-        end else if (edge_count - ready_changed > 3 && row_ready != ready_ref) begin
+        end else if (edge_count - ready_changed > 4 && row_ready != ready_ref) begin
           fail($sformatf("row_ready %0b for set %0d..%0d", row_ready, next_lo, next_hi));
         end
       end

@@ -260,8 +260,8 @@ module tb_lane;
 
     go = (edge_count + 16) & ~15;
     issue_row(go, 1'b1);
-    wait_edge(go + 8);
-    expect_ready(1'b0, "8 edges after row_go, row 10 missing");
+    wait_edge(go + 7);
+    expect_ready(1'b0, "in the cycle ending at E + 8, row 10 missing");
     send_row(10);
     send_row(11);
     wait_edge(edge_count + 8);
@@ -270,8 +270,8 @@ module tb_lane;
     // last row of the strip, then the next strip's set has no rows yet
     go = (edge_count + 16) & ~15;
     issue_row(go, 1'b0);
-    wait_edge(go + 8);
-    expect_ready(1'b0, "after the strip's last row_go");
+    wait_edge(go + 7);
+    expect_ready(1'b0, "in the cycle ending at E + 8 after the strip's last row_go");
     wait_edge(go + 80);
 
     if (rows_seen != ROWS || pixels_seen != ROWS * COLS) begin
