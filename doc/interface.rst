@@ -90,7 +90,8 @@ all four slices must restart at the same strip. The lane discards beats until
 it sees ``src_strip_start``, and sets ``INPUT_ERR`` for each beat that it
 discards. A ``src_row_start`` that does not fall on beat 0 of a row, a missing
 one, or a ``src_strip_start`` without ``src_row_start`` also sets
-``INPUT_ERR``. Only ``src_strip_start`` realigns the writer.
+``INPUT_ERR``. Only ``src_strip_start`` realigns the writer. A strip start that
+arrives inside a row ends that row, and the row's beats are dropped.
 
 4. Output pixels
 ================

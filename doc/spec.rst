@@ -341,7 +341,8 @@ The protocol is checked in Murphi (``make model``, section 9.3).
 The lane keeps a two-entry delta queue. Each delta captured from the
 correction bus is appended. At pixel ``16k`` of a row, for ``k`` below
 ``R / 16``, the head is removed and applied to both axes. A segment number that
-is not ``k``, or an empty queue, sets ``CORR_ERR`` and applies zero.
+is not ``k``, or an empty queue, sets ``CORR_ERR`` and applies zero. A delta
+that finds both entries held is dropped.
 
 5. Top level
 ============
