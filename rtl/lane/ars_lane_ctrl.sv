@@ -71,28 +71,28 @@ module ars_lane_ctrl
   // Configuration registers
   // ==========================================================================
 
-  localparam int NUM_POS    = 10;
-  localparam int U_P0       = 0;
-  localparam int U_DP       = 1;
-  localparam int U_D0       = 2;
-  localparam int U_DD       = 3;
-  localparam int U_A        = 4;
-  localparam int V_P0       = 5;
-  localparam int V_DP       = 6;
-  localparam int V_D0       = 7;
-  localparam int V_DD       = 8;
-  localparam int V_A        = 9;
+  localparam int NUM_POS      = 10;
+  localparam int U_P0         = 0;
+  localparam int U_DP         = 1;
+  localparam int U_D0         = 2;
+  localparam int U_DD         = 3;
+  localparam int U_A          = 4;
+  localparam int V_P0         = 5;
+  localparam int V_DP         = 6;
+  localparam int V_D0         = 7;
+  localparam int V_DD         = 8;
+  localparam int V_A          = 9;
 
   localparam int ADDR_ROWSPAN = 20;
   localparam int ADDR_STATUS  = 21;
   localparam int ADDR_GEOM    = 22;
 
-  localparam int FLAG_CFG    = 0;
-  localparam int FLAG_ROW    = 1;
-  localparam int FLAG_WINDOW = 2;
-  localparam int FLAG_SWATH  = 3;
-  localparam int FLAG_INPUT  = 4;
-  localparam int FLAG_CORR   = 5;
+  localparam int FLAG_CFG     = 0;
+  localparam int FLAG_ROW     = 1;
+  localparam int FLAG_WINDOW  = 2;
+  localparam int FLAG_SWATH   = 3;
+  localparam int FLAG_INPUT   = 4;
+  localparam int FLAG_CORR    = 5;
 
   logic [POS_W-1:0]   shadow_pos [NUM_POS];
   logic signed [5:0]  shadow_row_lo;
@@ -372,7 +372,6 @@ module ars_lane_ctrl
   assign span_bad  = span_diff >= SPAN_LIMIT
                   || active_row_lo > ROW_LO_MAX
                   || active_row_hi < ROW_HI_MIN;
-
 
   // ==========================================================================
   // Row sequencing
