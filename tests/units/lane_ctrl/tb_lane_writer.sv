@@ -272,7 +272,8 @@ module tb_lane_writer;
       accepted = in_ready;
       ready_low += int'(!in_ready);
     end
-    @(negedge clk);
+    @(posedge clk);
+    #1;
     in_valid = 1'b0;
   endtask
 
