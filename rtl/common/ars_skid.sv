@@ -45,13 +45,16 @@ module ars_skid #(
   end
 
   // data
+  // The data registers load without looking at in_valid, so the input pin
+  // drives only the occupancy flops. A word loaded without a beat is never
+  // marked valid.
   always_ff @(posedge clk) begin
     if (give) begin
       main_data <= side_full ? side_data : in_data;
-    end else if (take && !main_full) begin
+    end else if (!main_full) begin
       main_data <= in_data;
     end
-    if (take && main_full && !give) begin
+    if (main_full && !give && !side_full) begin
       side_data <= in_data;
     end
   end
