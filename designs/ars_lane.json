@@ -14,7 +14,7 @@
     "inc": [],
     "data": ["tb/vectors"],
     "timescale": "1ns/1ps",
-    "seconds": null,
+    "seconds": 5,
     "plusargs": ["+test=workload", "+test=strips", "+test=slow_slice", "+test=extremes", "+test=errors",
                  "+test=ahb", "+test=reset_core", "+test=reset_fabric", "+test=reset_min"]
   },
