@@ -52,6 +52,39 @@ Chain wire          not measured  11,170 um
 ==================  ============  ============
 
 The global route used 18.5% of the M2 to M6 tracks, and its tightest area was
-at 103% of what detailed routing can fill. Hold is judged with ideal clocks
-and no hold repair, so it stays open until the clock tree is built. No router
-DRC has run yet, and the official lane netlist is still to be placed.
+at 103% of what detailed routing can fill.
+
+Lane netlist
+============
+
+Run 3 placed the lane's own synthesis with the same flow: 35,063 cells, 6,626
+registers, 221 clock gates. The core is 148.34 x 108.81 um at 62.9%, and 67.8%
+once placed. The scan swap kept the two reset flops off the chains and tied 207
+inferred gates to ``scan_en``. Sixteen chains of 414 flops run 11,260 um in all,
+and ``scan_en`` drives 15 buffers over 289.
+
+The following table gives its figures.
+
+==================  ============
+Figure              Run 3
+==================  ============
+WNS                 +6.5 ps
+TNS                 0.0 ps
+Hold, ideal clock   -8.1 ps
+Overflow            0
+Cell area           10,943 um2
+SLVT share          14.2%
+==================  ============
+
+The worst path is the window's column shift into the row select::
+
+    u_pixel_path.u_window.bank_pixels[56] -> u_row_select.tap_pixels[200]    +6.5 ps
+
+The global route used 18.3% of the tracks. Its first routes overflowed 5,218
+tracks and the later rounds cleared them. The tightest area is at the foot of
+the channel between banks 6 and 7, at 116% of what detailed routing can fill,
+with 1.9% of the die above 100%. The early sign-off run passed the tap rule on
+all 37,419 cells.
+
+Hold is judged with ideal clocks and no hold repair, so it stays open until
+the clock tree is built. No router DRC has run yet.

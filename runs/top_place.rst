@@ -65,4 +65,43 @@ The one path left is logic, a decrement and compare of the row scheduler::
 The global route's tightest areas lie along the lanes' north edges, where the
 lane pins meet the spine, at 115% to 117% of what detailed routing can fill
 over about 1% of the die. Its first routes overflowed there and the later
-rounds cleared it. Hold waits for the clock tree, and no router DRC has run.
+rounds cleared it.
+
+Top netlist
+===========
+
+Run 5 placed the top's synthesis at high effort (7,736 cells) around the
+abstract of the lane's own netlist. The core is 634.45 x 176.85 um at 61.9%,
+with a 65.9 um spine. The scan swap kept the six flops of the three reset
+synchronizers off the chains, and 52 flops that take data from the other clock
+are kept off the chain ends. Three chains of 888 flops on ``clk`` and one of
+111 on ``hclk`` run 4,500 um in all. Global placement held 94 port registers at
+their pins.
+
+The following table gives its figures.
+
+==================  ============
+Figure              Run 5
+==================  ============
+WNS                 -44.7 ps
+TNS                 -75.9 ps
+Hold, ideal clock   -8.3 ps
+Overflow            0
+Cell area           69,962 um2
+Track use           3.29%
+==================  ============
+
+Two endpoints miss, both copies of one configuration write bit for the lanes
+far from the shared register::
+
+    u_cfg_bus.out_wdata[53] -> u_cfg_bus.cfg_wdata[245]    -44.7 ps
+    u_cfg_bus.out_wdata[53] -> u_cfg_bus.cfg_wdata[181]    -31.3 ps
+
+Placement's own estimate read +67.0 ps for the same layout. A setup repair with
+the global route's parasitics, tried on a copy and not kept, inserted 29
+buffers and resized 281 cells and left +87.5 ps, so the repair after global
+routing is expected to close these. The early sign-off run passed the tap rule
+on all 8,800 cells.
+
+Paths into and out of the lanes wait for the lane's timing views. Hold waits for
+the clock tree, and no router DRC has run.
