@@ -476,11 +476,11 @@ middle of the north edge.
 
 The four lanes stand side by side along the south of the core, lane 0 at the
 west, with channels of at most 12 um between them (10.8 um in the layout). The
-top's own logic lies in a spine along the north edge, which carries the
-AHB-Lite pins and the test pins. The lane row sets the core's width, and the
-spine takes the height that the utilization of section 8.2 leaves above the
-lanes. With the synthesized sizes that is about 67 um, less than the 88 um
-that the first cell estimates gave. The 64 slice bits enter at the spine's west end and the 40 pixel
+top's own logic lies in a spine along the north edge, which carries the AHB-Lite
+pins and the test pins. The lane row sets the core's width, and the spine takes
+the height that the utilization of section 8.2 leaves above the lanes. With the
+synthesized sizes that is about 66 um, less than the 88 um that the first cell
+estimates gave. The 64 slice bits enter at the spine's west end and the 40 pixel
 bits leave at its east end, so they run west to east past the lanes in the
 spine, pipelined by registers placed along it. The correction tables, the
 correction sequencer and the row scheduler lie at the middle of the spine, so
