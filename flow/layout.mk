@@ -91,10 +91,12 @@ $(LANE_LEF): $(BUILD)/ars_lane/6_detail_place.odb flow/lane/abstract.tcl
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: place-lane place-top place-report check-floorplan layout-pictures
+.PHONY: lane-place top-place place-report check-lane check-top check-floorplan layout-pictures
 
-place-lane: $(BUILD)/ars_lane/6_detail_place.odb $(LANE_LEF)
-place-top: $(BUILD)/ars_top/6_detail_place.odb
+lane-place: $(BUILD)/ars_lane/6_detail_place.odb $(LANE_LEF)
+top-place: $(BUILD)/ars_top/6_detail_place.odb
 place-report: $(BUILD)/ars_lane/reports/place.log $(BUILD)/ars_top/reports/place.log
-check-floorplan: $(BUILD)/ars_lane/floorplan_check.txt $(BUILD)/ars_top/floorplan_check.txt
+check-lane: $(BUILD)/ars_lane/floorplan_check.txt
+check-top: $(BUILD)/ars_top/floorplan_check.txt
+check-floorplan: check-lane check-top
 layout-pictures: doc/img/ars_lane_placed.png doc/img/ars_top_placed.png
