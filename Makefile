@@ -32,7 +32,7 @@ ars_top_CLOCKS      := clk hclk
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: kit-update synth-lane synth-top equiv-lane equiv-top sdc-lane sdc-top model
+.PHONY: ci kit-update synth-lane synth-top equiv-lane equiv-top sdc-lane sdc-top model
 
 kit-update: $(KIT_UPDATE)/dont_use.txt
 
@@ -49,6 +49,9 @@ sdc-lane: $(BUILD)/ars_lane/sdc_func.log $(BUILD)/ars_lane/sdc_shift.log
 sdc-top: $(BUILD)/ars_top/sdc_func.log $(BUILD)/ars_top/sdc_shift.log
 
 model: ; $(MAKE) -C model/murphi
+
+# the test command of the README
+ci: ; flow/ci.sh
 
 # ----------------------------------------------------------------------------
 # Constraints read on the synthesized netlists

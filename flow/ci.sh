@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : continuous-integration steps and their tally
+# ============================================================================
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== ${name}"
+  local started=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- ${name}: pass ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "--- ${name}: FAIL ($((SECONDS - started)) s)"
+  fi
+}
+
+# function
+step model_tests     python3 -m pytest -q model/tests
+step lock            signoff lock
+step bench_lane      signoff run signoff/ars_lane.toml --only lock,design,bench --out build/signoff-ci/ars_lane
+step bench_top       signoff run signoff/ars_top.toml --only lock,design,bench --out build/signoff-ci/ars_top
+
+# layout at full size
+step layout_lane     make -s lane-place
+step early_lane      signoff run signoff/ars_lane.toml --early build/ars_lane/6_detail_place.def --out build/signoff-ci/ars_lane.early
+step floorplan_lane  make -s check-lane
+step layout_top      make -s top-place
+step early_top       signoff run signoff/ars_top.toml --early build/ars_top/6_detail_place.def --out build/signoff-ci/ars_top.early
+step floorplan_top   make -s check-top
+
+echo
+if [ "${failed}" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: ${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
