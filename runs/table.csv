@@ -6,6 +6,7 @@ top_place_2,ars_top,global route after placement,-143.4,-1010.6,-8.2,0,not run,7
 top_place_3,ars_top,global route after placement,-38.6,-237.8,-8.3,0,not run,71325,top_place.rst
 top_place_4,ars_top,global route after placement,-32.5,-32.5,-7.8,0,not run,71276,top_place.rst
 synth_lane_trial,ars_lane,synthesis estimate,-17.0,not estimated,not timed,not placed,not run,10239,synthesis.rst
-synth_top,ars_top,synthesis estimate,1.0,not estimated,not timed,not placed,not run,2648,synthesis.rst
+synth_lane,ars_lane,synthesis estimate,-16.0,not estimated,not timed,not placed,not run,10035,synthesis.rst
+synth_top,ars_top,synthesis estimate,0.0,not estimated,not timed,not placed,not run,2642,synthesis.rst
 lane_place_3,ars_lane,global route after placement,6.5,0.0,-8.1,0,not run,10943,lane_place.rst
 top_place_5,ars_top,global route after placement,-44.7,-75.9,-8.3,0,not run,69962,top_place.rst
