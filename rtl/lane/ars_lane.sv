@@ -50,13 +50,16 @@ module ars_lane
   // ==========================================================================
 
   logic [1:0] rst_pipe;
+  logic       reset_bypass;
   logic       rst;
 
   always_ff @(posedge clk) begin
     rst_pipe <= {rst_pipe[0], !rst_n};
   end
 
-  assign rst = test_mode ? !rst_n : rst_pipe[1];
+  // Test bypass as its own gate, so that case analysis on test_mode cuts it.
+  assign reset_bypass = test_mode && !rst_n;
+  assign rst          = reset_bypass || (!test_mode && rst_pipe[1]);
 
   // The chains are stitched by the flow.
   assign scan_out = '0;

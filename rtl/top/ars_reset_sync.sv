@@ -10,6 +10,7 @@ module ars_reset_sync (
 );
 
   logic synced_n;
+  logic bypass;
 
   ars_sync2 u_sync (
     .clk(clk),
@@ -17,7 +18,9 @@ module ars_reset_sync (
     .q  (synced_n)
   );
 
-  // test bypass
-  assign rst = test_mode ? !rst_n : !synced_n;
+  // Test bypass. Written as its own gate so that case analysis on
+  // test_mode cuts the pin's path; a merged mux cell would keep it.
+  assign bypass = test_mode && !rst_n;
+  assign rst    = bypass || (!test_mode && !synced_n);
 
 endmodule
