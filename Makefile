@@ -82,3 +82,4 @@ $(foreach level,ars_lane ars_top,$(foreach mode,func shift,$(eval $(call sdc_che
 include tools/tools.mk
 -include flow/layout.mk
 -include tb/bench.mk
+-include flow/checks.mk

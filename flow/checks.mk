@@ -1,0 +1,173 @@
+# ============================================================================
+# checks.mk : project checks beyond the sign-off command
+# ============================================================================
+
+# Every check reads what the flow has already built and never starts a
+# layout or synthesis run, so a missing input fails the check as not run.
+# The variables set with ?= below take another input, such as a damaged
+# copy that shows the check failing.
+
+CHECKS_DIR   := $(BUILD)/checks
+CHECK_LEVELS := ars_lane ars_top
+CHECK_NAMES  := slvt whatif scan reset latency
+
+# $(1) check name, $(2) input file
+need_input = test -f $(2) || { echo "$(1): not run, $(2) is missing"; exit 1; }
+
+# A routed level's DEF once it exists, else the placed one.
+level_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/6_detail_place.def)
+
+.PHONY: checks $(foreach name,$(CHECK_NAMES),check-$(name)) \
+        $(foreach name,slvt whatif scan reset,$(foreach level,$(CHECK_LEVELS),check-$(name)-$(level)))
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+define slvt_check
+SLVT_DEF_$(1) ?= $(call level_def,$(1))
+
+check-slvt-$(1):
+	@$$(call need_input,slvt $(1),$$(SLVT_DEF_$(1)))
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@python3 flow/checks/slvt_share.py --level $(1) --def $$(SLVT_DEF_$(1)) > $(CHECKS_DIR)/$(1)/slvt.txt; \
+	  status=$$$$?; tail -n 1 $(CHECKS_DIR)/$(1)/slvt.txt; exit $$$$status
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call slvt_check,$(level))))
+
+check-slvt: $(foreach level,$(CHECK_LEVELS),check-slvt-$(level))
+
+# ----------------------------------------------------------------------------
+# Late kit update, what-if timing of the placed levels
+# ----------------------------------------------------------------------------
+
+define whatif_check
+WHATIF_DB_$(1) ?= $(BUILD)/$(1)/6_detail_place.odb
+
+check-whatif-$(1):
+	@$$(call need_input,kit what-if $(1),$$(WHATIF_DB_$(1)))
+	@$$(call need_input,kit what-if $(1),$(KIT_UPDATE)/dont_use.tcl)
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@$$(call layout_env,$(1),$(2)) IN_DB=$$(WHATIF_DB_$(1)) \
+	  $$(call router_run,flow/checks/kit_whatif.tcl,$(CHECKS_DIR)/$(1)/kit_whatif.log) > /dev/null; \
+	  grep '^kit what-if' $(CHECKS_DIR)/$(1)/kit_whatif.log \
+	  || echo "kit what-if $(1): FAIL, no verdict in $(CHECKS_DIR)/$(1)/kit_whatif.log"; \
+	  grep -q '^kit what-if $(1): pass' $(CHECKS_DIR)/$(1)/kit_whatif.log
+endef
+
+$(eval $(call whatif_check,ars_lane,lane))
+$(eval $(call whatif_check,ars_top,top))
+
+check-whatif: $(foreach level,$(CHECK_LEVELS),check-whatif-$(level))
+
+# ----------------------------------------------------------------------------
+# Scan shift of the stitched netlists
+# ----------------------------------------------------------------------------
+
+# The cells' models come from the slow Liberty files of every flavor. The
+# clock gate, which Liberty leaves without a function, and the SRAMs take
+# the bench's own models. At the top the lanes run as their RTL, whose scan
+# outputs are tied low, so only the top's own chains are flushed there.
+SCAN_CELLS          := $(CHECKS_DIR)/cells/cells.v
+ars_lane_SCAN_MODELS = tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_128x64.sv
+ars_top_SCAN_MODELS  = $(ars_lane_SCAN_MODELS) tb/models/fakeram_256x64.sv $(ars_lane_RTL)
+
+$(SCAN_CELLS): $(CELL_LIBS)
+	mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(CELL_LIBS); write_verilog -noattr $@.tmp" > $(@D)/yosys.log 2>&1 \
+	  || { tail -5 $(@D)/yosys.log; exit 1; }
+	mv $@.tmp $@
+
+# A netlist given as SCAN_NETLIST_<level> is flushed in place of the one
+# written from the stitched database.
+define scan_check
+SCAN_NETLIST_$(1) ?= $(CHECKS_DIR)/$(1)/scan_netlist.v
+SCAN_DIR_$(1)     ?= $(CHECKS_DIR)/$(1)/scan
+
+check-scan-$(1): $(SCAN_CELLS)
+	@$$(call need_input,scan $(1),$(BUILD)/$(1)/scan_chains.txt)
+	@$$(call need_input,scan $(1),$(BUILD)/$(1)/6_detail_place.odb)
+	@mkdir -p $(CHECKS_DIR)/$(1) $$(SCAN_DIR_$(1))
+	@if [ "$$(SCAN_NETLIST_$(1))" = "$(CHECKS_DIR)/$(1)/scan_netlist.v" ]; then \
+	  IN_DB=$(BUILD)/$(1)/6_detail_place.odb OUT_NETLIST=$$(SCAN_NETLIST_$(1)) \
+	    $$(call router_run,flow/checks/write_netlist.tcl,$(CHECKS_DIR)/$(1)/write_netlist.log) > /dev/null \
+	  || { echo "scan $(1): not run, no netlist from the stitched database"; exit 1; }; fi
+	@python3 flow/checks/scan_bench.py --level $(1) --chains $(BUILD)/$(1)/scan_chains.txt \
+	  --netlist $$(SCAN_NETLIST_$(1)) --models $(SCAN_CELLS) $$($(1)_SCAN_MODELS) --out $$(SCAN_DIR_$(1)) > /dev/null \
+	  || { echo "scan $(1): not run, no bench"; exit 1; }
+	@rm -rf $$(SCAN_DIR_$(1))/obj
+	@$$(call verilate,--binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+	  --x-initial unique --x-assign unique --top-module tb_scan -Mdir $$(SCAN_DIR_$(1))/obj -o tb_scan \
+	  $$(SCAN_DIR_$(1))/tb_scan.sv $$(SCAN_DIR_$(1))/physical_cells.v $$(SCAN_NETLIST_$(1)) \
+	  $(SCAN_CELLS) $$($(1)_SCAN_MODELS)) > $$(SCAN_DIR_$(1))/build.log 2>&1 \
+	  || { grep -m 5 -i error $$(SCAN_DIR_$(1))/build.log; echo "scan $(1): not run, the bench did not build"; exit 1; }
+	@$$(SCAN_DIR_$(1))/obj/tb_scan +verilator+rand+reset+2 > $$(SCAN_DIR_$(1))/run.log 2>&1; \
+	  grep -m 20 '^scan $(1): chain' $$(SCAN_DIR_$(1))/run.log; \
+	  grep '^scan $(1): ' $$(SCAN_DIR_$(1))/run.log | tail -n 1 \
+	  || echo "scan $(1): FAIL, no verdict in $$(SCAN_DIR_$(1))/run.log"; \
+	  grep -q '^scan $(1): pass' $$(SCAN_DIR_$(1))/run.log
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_check,$(level))))
+
+check-scan: $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
+
+# ----------------------------------------------------------------------------
+# Reset from an all-unknown start, RTL in four states
+# ----------------------------------------------------------------------------
+
+ars_lane_RESET_SOURCES = rtl/ars_pkg.sv $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv)) \
+                         tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_128x64.sv \
+                         tests/reset/tb_reset_lane.sv
+ars_top_RESET_SOURCES  = rtl/ars_pkg.sv $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)) \
+                         $(sort $(wildcard tb/models/*.sv)) tests/reset/tb_reset_top.sv
+ars_lane_RESET_BENCH  := tb_reset_lane
+ars_top_RESET_BENCH   := tb_reset_top
+
+define reset_check
+check-reset-$(1):
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@printf '%s\n' $$($(1)_RESET_SOURCES) > $(CHECKS_DIR)/$(1)/reset.f
+	@$$(call simulate,$(CHECKS_DIR)/$(1)/reset.f,$$($(1)_RESET_BENCH),1) > $(CHECKS_DIR)/$(1)/reset.log 2>&1; \
+	  grep -m 10 'unknown:' $(CHECKS_DIR)/$(1)/reset.log; \
+	  grep '^reset $(1): ' $(CHECKS_DIR)/$(1)/reset.log \
+	  || echo "reset $(1): FAIL, no verdict in $(CHECKS_DIR)/$(1)/reset.log"; \
+	  grep -q '^reset $(1): pass' $(CHECKS_DIR)/$(1)/reset.log
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call reset_check,$(level))))
+
+check-reset: $(foreach level,$(CHECK_LEVELS),check-reset-$(level))
+
+# ----------------------------------------------------------------------------
+# Line-buffer read to east edge latency, on the bench's strips run
+# ----------------------------------------------------------------------------
+
+LATENCY_TEST := strips
+
+check-latency:
+	@mkdir -p $(CHECKS_DIR)/latency
+	@printf '%s\n' $(BENCH_SOURCES) tests/latency/ars_latency_check.sv > $(CHECKS_DIR)/latency/latency.f
+	@$(call simulate,$(CHECKS_DIR)/latency/latency.f,ars_tb,1) +test=$(LATENCY_TEST) +period_ns=$(BENCH_PERIOD) \
+	  > $(CHECKS_DIR)/latency/latency.log 2>&1; \
+	  grep -m 10 'lane [0-9], edge' $(CHECKS_DIR)/latency/latency.log; \
+	  grep -x 'BENCH PASS' $(CHECKS_DIR)/latency/latency.log > /dev/null \
+	  || echo "latency: FAIL, the bench's $(LATENCY_TEST) run did not pass"; \
+	  grep '^latency: ' $(CHECKS_DIR)/latency/latency.log \
+	  || echo "latency: FAIL, no verdict in $(CHECKS_DIR)/latency/latency.log"; \
+	  grep -qx 'BENCH PASS' $(CHECKS_DIR)/latency/latency.log && grep -q '^latency: pass' $(CHECKS_DIR)/latency/latency.log
+
+# ----------------------------------------------------------------------------
+# All checks, each with its wall time
+# ----------------------------------------------------------------------------
+
+checks:
+	@failed=""; \
+	for name in $(foreach name,slvt whatif scan reset,$(foreach level,$(CHECK_LEVELS),$(name)-$(level))) latency; do \
+	  started=$$(date +%s.%N); \
+	  $(MAKE) -s --no-print-directory check-$$name || failed="$$failed $$name"; \
+	  printf '  %-22s %6.1f s\n' check-$$name $$(echo "$$(date +%s.%N) - $$started" | bc); \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
+	echo "checks: pass"
