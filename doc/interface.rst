@@ -101,8 +101,9 @@ the comparator must take every such cycle. ``dst_row_start`` marks the first
 pixel of each output row and ``dst_strip_start`` the first pixel of a strip's
 first row. An output row is ``COLS`` consecutive valid cycles. Rows follow one
 another with no gap when their source rows are present. Each output pixel leaves
-the east edge 15 cycles after the line-buffer read of its data, the same for
-every lane and every row.
+the east edge 15 cycles after its read slot (specification, section 4.2), the
+same for every lane and every row. Its words may have been read earlier, as
+early as two slots before the first read slot of its row.
 
 5. Register map
 ===============
