@@ -14,8 +14,11 @@ CHECK_NAMES  := slvt whatif scan reset latency
 # $(1) check name, $(2) input file
 need_input = test -f $(2) || { echo "$(1): not run, $(2) is missing"; exit 1; }
 
-# A routed level's DEF once it exists, else the placed one.
+# A routed level's DEF once it exists, else the placed one, and the latest
+# database after the chains are stitched.
 level_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/6_detail_place.def)
+level_db  = $(firstword $(wildcard $(foreach stage,10_final 9_detail_route 8_global_route 7_cts,$(BUILD)/$(1)/$(stage).odb)) \
+              $(BUILD)/$(1)/6_detail_place.odb)
 
 .PHONY: checks $(foreach name,$(CHECK_NAMES),check-$(name)) \
         $(foreach name,slvt whatif scan reset,$(foreach level,$(CHECK_LEVELS),check-$(name)-$(level)))
@@ -82,15 +85,17 @@ $(SCAN_CELLS): $(CELL_LIBS)
 # A netlist given as SCAN_NETLIST_<level> is flushed in place of the one
 # written from the stitched database.
 define scan_check
+SCAN_DB_$(1)      ?= $(call level_db,$(1))
 SCAN_NETLIST_$(1) ?= $(CHECKS_DIR)/$(1)/scan_netlist.v
 SCAN_DIR_$(1)     ?= $(CHECKS_DIR)/$(1)/scan
 
 check-scan-$(1): $(SCAN_CELLS)
 	@$$(call need_input,scan $(1),$(BUILD)/$(1)/scan_chains.txt)
-	@$$(call need_input,scan $(1),$(BUILD)/$(1)/6_detail_place.odb)
+	@$$(call need_input,scan $(1),$$(SCAN_DB_$(1)))
 	@mkdir -p $(CHECKS_DIR)/$(1) $$(SCAN_DIR_$(1))
 	@if [ "$$(SCAN_NETLIST_$(1))" = "$(CHECKS_DIR)/$(1)/scan_netlist.v" ]; then \
-	  IN_DB=$(BUILD)/$(1)/6_detail_place.odb OUT_NETLIST=$$(SCAN_NETLIST_$(1)) \
+	  echo "  netlist of $$(SCAN_DB_$(1))"; \
+	  IN_DB=$$(SCAN_DB_$(1)) OUT_NETLIST=$$(SCAN_NETLIST_$(1)) \
 	    $$(call router_run,flow/checks/write_netlist.tcl,$(CHECKS_DIR)/$(1)/write_netlist.log) > /dev/null \
 	  || { echo "scan $(1): not run, no netlist from the stitched database"; exit 1; }; fi
 	@python3 flow/checks/scan_bench.py --level $(1) --chains $(BUILD)/$(1)/scan_chains.txt \
