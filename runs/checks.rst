@@ -26,9 +26,9 @@ Target                 Check
 ``check-whatif-*``     the placed level timed with the late kit update's
                        don't-use list and RC, no barred cell and no negative
                        setup slack
-``check-scan-*``       every chain of the stitched netlist flushed in mode
-                       ``shift``, each flop's output compared after every shift
-                       and each pattern bit at its scan output
+``check-scan-*``       every chain of the latest netlist after stitching flushed
+                       in mode ``shift``, each flop's output compared after
+                       every shift and each pattern bit at its scan output
 ``check-reset-*``      the RTL in four states from an all-unknown start, reset
                        for 32 ``clk`` cycles, control outputs known at the end
                        of the reset and for 64 cycles after it
@@ -43,24 +43,25 @@ their RTL. The lanes' chains are flushed at the lane's own level.
 Results
 =======
 
-The results on the current placed levels are given in the following table,
-with the wall times of one run on 4 threads.
+The results on the current levels are given in the following table, with the
+wall times of one run on 4 threads. The lane was read from its final database
+and DEF, the top from its detailed placement.
 
 =========================  ========  ===================================================  ========
 Check                      Verdict   Figure                                               Time
 =========================  ========  ===================================================  ========
-``check-slvt-ars_lane``    pass      12.6% of 36,586 cells                                0.2 s
+``check-slvt-ars_lane``    pass      12.8% of 39,255 cells                                0.4 s
 ``check-slvt-ars_top``     pass      0.2% of 8,561 cells                                  0.2 s
-``check-whatif-ars_lane``  pass      WNS +4.9 ps, no barred cell                          1.9 s
+``check-whatif-ars_lane``  pass      WNS +4.9 ps, no barred cell                          1.6 s
 ``check-whatif-ars_top``   pass      WNS +24.4 ps, no barred cell                         1.6 s
-``check-scan-ars_lane``    pass      16 chains of 414 flops                               4.2 s
-``check-scan-ars_top``     pass      3 chains of 888 flops, 1 of 111                      2.0 s
+``check-scan-ars_lane``    pass      16 chains of 414 flops                               5.6 s
+``check-scan-ars_top``     pass      3 chains of 888 flops, 1 of 111                      2.2 s
 ``check-reset-ars_lane``   pass      65 samples                                           < 0.1 s
 ``check-reset-ars_top``    pass      82 samples                                           < 0.1 s
-``check-latency``          pass      6,656 pixels a lane, 24 rows, 4 strips               1.1 s
+``check-latency``          pass      6,656 pixels a lane, 24 rows, 4 strips               1.4 s
 =========================  ========  ===================================================  ========
 
-``make checks`` took 11.4 s in all. The bench's own ``strips`` run passes with
+``make checks`` took 13.2 s in all. The bench's own ``strips`` run passes with
 a fourth pixel stage too, so the latency is checked by this probe alone.
 
 Failing runs
@@ -88,6 +89,5 @@ Not checked
 
 The scan check runs in two states with a random start, so an unknown value
 on a chain is seen only as a wrong bit. The reset check holds every other
-input idle and leaves ``test_mode`` at 0. The what-if check times the slow
-corner in mode ``func`` only, and the scan and what-if checks read the
-detailed placement until the routed stages are added to them.
+input idle and leaves ``test_mode`` at 0. The what-if check times the placed
+levels at the slow corner in mode ``func`` only.
