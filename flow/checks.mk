@@ -149,19 +149,24 @@ check-reset: $(foreach level,$(CHECK_LEVELS),check-reset-$(level))
 # Line-buffer read to east edge latency, on the bench's strips run
 # ----------------------------------------------------------------------------
 
-LATENCY_TEST := strips
+# Both runs cross strip boundaries. The second has rows of 896 pixels back
+# to back and corrections on every lane.
+LATENCY_TESTS := strips extremes
 
 check-latency:
 	@mkdir -p $(CHECKS_DIR)/latency
 	@printf '%s\n' $(BENCH_SOURCES) tests/latency/ars_latency_check.sv > $(CHECKS_DIR)/latency/latency.f
-	@$(call simulate,$(CHECKS_DIR)/latency/latency.f,ars_tb,1) +test=$(LATENCY_TEST) +period_ns=$(BENCH_PERIOD) \
-	  > $(CHECKS_DIR)/latency/latency.log 2>&1; \
-	  grep -m 10 'lane [0-9], edge' $(CHECKS_DIR)/latency/latency.log; \
-	  grep -x 'BENCH PASS' $(CHECKS_DIR)/latency/latency.log > /dev/null \
-	  || echo "latency: FAIL, the bench's $(LATENCY_TEST) run did not pass"; \
-	  grep '^latency: ' $(CHECKS_DIR)/latency/latency.log \
-	  || echo "latency: FAIL, no verdict in $(CHECKS_DIR)/latency/latency.log"; \
-	  grep -qx 'BENCH PASS' $(CHECKS_DIR)/latency/latency.log && grep -q '^latency: pass' $(CHECKS_DIR)/latency/latency.log
+	@failed=0; \
+	for test in $(LATENCY_TESTS); do \
+	  log=$(CHECKS_DIR)/latency/$$test.log; \
+	  $(call simulate,$(CHECKS_DIR)/latency/latency.f,ars_tb,1) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  grep -m 10 -E 'lane [0-9], edge|crossed no strip|no pixel left' $$log; \
+	  grep -qx 'BENCH PASS' $$log || { echo "latency $$test: FAIL, the bench's run did not pass"; failed=1; }; \
+	  grep '^latency: ' $$log | sed "s/^latency:/latency $$test:/" \
+	    || { echo "latency $$test: FAIL, no verdict in $$log"; failed=1; }; \
+	  grep -q '^latency: pass' $$log || failed=1; \
+	done; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # All checks, each with its wall time

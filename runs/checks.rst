@@ -32,9 +32,10 @@ Target                 Check
 ``check-reset-*``      the RTL in four states from an all-unknown start, reset
                        for 32 ``clk`` cycles, control outputs known at the end
                        of the reset and for 64 cycles after it
-``check-latency``      the bench's ``strips`` run with a probe in the top, every
-                       pixel of every lane 15 cycles from its read slot to the
-                       east edge, and its words read in its own row by its slot
+``check-latency``      the bench's ``strips`` and ``extremes`` runs with a probe
+                       in the top, every pixel of every lane 15 cycles from its
+                       read slot to the east edge, its words read in its own
+                       row by its slot, and at least one strip boundary crossed
 =====================  ==========================================================
 
 At the top the scan check flushes the top's four chains, with the lanes as
@@ -53,15 +54,18 @@ Check                      Verdict   Figure                                     
 ``check-slvt-ars_lane``    pass      12.8% of 39,255 cells                                0.4 s
 ``check-slvt-ars_top``     pass      0.2% of 8,561 cells                                  0.2 s
 ``check-whatif-ars_lane``  pass      WNS +4.9 ps, no barred cell                          1.6 s
-``check-whatif-ars_top``   pass      WNS +24.4 ps, no barred cell                         1.6 s
+``check-whatif-ars_top``   FAIL      WNS -1,035.8 ps at 372 endpoints, no barred cell     1.7 s
 ``check-scan-ars_lane``    pass      16 chains of 414 flops                               5.6 s
 ``check-scan-ars_top``     pass      3 chains of 888 flops, 1 of 111                      2.2 s
 ``check-reset-ars_lane``   pass      65 samples                                           < 0.1 s
 ``check-reset-ars_top``    pass      82 samples                                           < 0.1 s
-``check-latency``          pass      6,656 pixels a lane, 24 rows, 4 strips               1.4 s
+``check-latency``          pass      23,424 pixels a lane, 46 rows, 7 strips              2.6 s
 =========================  ========  ===================================================  ========
 
-``make checks`` took 13.2 s in all. The bench's own ``strips`` run passes with
+``make checks`` took about 15 s in all. The top's what-if check fails because
+the top was placed before the lane's timing views existed, so the paths
+across the lanes' edges were never repaired. The kit update's what-if record
+gives the paths, and the check stays failing until the top is placed again. The bench's own ``strips`` run passes with
 a fourth pixel stage too, so the latency is checked by this probe alone.
 
 Failing runs

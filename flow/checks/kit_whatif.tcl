@@ -37,7 +37,8 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
-puts [format "whatif: wns %.1f ps, tns %.1f ps" $wns $tns]
+set failing [sta::endpoint_violation_count max]
+puts [format "whatif: wns %.1f ps, tns %.1f ps, %d failing endpoints" $wns $tns $failing]
 
 # worst paths
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1
