@@ -52,6 +52,7 @@ check-whatif-$(1):
 	@$$(call need_input,kit what-if $(1),$$(WHATIF_DB_$(1)))
 	@$$(call need_input,kit what-if $(1),$(KIT_UPDATE)/dont_use.tcl)
 	@mkdir -p $(CHECKS_DIR)/$(1)
+	@rm -f $(CHECKS_DIR)/$(1)/kit_whatif.log
 	@$$(call layout_env,$(1),$(2)) IN_DB=$$(WHATIF_DB_$(1)) \
 	  $$(call router_run,flow/checks/kit_whatif.tcl,$(CHECKS_DIR)/$(1)/kit_whatif.log) > /dev/null; \
 	  grep '^kit what-if' $(CHECKS_DIR)/$(1)/kit_whatif.log \
