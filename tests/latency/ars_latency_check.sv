@@ -2,7 +2,7 @@
 // ars_latency_check.sv : read slot to east edge latency of every pixel
 // ============================================================================
 
-// Test notes: with a copy of the pixel spine that adds a fourth data stage
+// Test notes: with a copy of the pixel spine that has a fourth stage
 // (build/checks/bad/latency/), every pixel arrives 16 cycles after its read
 // slot and the check fails.
 
