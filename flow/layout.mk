@@ -82,8 +82,10 @@ $(eval $(call layout_level,ars_lane,lane))
 $(eval $(call layout_level,ars_top,top))
 
 # The top reads the lane as an abstract of the placed lane until the routed
-# lane writes its own.
-$(LANE_LEF): $(BUILD)/ars_lane/6_detail_place.odb flow/lane/abstract.tcl
+# lane writes its own. Once the final lane exists, the abstract follows it.
+LANE_ABSTRACT_DB := $(firstword $(wildcard $(BUILD)/ars_lane/10_final.odb) $(BUILD)/ars_lane/6_detail_place.odb)
+
+$(LANE_LEF): $(LANE_ABSTRACT_DB) flow/lane/abstract.tcl
 	mkdir -p $(@D)
 	@$(call layout_run,ars_lane,lane,flow/lane/abstract.tcl,abstract,IN_DB=$< OUT_LEF=$@)
 
@@ -100,3 +102,65 @@ check-lane: $(BUILD)/ars_lane/floorplan_check.txt
 check-top: $(BUILD)/ars_top/floorplan_check.txt
 check-floorplan: check-lane check-top
 layout-pictures: doc/img/ars_lane_placed.png doc/img/ars_top_placed.png
+
+# ----------------------------------------------------------------------------
+# Lane clock tree, routing and views
+# ----------------------------------------------------------------------------
+
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+
+LANE_DIR     = $(BUILD)/ars_lane
+LANE_CORNERS = TYPICAL_LIB_FILES="$(call corner_libs,TT) $(ars_lane_MACRO_LIBS)" \
+               FAST_LIB_FILES="$(call corner_libs,FF) $(ars_lane_MACRO_LIBS)"
+LANE_TIMING  = flow/lane/corners.tcl flow/lane/settings.tcl flow/constraints/ars_lane.sdc
+
+$(LANE_DIR)/7_cts.odb: $(LANE_DIR)/6_detail_place.odb flow/lane/cts.tcl $(LANE_TIMING)
+	@$(call layout_run,ars_lane,lane,flow/lane/cts.tcl,7_cts,IN_DB=$< OUT_DB=$@ $(LANE_CORNERS))
+
+$(LANE_DIR)/8_global_route.odb: $(LANE_DIR)/7_cts.odb flow/lane/global_route.tcl $(LANE_TIMING)
+	mkdir -p $(LANE_DIR)/reports
+	@$(call layout_run,ars_lane,lane,flow/lane/global_route.tcl,8_global_route,IN_DB=$< OUT_DB=$@ $(LANE_CORNERS) CONGESTION_REPORT=$(LANE_DIR)/reports/congestion.rpt)
+
+$(LANE_DIR)/9_detail_route.odb: $(LANE_DIR)/8_global_route.odb flow/lane/detail_route.tcl $(LANE_TIMING)
+	@$(call layout_run,ars_lane,lane,flow/lane/detail_route.tcl,9_detail_route,IN_DB=$< OUT_DB=$@ $(LANE_CORNERS) DRC_REPORT=$(LANE_DIR)/reports/route_drc.rpt)
+
+$(LANE_DIR)/10_final.odb: $(LANE_DIR)/9_detail_route.odb flow/lane/final.tcl flow/lane/settings.tcl
+	@$(call layout_run,ars_lane,lane,flow/lane/final.tcl,10_final,IN_DB=$< OUT_DB=$@ OUT_DEF=$(LANE_DIR)/final.def OUT_NETLIST=$(LANE_DIR)/final.v)
+
+$(LANE_DIR)/final.def $(LANE_DIR)/final.v: $(LANE_DIR)/10_final.odb ;
+
+# The cell libraries hold no SRAM layouts, so the SRAMs stay empty.
+LANE_GDS_CELLS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.def flow/stream_gds.py
+	$(or $(PYTHON_EXE),python3) flow/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $< --top ars_lane --lef $(ars_lane_LEFS) --gds $(LANE_GDS_CELLS) \
+	  --allow-empty 'fakeram.*' --out $@ > $(LANE_DIR)/logs/stream_gds.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/stream_gds.log; exit 1; }
+	tail -1 $(LANE_DIR)/logs/stream_gds.log
+
+# timing views, one corner a session
+$(LANE_DIR)/views/ars_lane_%.lib: $(LANE_DIR)/10_final.odb flow/lane/views.tcl flow/constraints/ars_lane.sdc
+	mkdir -p $(@D)
+	@$(call layout_run,ars_lane,lane,flow/lane/views.tcl,views_$*,IN_DB=$< OUT_LIB=$@ CORNER=$* LIB_FILES="$(call corner_libs,$*) $(ars_lane_MACRO_LIBS)")
+
+.PHONY: lane-cts lane-route lane-final lane-views
+
+lane-cts: $(LANE_DIR)/7_cts.odb
+lane-route: $(LANE_DIR)/9_detail_route.odb
+lane-final: $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
+lane-views: $(LANE_LEF) $(foreach corner,SS TT FF,$(LANE_DIR)/views/ars_lane_$(corner).lib)
+
+$(LANE_DIR)/reports/route_%.log: $(LANE_DIR)/10_final.odb flow/lane/report_route.tcl $(LANE_TIMING)
+	@$(call layout_run,ars_lane,lane,flow/lane/report_route.tcl,report_route_$*,IN_DB=$< CORNER=$* LIB_FILES="$(call corner_libs,$*) $(ars_lane_MACRO_LIBS)")
+	cp $(LANE_DIR)/logs/report_route_$*.log $@
+	grep -E '^final:' $@
+
+.PHONY: lane-report
+lane-report: $(foreach corner,SS TT FF,$(LANE_DIR)/reports/route_$(corner).log)
+
+doc/img/ars_lane_routed.png: $(LANE_DIR)/final.def flow/lane/picture.tcl
+	mkdir -p $(@D)
+	LEF_FILES="$(ars_lane_LEFS)" IN_DEF=$(LANE_DIR)/final.def OUT_PNG=$@ \
+	  $(call picture_run,flow/lane/picture.tcl,$(LANE_DIR)/logs/picture_routed.log)
+	$(call picture_shrink,$@)

@@ -24,6 +24,7 @@ set tap_distance      25
 set signal_layers     M2-M6
 set clock_layers      M4-M6
 set pin_layer         M5
+set pin_clearance     0.096
 set supply_pin_layer  M6
 
 # placement
@@ -46,3 +47,26 @@ set scan_fanout       24
 set scan_column_width 5.0
 set chain_pins_move   0
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# clock tree
+set clock_port           clk
+set sram_clock_pin       clk
+set clock_estimate_layer M5
+set clock_buffers        {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_buffer_pattern BUFx*_ASAP7_75t_SL
+set clock_root_buffer    BUFx16f_ASAP7_75t_SL
+set clock_cluster_size   16
+set clock_max_slew       45
+set clock_max_skew       25
+set sram_clock_buffer    BUFx8_ASAP7_75t_SL
+
+# timing repair, ps
+# The hold margin is the lane's 6 ps beyond the constraints' uncertainty.
+set setup_margin         5
+set hold_margin          6
+
+# fill
+# Each threshold flavor has its own implant, so each needs its own fillers.
+set filler_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                          FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
