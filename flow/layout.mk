@@ -121,10 +121,19 @@ $(LANE_DIR)/8_global_route.odb: $(LANE_DIR)/7_cts.odb flow/lane/global_route.tcl
 	mkdir -p $(LANE_DIR)/reports
 	@$(call layout_run,ars_lane,lane,flow/lane/global_route.tcl,8_global_route,IN_DB=$< OUT_DB=$@ $(LANE_CORNERS) CONGESTION_REPORT=$(LANE_DIR)/reports/congestion.rpt)
 
-$(LANE_DIR)/9_detail_route.odb: $(LANE_DIR)/8_global_route.odb flow/lane/detail_route.tcl $(LANE_TIMING)
+$(LANE_DIR)/9_detail_route.odb: $(LANE_DIR)/8_global_route.odb flow/lane/detail_route.tcl flow/lane/eco.tcl $(LANE_TIMING)
 	@$(call layout_run,ars_lane,lane,flow/lane/detail_route.tcl,9_detail_route,IN_DB=$< OUT_DB=$@ $(LANE_CORNERS) DRC_REPORT=$(LANE_DIR)/reports/route_drc.rpt)
 
-$(LANE_DIR)/10_final.odb: $(LANE_DIR)/9_detail_route.odb flow/lane/final.tcl flow/lane/settings.tcl
+# hold at the fast and typical corners, each in a session of its own
+define lane_hold
+$(LANE_DIR)/9_hold_$(1).odb: $(2) flow/lane/hold_corner.tcl flow/lane/eco.tcl $(LANE_TIMING)
+	@$$(call layout_run,ars_lane,lane,flow/lane/hold_corner.tcl,9_hold_$(1),IN_DB=$$< OUT_DB=$$@ CORNER=$(1) LIB_FILES="$$(call corner_libs,$(1)) $$(ars_lane_MACRO_LIBS)" DRC_REPORT=$(LANE_DIR)/reports/route_drc.rpt)
+endef
+
+$(eval $(call lane_hold,FF,$(LANE_DIR)/9_detail_route.odb))
+$(eval $(call lane_hold,TT,$(LANE_DIR)/9_hold_FF.odb))
+
+$(LANE_DIR)/10_final.odb: $(LANE_DIR)/9_hold_TT.odb flow/lane/final.tcl flow/lane/settings.tcl
 	@$(call layout_run,ars_lane,lane,flow/lane/final.tcl,10_final,IN_DB=$< OUT_DB=$@ OUT_DEF=$(LANE_DIR)/final.def OUT_NETLIST=$(LANE_DIR)/final.v)
 
 $(LANE_DIR)/final.def $(LANE_DIR)/final.v: $(LANE_DIR)/10_final.odb ;

@@ -108,6 +108,46 @@ foreach entry $signal_pins {
 puts "pins moved clear of the grid: $moved"
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches meets a buffer or an inverter, so that the top
+# sees one known cell at each pin. Placement left a few ports on logic.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $unbuffered_ports} {
+    continue
+  }
+  set cells {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$bterm getIoType] eq "OUTPUT" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      lappend cells [[$iterm getInst] getMaster]
+    }
+  }
+  set buffered [llength $cells]
+  foreach master $cells {
+    if {![regexp {^(BUF|INV)} [$master getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDefUnits]}]
+  set y [expr {[$pin_box yMin] / double([$block getDefUnits]) - $port_buffer_inset}]
+  lappend port_buffers [insert_buffer -buffer_cell $port_buffer \
+    -net [get_nets -of_objects [get_ports $name]] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net]
+}
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
+}
+detailed_placement
+puts "port buffers: [llength $port_buffers]"
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

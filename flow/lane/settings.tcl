@@ -48,6 +48,11 @@ set scan_column_width 5.0
 set chain_pins_move   0
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# port buffers
+set port_buffer          BUFx4_ASAP7_75t_R
+set port_buffer_inset    1.0
+set unbuffered_ports     {clk test_mode scan_en}
+
 # clock tree
 set clock_port           clk
 set sram_clock_pin       clk
