@@ -10,3 +10,6 @@ picture_run  = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit $(1
 # ImageMagick cuts the picture to 16 colours, which keeps it small enough
 # to commit.
 picture_shrink = convert $(1) -colors 16 $(1)
+
+# Procedures that wrap the router's own commands for the layout scripts.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
