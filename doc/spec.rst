@@ -475,9 +475,11 @@ middle of the north edge.
 -------
 
 The four lanes stand side by side along the south of the core, lane 0 at the
-west, with channels of at most 12 um between them (10.8 um in the layout). The
-top's own logic lies in a spine along the north edge, which carries the AHB-Lite
-pins and the test pins. The lane row sets the core's width, and the spine takes
+west, with channels of at most 12 um between them (11.07 um in the layout). The
+lane pitch is a multiple of 0.432 um, the least common multiple of the site
+width and the M5 track pitch, so that the pins of every lane lie on the M5
+tracks. The top's own logic lies in a spine along the north edge, which carries
+the AHB-Lite pins and the test pins. The lane row sets the core's width, and the spine takes
 the height that the utilization of section 8.2 leaves above the lanes. With the
 synthesized sizes that is about 66 um, less than the 88 um that the first cell
 estimates gave. The 64 slice bits enter at the spine's west end and the 40 pixel

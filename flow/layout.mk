@@ -173,3 +173,53 @@ doc/img/ars_lane_routed.png: $(LANE_DIR)/final.def flow/lane/picture.tcl
 	LEF_FILES="$(ars_lane_LEFS)" IN_DEF=$(LANE_DIR)/final.def OUT_PNG=$@ \
 	  $(call picture_run,flow/lane/picture.tcl,$(LANE_DIR)/logs/picture_routed.log)
 	$(call picture_shrink,$@)
+
+# ----------------------------------------------------------------------------
+# Top clock tree, routing and layout
+# ----------------------------------------------------------------------------
+
+# Hold is repaired at the fast corner too, with the lane's fast view once
+# the routed lane has written it.
+TOP_DIR        = $(BUILD)/ars_top
+TOP_FAST_LIBS  = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
+                 $(LIB_DIR)/fakeram_256x64.lib $(wildcard $(BUILD)/ars_lane/views/ars_lane_FF.lib)
+TOP_CORNERS    = FAST_LIB_FILES="$(TOP_FAST_LIBS)" REPORT_DIR=$(TOP_DIR)/reports LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+TOP_TIMING     = flow/top/corners.tcl flow/top/settings.tcl flow/constraints/ars_top.sdc $(ars_top_MACRO_LIBS) $(LAYOUT_HOOKS)
+TOP_GDS_CELLS  = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+                 $(BUILD)/ars_lane/final.gds
+
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_detail_place.odb flow/top/cts.tcl flow/scan/trace.tcl $(TOP_TIMING)
+	mkdir -p $(TOP_DIR)/reports
+	@$(call layout_run,ars_top,top,flow/top/cts.tcl,7_cts,IN_DB=$< OUT_DB=$@ $(TOP_CORNERS))
+
+$(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/7_cts.odb flow/top/global_route.tcl $(TOP_TIMING)
+	@$(call layout_run,ars_top,top,flow/top/global_route.tcl,8_global_route,IN_DB=$< OUT_DB=$@ $(TOP_CORNERS))
+
+$(TOP_DIR)/9_detail_route.odb: $(TOP_DIR)/8_global_route.odb flow/top/detail_route.tcl $(TOP_TIMING)
+	@$(call layout_run,ars_top,top,flow/top/detail_route.tcl,9_detail_route,IN_DB=$< OUT_DB=$@ $(TOP_CORNERS))
+
+$(TOP_DIR)/10_final.odb: $(TOP_DIR)/9_detail_route.odb flow/top/final.tcl $(TOP_TIMING)
+	@$(call layout_run,ars_top,top,flow/top/final.tcl,10_final,IN_DB=$< OUT_DB=$@ $(TOP_CORNERS) OUT_DEF=$(TOP_DIR)/final.def OUT_NETLIST=$(TOP_DIR)/final.v)
+	cp $(TOP_DIR)/logs/10_final.log $(TOP_DIR)/reports/route.log
+	grep -E '^routed' $(TOP_DIR)/reports/route.log
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/10_final.odb ;
+
+# The lanes come from the routed lane's layout; the SRAMs stay empty.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_GDS_CELLS) flow/stream_gds.py
+	$(or $(PYTHON_EXE),python3) flow/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $< --top ars_top --lef $(ars_top_LEFS) --gds $(TOP_GDS_CELLS) \
+	  --allow-empty 'fakeram.*' --out $@ > $(TOP_DIR)/logs/stream_gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/stream_gds.log; exit 1; }
+	tail -1 $(TOP_DIR)/logs/stream_gds.log
+
+doc/img/ars_top_routed.png: $(TOP_DIR)/final.def flow/top/picture_routed.tcl
+	LEF_FILES="$(ars_top_LEFS)" IN_DEF=$< OUT_PNG=$@ \
+	  $(call picture_run,flow/top/picture_routed.tcl,$(TOP_DIR)/logs/picture_routed.log)
+	$(call picture_shrink,$@)
+
+.PHONY: top-cts top-route top-final
+
+top-cts: $(TOP_DIR)/7_cts.odb
+top-route: $(TOP_DIR)/9_detail_route.odb
+top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds

@@ -38,7 +38,8 @@ foreach inst [$block getInsts] {
 
 # outline
 # The lane row sets the core width. The spine takes the rest of the core
-# area that the utilization gives.
+# area that the utilization gives. The lane pitch is a multiple of the lane
+# grid, so that every lane's pins stay on the M5 tracks.
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -50,7 +51,7 @@ set row_height [microns [$site getHeight]]
 set lane [$db findMaster $lane_master]
 set lane_width [microns [$lane getWidth]]
 set lane_height [microns [$lane getHeight]]
-set lane_pitch [expr {ceil(($lane_width + $lane_channel) / $site_width) * $site_width}]
+set lane_pitch [expr {ceil(($lane_width + $lane_channel) / $lane_grid) * $lane_grid}]
 set core_width [expr {ceil((3 * $lane_pitch + $lane_width) / $site_width) * $site_width}]
 set core_height [expr {($cell_area + $macro_area) / $core_utilization / $core_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]

@@ -10,6 +10,7 @@ set site_name         asap7sc7p5t
 # lanes along the south edge
 set lane_master       ars_lane
 set lane_channel      10.8
+set lane_grid         0.432
 
 # correction tables at the middle of the spine
 set table_master      fakeram_256x64
@@ -50,3 +51,23 @@ set scan_buffer       BUFx4_ASAP7_75t_R
 set scan_fanout       24
 set scan_column_width 5.0
 set chain_pins_move   1
+
+# clock tree
+set clock_wire_layer  M5
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_max_skew    25
+set clock_pin         clk
+set table_clock_lead  40
+set table_clock_reach 60
+set table_clock_tries 8
+
+# repair after the tree and after routing
+set setup_margin      5
+set hold_margin       6
+
+# routing
+set route_threads     4
+set route_layer_min   M2
+set route_layer_max   M7
+set filler_masters    {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

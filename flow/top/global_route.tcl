@@ -1,0 +1,40 @@
+# ============================================================================
+# global_route.tcl : top global route and repair on its wires
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# late kit update: wire capacitance and don't-use cells
+source $::env(KIT_UPDATE)/layer_rc.tcl
+source $::env(KIT_UPDATE)/dont_use.tcl
+set_dont_use [concat $dont_use_cells $kit_dont_use]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set_thread_count $route_threads
+
+# route
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "global route: wns %.1f ps, tns %.1f ps, hold %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion.rpt
+
+estimate_parasitics -global_routing
+puts [format "repaired global route: wns %.1f ps, tns %.1f ps, hold %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+write_db $::env(OUT_DB)
+write_guides [file rootname $::env(OUT_DB)].guide
