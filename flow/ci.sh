@@ -26,8 +26,8 @@ step() {
 # function
 step model_tests     python3 -m pytest -q model/tests
 step lock            signoff lock
-step bench_lane      signoff run signoff/ars_lane.toml --only lock,design,bench --out build/signoff-ci/ars_lane
-step bench_top       signoff run signoff/ars_top.toml --only lock,design,bench --out build/signoff-ci/ars_top
+step bench_lane      signoff run signoff/ars_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci/ars_lane
+step bench_top       signoff run signoff/ars_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci/ars_top
 
 # layout at full size
 step layout_lane     make -s lane-place
