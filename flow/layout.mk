@@ -110,9 +110,11 @@ layout-pictures: doc/img/ars_lane_placed.png doc/img/ars_top_placed.png
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
 
 LANE_DIR     = $(BUILD)/ars_lane
+LANE_HOOKS   = tools/lane_hooks.tcl
 LANE_CORNERS = TYPICAL_LIB_FILES="$(call corner_libs,TT) $(ars_lane_MACRO_LIBS)" \
-               FAST_LIB_FILES="$(call corner_libs,FF) $(ars_lane_MACRO_LIBS)"
-LANE_TIMING  = flow/lane/corners.tcl flow/lane/settings.tcl flow/constraints/ars_lane.sdc
+               FAST_LIB_FILES="$(call corner_libs,FF) $(ars_lane_MACRO_LIBS)" \
+               LANE_HOOKS=$(LANE_HOOKS)
+LANE_TIMING  = flow/lane/corners.tcl flow/lane/settings.tcl flow/constraints/ars_lane.sdc $(LANE_HOOKS)
 
 $(LANE_DIR)/7_cts.odb: $(LANE_DIR)/6_detail_place.odb flow/lane/cts.tcl $(LANE_TIMING)
 	@$(call layout_run,ars_lane,lane,flow/lane/cts.tcl,7_cts,IN_DB=$< OUT_DB=$@ $(LANE_CORNERS))
@@ -127,7 +129,7 @@ $(LANE_DIR)/9_detail_route.odb: $(LANE_DIR)/8_global_route.odb flow/lane/detail_
 # hold at the fast and typical corners, each in a session of its own
 define lane_hold
 $(LANE_DIR)/9_hold_$(1).odb: $(2) flow/lane/hold_corner.tcl flow/lane/eco.tcl $(LANE_TIMING)
-	@$$(call layout_run,ars_lane,lane,flow/lane/hold_corner.tcl,9_hold_$(1),IN_DB=$$< OUT_DB=$$@ CORNER=$(1) LIB_FILES="$$(call corner_libs,$(1)) $$(ars_lane_MACRO_LIBS)" DRC_REPORT=$(LANE_DIR)/reports/route_drc.rpt)
+	@$$(call layout_run,ars_lane,lane,flow/lane/hold_corner.tcl,9_hold_$(1),IN_DB=$$< OUT_DB=$$@ CORNER=$(1) LIB_FILES="$$(call corner_libs,$(1)) $$(ars_lane_MACRO_LIBS)" LANE_HOOKS=$(LANE_HOOKS) DRC_REPORT=$(LANE_DIR)/reports/route_drc.rpt)
 endef
 
 $(eval $(call lane_hold,FF,$(LANE_DIR)/9_detail_route.odb))
@@ -149,9 +151,9 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.def flow/stream_gds.py
 	tail -1 $(LANE_DIR)/logs/stream_gds.log
 
 # timing views, one corner a session
-$(LANE_DIR)/views/ars_lane_%.lib: $(LANE_DIR)/10_final.odb flow/lane/views.tcl flow/constraints/ars_lane.sdc
+$(LANE_DIR)/views/ars_lane_%.lib: $(LANE_DIR)/10_final.odb flow/lane/views.tcl flow/constraints/ars_lane.sdc $(LANE_HOOKS)
 	mkdir -p $(@D)
-	@$(call layout_run,ars_lane,lane,flow/lane/views.tcl,views_$*,IN_DB=$< OUT_LIB=$@ CORNER=$* LIB_FILES="$(call corner_libs,$*) $(ars_lane_MACRO_LIBS)")
+	@$(call layout_run,ars_lane,lane,flow/lane/views.tcl,views_$*,IN_DB=$< OUT_LIB=$@ CORNER=$* LIB_FILES="$(call corner_libs,$*) $(ars_lane_MACRO_LIBS)" LANE_HOOKS=$(LANE_HOOKS))
 
 .PHONY: lane-cts lane-route lane-final lane-views
 
@@ -161,7 +163,7 @@ lane-final: $(LANE_DIR)/final.def $(LANE_DIR)/final.gds
 lane-views: $(LANE_LEF) $(foreach corner,SS TT FF,$(LANE_DIR)/views/ars_lane_$(corner).lib)
 
 $(LANE_DIR)/reports/route_%.log: $(LANE_DIR)/10_final.odb flow/lane/report_route.tcl $(LANE_TIMING)
-	@$(call layout_run,ars_lane,lane,flow/lane/report_route.tcl,report_route_$*,IN_DB=$< CORNER=$* LIB_FILES="$(call corner_libs,$*) $(ars_lane_MACRO_LIBS)")
+	@$(call layout_run,ars_lane,lane,flow/lane/report_route.tcl,report_route_$*,IN_DB=$< CORNER=$* LIB_FILES="$(call corner_libs,$*) $(ars_lane_MACRO_LIBS)" LANE_HOOKS=$(LANE_HOOKS))
 	cp $(LANE_DIR)/logs/report_route_$*.log $@
 	grep -E '^final:' $@
 

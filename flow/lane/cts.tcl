@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source $::env(LANE_HOOKS)
 
 read_corner_libraries
 read_db $::env(IN_DB)
@@ -168,13 +169,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis \
-  -buf_list $clock_buffers \
-  -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size \
-  -max_slew $clock_max_slew \
-  -max_skew $clock_max_skew \
-  -apply_ndr none
+build_lane_clock_tree $clock_buffers $clock_root_buffer $clock_cluster_size $clock_max_slew $clock_max_skew
 
 # SRAM clock pins beside the nearest leaf
 # Each SRAM gets a buffer of its own on the net that feeds its nearest leaf

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco.tcl]
+source $::env(LANE_HOOKS)
 
 read_corner_libraries
 read_db $::env(IN_DB)
@@ -19,7 +20,7 @@ set_thread_count $place_threads
 
 # detailed route
 route_in_detail
-extract_for_timing
+extract_for_timing $::env(KIT_UPDATE)/rcx_patterns.rules
 report_stage_timing "detailed route"
 report_clock_spread "detailed route"
 

@@ -11,10 +11,6 @@ proc route_in_detail {} {
     -verbose 1
 }
 
-proc extract_for_timing {} {
-  extract_parasitics -ext_model_file $::env(KIT_UPDATE)/rcx_patterns.rules -for_timing
-}
-
 # The new buffers are placed among the routed cells and routed
 # incrementally, and the timer then reads freshly extracted wires.
 proc repair_routed_hold {} {
@@ -25,5 +21,5 @@ proc repair_routed_hold {} {
   global_connect
   global_route -end_incremental
   route_in_detail
-  extract_for_timing
+  extract_for_timing $::env(KIT_UPDATE)/rcx_patterns.rules
 }

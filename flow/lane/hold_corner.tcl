@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco.tcl]
+source $::env(LANE_HOOKS)
 
 # With one corner loaded, the port budgets count from the register nearest
 # that corner's own mean arrival, as in sign-off. With three loaded, one
@@ -23,7 +24,7 @@ set_dont_use [concat $dont_use_cells $kit_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $place_threads
 
-extract_for_timing
+extract_for_timing $::env(KIT_UPDATE)/rcx_patterns.rules
 report_stage_timing "before repair"
 
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $::env(CORNER)] min]] < $hold_margin} {

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source $::env(LANE_HOOKS)
 
 define_corners $::env(CORNER)
 foreach lib $::env(LIB_FILES) {
@@ -15,7 +16,7 @@ read_sdc $::env(SDC)
 
 source $::env(KIT_UPDATE)/layer_rc.tcl
 set_thread_count $place_threads
-extract_parasitics -ext_model_file $::env(KIT_UPDATE)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(KIT_UPDATE)/rcx_patterns.rules
 
 # summary
 report_stage_timing "final"

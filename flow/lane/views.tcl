@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LANE_HOOKS)
 
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output.
@@ -20,6 +21,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 source $::env(KIT_UPDATE)/layer_rc.tcl
-extract_parasitics -ext_model_file $::env(KIT_UPDATE)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(KIT_UPDATE)/rcx_patterns.rules
 
 write_timing_model -library_name ars_lane_$::env(CORNER) -cell_name ars_lane $::env(OUT_LIB)
