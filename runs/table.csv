@@ -10,3 +10,7 @@ synth_lane,ars_lane,synthesis estimate,-16.0,not estimated,not timed,not placed,
 synth_top,ars_top,synthesis estimate,0.0,not estimated,not timed,not placed,not run,2642,synthesis.rst
 lane_place_3,ars_lane,global route after placement,6.5,0.0,-8.1,0,not run,10943,lane_place.rst
 top_place_5,ars_top,global route after placement,-44.7,-75.9,-8.3,0,not run,69962,top_place.rst
+lane_route_1,ars_lane,routed and extracted,16.5,0.0,-6.1,0,0,not recorded,lane_route.rst
+lane_route_2,ars_lane,routed and extracted,17.3,0.0,10.3,0,0,11171,lane_route.rst
+lane_route_3,ars_lane,routed and extracted,13.2,0.0,10.0,0,0,11152,lane_route.rst
+lane_route_3_signoff,ars_lane,sign-off reading of the routed lane,20.8,0.0,9.6,0,0,11152,lane_route.rst
