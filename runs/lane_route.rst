@@ -36,6 +36,12 @@ Sign-off's first reading of run 2 failed the port buffer rule: 14 ports met
 logic directly (``cfg_valid``, ``corr_valid``, ``row_go``, ``rst_n``,
 ``src_data[12]`` and 9 more), as they had since placement.
 
+A later reading with the equivalence, structure and parasitics checks could
+not read the final netlist. The 262 buffers of the scan enable's tree share
+their names with the nets they drive (``scan_en_tree_0_1``), and a Verilog
+reader refuses a cell and a wire of one name. The same nets had no
+parasitics.
+
 With three corners loaded, the port budgets count from one register chosen
 for all corners, and in the layout sessions that register was an SRAM clock
 pin. Input hold at FF then read 10 ps better than with FF alone::
@@ -60,7 +66,8 @@ Setup is repaired at SS, and hold at SS, TT and FF after the tree, after
 global routing and once more on the extracted wires of the detailed route,
 each time with the 6 ps margin of specification 8.1. A last pass at FF and one
 at TT, each with that corner alone, repair what the three-corner sessions
-missed, and route the new buffers incrementally.
+missed, and route the new buffers incrementally. The final stage gives every
+net that shares its name with a cell a suffix.
 
 Figures
 =======
@@ -82,7 +89,7 @@ Port register spread, SS    not built     16.5 ps       6.7 ps        8.0 ps
 Overflow                    0             0             0             0
 Router violations           not run       0             0             0
 Design area                 10,943 um2    not recorded  11,171 um2    11,152 um2
-Sign-off reading            not run       not run       4 of 5 pass   5 of 5 pass
+Sign-off reading            not run       not run       4 of 5 pass   8 of 8 pass
 ==========================  ============  ============  ============  ============
 
 Run 3 has 758 tree buffers and 14 SRAM clock buffers. Hold took 1,937
@@ -94,9 +101,13 @@ detailed route has 243,070 um of wire and 385,632 vias, with none above M6.
 Sign-off reading
 ================
 
-The sign-off run of the routed lane (placement, electrical, slack, clocks and
-routing) passed all five checks on run 3. Its figures are in the following
-table.
+Sign-off read run 3 with eight checks (placement, structure, equivalence,
+parasitics, electrical, slack, routing and clocks), and all eight passed. The
+equivalence check compares the final netlist with the synthesized one, so it
+also covers the SRAM clock pins moved onto the register tree. An earlier
+reading of the same layout, before the nets were renamed, passed grid, macros
+and corners, and found no antenna rules in the kit. The figures are in the
+following table.
 
 ==========================  ============
 Figure                      Run 3
@@ -139,15 +150,16 @@ Abstract and three views     11 s
 Reports at three corners     8 s
 ===========================  ========
 
-The five sign-off checks took about 4 minutes, most of it in the clock checks.
+The eight sign-off checks took about 5 minutes, most of it in the clock checks.
 
 Open
 ====
 
-The other sign-off checks were not run, among them drc, lvs, antenna, grid,
-power and ir. The GDS holds no SRAM layouts, because the kit ships none, and
+The other sign-off checks were not run, among them drc, lvs, power, ir, sdc,
+constrained, gatesim and rtl. The GDS holds no SRAM layouts, because the kit ships none, and
 no metal fill was added, so the minimum density rules of M5 are unchecked. The
 pin move belongs in the floorplan: placing the pins after the power grid, or
 clear of the straps, would leave the lane's pins where the placed abstract put
-them. The lane's views are not checked against its layout, and the top reads
-them as given.
+them. The shared names come from the scan stitch, which the top uses too. The
+lane's views are not checked against its layout, and the top reads them as
+given.
