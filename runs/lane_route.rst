@@ -36,18 +36,19 @@ Sign-off's first reading of run 2 failed the port buffer rule: 14 ports met
 logic directly (``cfg_valid``, ``corr_valid``, ``row_go``, ``rst_n``,
 ``src_data[12]`` and 9 more), as they had since placement.
 
-A later reading with the equivalence, structure and parasitics checks could
-not read the final netlist. The 262 buffers of the scan enable's tree share
-their names with the nets they drive (``scan_en_tree_0_1``), and a Verilog
-reader refuses a cell and a wire of one name. The same nets had no
-parasitics.
-
 With three corners loaded, the port budgets count from one register chosen
-for all corners, and in the layout sessions that register was an SRAM clock
-pin. Input hold at FF then read 10 ps better than with FF alone::
+for all corners. The layout sessions count the SRAM clock pins among the
+registers, and the pin chosen was an SRAM's. Input hold at FF then read 10 ps
+better than with FF alone::
 
     cfg_wdata[6] -> cfg_wdata_q[6]    FF hold, three corners    +9.8 ps
     cfg_wdata[6] -> cfg_wdata_q[6]    FF hold, FF alone         -0.3 ps
+
+A later reading of run 3 with the equivalence, structure and parasitics
+checks could not read the final netlist. The buffers of the scan enable's
+tree share their names with the 262 nets they drive (``scan_en_tree_0_1``),
+and a Verilog reader refuses a cell and a wire of one name. The same nets had
+no parasitics.
 
 Fix
 ===
