@@ -81,11 +81,9 @@ endef
 $(eval $(call layout_level,ars_lane,lane))
 $(eval $(call layout_level,ars_top,top))
 
-# The top reads the lane as an abstract of the placed lane until the routed
-# lane writes its own. Once the final lane exists, the abstract follows it.
-LANE_ABSTRACT_DB := $(firstword $(wildcard $(BUILD)/ars_lane/10_final.odb) $(BUILD)/ars_lane/6_detail_place.odb)
-
-$(LANE_LEF): $(LANE_ABSTRACT_DB) flow/lane/abstract.tcl
+# The top reads the abstract of the final lane, because the lane's back end
+# moves some pins off the power straps.
+$(LANE_LEF): $(BUILD)/ars_lane/10_final.odb flow/lane/abstract.tcl
 	mkdir -p $(@D)
 	@$(call layout_run,ars_lane,lane,flow/lane/abstract.tcl,abstract,IN_DB=$< OUT_LEF=$@)
 
@@ -95,7 +93,7 @@ $(LANE_LEF): $(LANE_ABSTRACT_DB) flow/lane/abstract.tcl
 
 .PHONY: lane-place top-place place-report check-lane check-top check-floorplan layout-pictures
 
-lane-place: $(BUILD)/ars_lane/6_detail_place.odb $(LANE_LEF)
+lane-place: $(BUILD)/ars_lane/6_detail_place.odb
 top-place: $(BUILD)/ars_top/6_detail_place.odb
 place-report: $(BUILD)/ars_lane/reports/place.log $(BUILD)/ars_top/reports/place.log
 check-lane: $(BUILD)/ars_lane/floorplan_check.txt
