@@ -192,7 +192,9 @@ $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_detail_place.odb flow/top/cts.tcl flow/scan/t
 	mkdir -p $(TOP_DIR)/reports
 	@$(call layout_run,ars_top,top,flow/top/cts.tcl,7_cts,IN_DB=$< OUT_DB=$@ $(TOP_CORNERS))
 
+# The router writes its congestion report only where the route overflows.
 $(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/7_cts.odb flow/top/global_route.tcl $(TOP_TIMING)
+	rm -f $(TOP_DIR)/reports/congestion.rpt
 	@$(call layout_run,ars_top,top,flow/top/global_route.tcl,8_global_route,IN_DB=$< OUT_DB=$@ $(TOP_CORNERS))
 
 $(TOP_DIR)/9_detail_route.odb: $(TOP_DIR)/8_global_route.odb flow/top/detail_route.tcl $(TOP_TIMING)

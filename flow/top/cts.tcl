@@ -20,11 +20,55 @@ set_thread_count $place_threads
 # the layers that the tree is routed on.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# port buffers
+# Every port that switches meets a buffer or an inverter next to its pin.
+# Placement left some ports on logic. New and existing port buffers are
+# kept from later repairs, which would otherwise remove them.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set inset [expr {round($port_buffer_inset * $dbu)}]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $unbuffered_ports} {
+    continue
+  }
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set cells {}
+  set buffered 1
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      lappend cells [$iterm getInst]
+      if {![is_buffer [[$iterm getInst] getMaster]]} {
+        set buffered 0
+      }
+    }
+  }
+  if {$buffered} {
+    foreach inst $cells {
+      $inst setDoNotTouch 1
+    }
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  lappend port_buffers [insert_buffer -buffer_cell $port_buffer \
+    -net [get_nets -of_objects [get_ports $name]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer -net_name port_net]
+}
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
+}
+detailed_placement
+puts "port buffers: [llength $port_buffers]"
+
 # tables off the tree
 # The tree builder would give the correction tables a tree of their own,
 # far ahead of the registers. They are taken off before the tree and join
 # it afterwards next to the registers that write them.
-set block [ord::get_db_block]
 set tables {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $table_master} {
@@ -40,7 +84,7 @@ foreach inst [$block getInsts] {
       lappend writers [$driver getInst]
     }
   }
-  set pin [$inst findITerm $clock_pin]
+  set pin [$inst findITerm $table_clock_pin]
   lappend tables [list $pin [lsort -unique $writers]]
   $pin disconnect
 }
@@ -51,7 +95,9 @@ build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
 # tables onto the register tree
 # Each table joins the tree net near it that brings the slow-corner clock
 # to its pin closest to the table lead ahead of its earliest writer. The
-# lead covers the tables' 50 ps hold time at every corner.
+# lead covers the tables' 50 ps hold time at every corner. Only nets that
+# reach the clock port through buffers alone qualify, so that no other
+# register group's clock gate stops a table.
 estimate_parasitics -placement
 proc driver_arrival {net} {
   set driver [$net getFirstOutput]
@@ -61,7 +107,6 @@ proc driver_arrival {net} {
   return [late_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
 }
 
-set dbu [$block getDefUnits]
 foreach table $tables {
   lassign $table pin writers
   set arrivals {}
@@ -78,7 +123,11 @@ foreach table $tables {
   set candidates {}
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} {
+      continue
+    }
+    set source [source_through_buffers $net]
+    if {$source eq "" || [$source getTypeName] ne "dbBTerm" || [$source getName] ne $clock_port} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y

@@ -52,12 +52,18 @@ set scan_fanout       24
 set scan_column_width 5.0
 set chain_pins_move   1
 
+# port buffers
+set port_buffer       BUFx4_ASAP7_75t_R
+set port_buffer_inset 1.0
+set unbuffered_ports  {clk hclk test_mode scan_en}
+
 # clock tree
 set clock_wire_layer  M5
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew    25
-set clock_pin         clk
+set clock_port        clk
+set table_clock_pin   clk
 set table_clock_lead  40
 set table_clock_reach 60
 set table_clock_tries 8
