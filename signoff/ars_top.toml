@@ -91,3 +91,102 @@ load_ff   = 4.0
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Each rail is fed at five points along its M9 strap under every bump's 16 um
+# pad, at the bump sites of the current floorplan (build/ars_top/bumps.csv).
+[power]
+sources.VDD = [
+  ["M9", 589.660, 4.500], ["M9", 589.660, 8.500], ["M9", 589.660, 12.500], ["M9", 589.660, 16.500], ["M9", 589.660, 20.500],
+  ["M9", 589.660, 54.500], ["M9", 589.660, 58.500], ["M9", 589.660, 62.500], ["M9", 589.660, 66.500], ["M9", 589.660, 70.500],
+  ["M9", 589.660, 104.500], ["M9", 589.660, 108.500], ["M9", 589.660, 112.500], ["M9", 589.660, 116.500], ["M9", 589.660, 120.500],
+  ["M9", 589.660, 154.500], ["M9", 589.660, 158.500], ["M9", 589.660, 162.500], ["M9", 589.660, 166.500], ["M9", 589.660, 170.500],
+  ["M9", 539.660, 4.500], ["M9", 539.660, 8.500], ["M9", 539.660, 12.500], ["M9", 539.660, 16.500], ["M9", 539.660, 20.500],
+  ["M9", 539.660, 54.500], ["M9", 539.660, 58.500], ["M9", 539.660, 62.500], ["M9", 539.660, 66.500], ["M9", 539.660, 70.500],
+  ["M9", 539.660, 104.500], ["M9", 539.660, 108.500], ["M9", 539.660, 112.500], ["M9", 539.660, 116.500], ["M9", 539.660, 120.500],
+  ["M9", 539.660, 154.500], ["M9", 539.660, 158.500], ["M9", 539.660, 162.500], ["M9", 539.660, 166.500], ["M9", 539.660, 170.500],
+  ["M9", 489.660, 4.500], ["M9", 489.660, 8.500], ["M9", 489.660, 12.500], ["M9", 489.660, 16.500], ["M9", 489.660, 20.500],
+  ["M9", 489.660, 54.500], ["M9", 489.660, 58.500], ["M9", 489.660, 62.500], ["M9", 489.660, 66.500], ["M9", 489.660, 70.500],
+  ["M9", 489.660, 104.500], ["M9", 489.660, 108.500], ["M9", 489.660, 112.500], ["M9", 489.660, 116.500], ["M9", 489.660, 120.500],
+  ["M9", 489.660, 154.500], ["M9", 489.660, 158.500], ["M9", 489.660, 162.500], ["M9", 489.660, 166.500], ["M9", 489.660, 170.500],
+  ["M9", 439.660, 4.500], ["M9", 439.660, 8.500], ["M9", 439.660, 12.500], ["M9", 439.660, 16.500], ["M9", 439.660, 20.500],
+  ["M9", 439.660, 54.500], ["M9", 439.660, 58.500], ["M9", 439.660, 62.500], ["M9", 439.660, 66.500], ["M9", 439.660, 70.500],
+  ["M9", 439.660, 104.500], ["M9", 439.660, 108.500], ["M9", 439.660, 112.500], ["M9", 439.660, 116.500], ["M9", 439.660, 120.500],
+  ["M9", 439.660, 154.500], ["M9", 439.660, 158.500], ["M9", 439.660, 162.500], ["M9", 439.660, 166.500], ["M9", 439.660, 170.500],
+  ["M9", 389.660, 4.500], ["M9", 389.660, 8.500], ["M9", 389.660, 12.500], ["M9", 389.660, 16.500], ["M9", 389.660, 20.500],
+  ["M9", 389.660, 54.500], ["M9", 389.660, 58.500], ["M9", 389.660, 62.500], ["M9", 389.660, 66.500], ["M9", 389.660, 70.500],
+  ["M9", 389.660, 104.500], ["M9", 389.660, 108.500], ["M9", 389.660, 112.500], ["M9", 389.660, 116.500], ["M9", 389.660, 120.500],
+  ["M9", 389.660, 154.500], ["M9", 389.660, 158.500], ["M9", 389.660, 162.500], ["M9", 389.660, 166.500], ["M9", 389.660, 170.500],
+  ["M9", 339.660, 4.500], ["M9", 339.660, 8.500], ["M9", 339.660, 12.500], ["M9", 339.660, 16.500], ["M9", 339.660, 20.500],
+  ["M9", 339.660, 54.500], ["M9", 339.660, 58.500], ["M9", 339.660, 62.500], ["M9", 339.660, 66.500], ["M9", 339.660, 70.500],
+  ["M9", 339.660, 104.500], ["M9", 339.660, 108.500], ["M9", 339.660, 112.500], ["M9", 339.660, 116.500], ["M9", 339.660, 120.500],
+  ["M9", 339.660, 154.500], ["M9", 339.660, 158.500], ["M9", 339.660, 162.500], ["M9", 339.660, 166.500], ["M9", 339.660, 170.500],
+  ["M9", 289.660, 4.500], ["M9", 289.660, 8.500], ["M9", 289.660, 12.500], ["M9", 289.660, 16.500], ["M9", 289.660, 20.500],
+  ["M9", 289.660, 54.500], ["M9", 289.660, 58.500], ["M9", 289.660, 62.500], ["M9", 289.660, 66.500], ["M9", 289.660, 70.500],
+  ["M9", 289.660, 104.500], ["M9", 289.660, 108.500], ["M9", 289.660, 112.500], ["M9", 289.660, 116.500], ["M9", 289.660, 120.500],
+  ["M9", 289.660, 154.500], ["M9", 289.660, 158.500], ["M9", 289.660, 162.500], ["M9", 289.660, 166.500], ["M9", 289.660, 170.500],
+  ["M9", 239.660, 4.500], ["M9", 239.660, 8.500], ["M9", 239.660, 12.500], ["M9", 239.660, 16.500], ["M9", 239.660, 20.500],
+  ["M9", 239.660, 54.500], ["M9", 239.660, 58.500], ["M9", 239.660, 62.500], ["M9", 239.660, 66.500], ["M9", 239.660, 70.500],
+  ["M9", 239.660, 104.500], ["M9", 239.660, 108.500], ["M9", 239.660, 112.500], ["M9", 239.660, 116.500], ["M9", 239.660, 120.500],
+  ["M9", 239.660, 154.500], ["M9", 239.660, 158.500], ["M9", 239.660, 162.500], ["M9", 239.660, 166.500], ["M9", 239.660, 170.500],
+  ["M9", 189.660, 4.500], ["M9", 189.660, 8.500], ["M9", 189.660, 12.500], ["M9", 189.660, 16.500], ["M9", 189.660, 20.500],
+  ["M9", 189.660, 54.500], ["M9", 189.660, 58.500], ["M9", 189.660, 62.500], ["M9", 189.660, 66.500], ["M9", 189.660, 70.500],
+  ["M9", 189.660, 104.500], ["M9", 189.660, 108.500], ["M9", 189.660, 112.500], ["M9", 189.660, 116.500], ["M9", 189.660, 120.500],
+  ["M9", 189.660, 154.500], ["M9", 189.660, 158.500], ["M9", 189.660, 162.500], ["M9", 189.660, 166.500], ["M9", 189.660, 170.500],
+  ["M9", 139.660, 4.500], ["M9", 139.660, 8.500], ["M9", 139.660, 12.500], ["M9", 139.660, 16.500], ["M9", 139.660, 20.500],
+  ["M9", 139.660, 54.500], ["M9", 139.660, 58.500], ["M9", 139.660, 62.500], ["M9", 139.660, 66.500], ["M9", 139.660, 70.500],
+  ["M9", 139.660, 104.500], ["M9", 139.660, 108.500], ["M9", 139.660, 112.500], ["M9", 139.660, 116.500], ["M9", 139.660, 120.500],
+  ["M9", 139.660, 154.500], ["M9", 139.660, 158.500], ["M9", 139.660, 162.500], ["M9", 139.660, 166.500], ["M9", 139.660, 170.500],
+  ["M9", 89.660, 4.500], ["M9", 89.660, 8.500], ["M9", 89.660, 12.500], ["M9", 89.660, 16.500], ["M9", 89.660, 20.500],
+  ["M9", 89.660, 54.500], ["M9", 89.660, 58.500], ["M9", 89.660, 62.500], ["M9", 89.660, 66.500], ["M9", 89.660, 70.500],
+  ["M9", 89.660, 104.500], ["M9", 89.660, 108.500], ["M9", 89.660, 112.500], ["M9", 89.660, 116.500], ["M9", 89.660, 120.500],
+  ["M9", 89.660, 154.500], ["M9", 89.660, 158.500], ["M9", 89.660, 162.500], ["M9", 89.660, 166.500], ["M9", 89.660, 170.500],
+  ["M9", 39.660, 4.500], ["M9", 39.660, 8.500], ["M9", 39.660, 12.500], ["M9", 39.660, 16.500], ["M9", 39.660, 20.500],
+  ["M9", 39.660, 54.500], ["M9", 39.660, 58.500], ["M9", 39.660, 62.500], ["M9", 39.660, 66.500], ["M9", 39.660, 70.500],
+  ["M9", 39.660, 104.500], ["M9", 39.660, 108.500], ["M9", 39.660, 112.500], ["M9", 39.660, 116.500], ["M9", 39.660, 120.500],
+  ["M9", 39.660, 154.500], ["M9", 39.660, 158.500], ["M9", 39.660, 162.500], ["M9", 39.660, 166.500], ["M9", 39.660, 170.500]
+]
+sources.VSS = [
+  ["M9", 614.660, 29.500], ["M9", 614.660, 33.500], ["M9", 614.660, 37.500], ["M9", 614.660, 41.500], ["M9", 614.660, 45.500],
+  ["M9", 614.660, 79.500], ["M9", 614.660, 83.500], ["M9", 614.660, 87.500], ["M9", 614.660, 91.500], ["M9", 614.660, 95.500],
+  ["M9", 614.660, 129.500], ["M9", 614.660, 133.500], ["M9", 614.660, 137.500], ["M9", 614.660, 141.500], ["M9", 614.660, 145.500],
+  ["M9", 564.660, 29.500], ["M9", 564.660, 33.500], ["M9", 564.660, 37.500], ["M9", 564.660, 41.500], ["M9", 564.660, 45.500],
+  ["M9", 564.660, 79.500], ["M9", 564.660, 83.500], ["M9", 564.660, 87.500], ["M9", 564.660, 91.500], ["M9", 564.660, 95.500],
+  ["M9", 564.660, 129.500], ["M9", 564.660, 133.500], ["M9", 564.660, 137.500], ["M9", 564.660, 141.500], ["M9", 564.660, 145.500],
+  ["M9", 514.660, 29.500], ["M9", 514.660, 33.500], ["M9", 514.660, 37.500], ["M9", 514.660, 41.500], ["M9", 514.660, 45.500],
+  ["M9", 514.660, 79.500], ["M9", 514.660, 83.500], ["M9", 514.660, 87.500], ["M9", 514.660, 91.500], ["M9", 514.660, 95.500],
+  ["M9", 514.660, 129.500], ["M9", 514.660, 133.500], ["M9", 514.660, 137.500], ["M9", 514.660, 141.500], ["M9", 514.660, 145.500],
+  ["M9", 464.660, 29.500], ["M9", 464.660, 33.500], ["M9", 464.660, 37.500], ["M9", 464.660, 41.500], ["M9", 464.660, 45.500],
+  ["M9", 464.660, 79.500], ["M9", 464.660, 83.500], ["M9", 464.660, 87.500], ["M9", 464.660, 91.500], ["M9", 464.660, 95.500],
+  ["M9", 464.660, 129.500], ["M9", 464.660, 133.500], ["M9", 464.660, 137.500], ["M9", 464.660, 141.500], ["M9", 464.660, 145.500],
+  ["M9", 414.660, 29.500], ["M9", 414.660, 33.500], ["M9", 414.660, 37.500], ["M9", 414.660, 41.500], ["M9", 414.660, 45.500],
+  ["M9", 414.660, 79.500], ["M9", 414.660, 83.500], ["M9", 414.660, 87.500], ["M9", 414.660, 91.500], ["M9", 414.660, 95.500],
+  ["M9", 414.660, 129.500], ["M9", 414.660, 133.500], ["M9", 414.660, 137.500], ["M9", 414.660, 141.500], ["M9", 414.660, 145.500],
+  ["M9", 364.660, 29.500], ["M9", 364.660, 33.500], ["M9", 364.660, 37.500], ["M9", 364.660, 41.500], ["M9", 364.660, 45.500],
+  ["M9", 364.660, 79.500], ["M9", 364.660, 83.500], ["M9", 364.660, 87.500], ["M9", 364.660, 91.500], ["M9", 364.660, 95.500],
+  ["M9", 364.660, 129.500], ["M9", 364.660, 133.500], ["M9", 364.660, 137.500], ["M9", 364.660, 141.500], ["M9", 364.660, 145.500],
+  ["M9", 314.660, 29.500], ["M9", 314.660, 33.500], ["M9", 314.660, 37.500], ["M9", 314.660, 41.500], ["M9", 314.660, 45.500],
+  ["M9", 314.660, 79.500], ["M9", 314.660, 83.500], ["M9", 314.660, 87.500], ["M9", 314.660, 91.500], ["M9", 314.660, 95.500],
+  ["M9", 314.660, 129.500], ["M9", 314.660, 133.500], ["M9", 314.660, 137.500], ["M9", 314.660, 141.500], ["M9", 314.660, 145.500],
+  ["M9", 264.660, 29.500], ["M9", 264.660, 33.500], ["M9", 264.660, 37.500], ["M9", 264.660, 41.500], ["M9", 264.660, 45.500],
+  ["M9", 264.660, 79.500], ["M9", 264.660, 83.500], ["M9", 264.660, 87.500], ["M9", 264.660, 91.500], ["M9", 264.660, 95.500],
+  ["M9", 264.660, 129.500], ["M9", 264.660, 133.500], ["M9", 264.660, 137.500], ["M9", 264.660, 141.500], ["M9", 264.660, 145.500],
+  ["M9", 214.660, 29.500], ["M9", 214.660, 33.500], ["M9", 214.660, 37.500], ["M9", 214.660, 41.500], ["M9", 214.660, 45.500],
+  ["M9", 214.660, 79.500], ["M9", 214.660, 83.500], ["M9", 214.660, 87.500], ["M9", 214.660, 91.500], ["M9", 214.660, 95.500],
+  ["M9", 214.660, 129.500], ["M9", 214.660, 133.500], ["M9", 214.660, 137.500], ["M9", 214.660, 141.500], ["M9", 214.660, 145.500],
+  ["M9", 164.660, 29.500], ["M9", 164.660, 33.500], ["M9", 164.660, 37.500], ["M9", 164.660, 41.500], ["M9", 164.660, 45.500],
+  ["M9", 164.660, 79.500], ["M9", 164.660, 83.500], ["M9", 164.660, 87.500], ["M9", 164.660, 91.500], ["M9", 164.660, 95.500],
+  ["M9", 164.660, 129.500], ["M9", 164.660, 133.500], ["M9", 164.660, 137.500], ["M9", 164.660, 141.500], ["M9", 164.660, 145.500],
+  ["M9", 114.660, 29.500], ["M9", 114.660, 33.500], ["M9", 114.660, 37.500], ["M9", 114.660, 41.500], ["M9", 114.660, 45.500],
+  ["M9", 114.660, 79.500], ["M9", 114.660, 83.500], ["M9", 114.660, 87.500], ["M9", 114.660, 91.500], ["M9", 114.660, 95.500],
+  ["M9", 114.660, 129.500], ["M9", 114.660, 133.500], ["M9", 114.660, 137.500], ["M9", 114.660, 141.500], ["M9", 114.660, 145.500],
+  ["M9", 64.660, 29.500], ["M9", 64.660, 33.500], ["M9", 64.660, 37.500], ["M9", 64.660, 41.500], ["M9", 64.660, 45.500],
+  ["M9", 64.660, 79.500], ["M9", 64.660, 83.500], ["M9", 64.660, 87.500], ["M9", 64.660, 91.500], ["M9", 64.660, 95.500],
+  ["M9", 64.660, 129.500], ["M9", 64.660, 133.500], ["M9", 64.660, 137.500], ["M9", 64.660, 141.500], ["M9", 64.660, 145.500],
+  ["M9", 14.660, 29.500], ["M9", 14.660, 33.500], ["M9", 14.660, 37.500], ["M9", 14.660, 41.500], ["M9", 14.660, 45.500],
+  ["M9", 14.660, 79.500], ["M9", 14.660, 83.500], ["M9", 14.660, 87.500], ["M9", 14.660, 91.500], ["M9", 14.660, 95.500],
+  ["M9", 14.660, 129.500], ["M9", 14.660, 133.500], ["M9", 14.660, 137.500], ["M9", 14.660, 141.500], ["M9", 14.660, 145.500]
+]
