@@ -14,3 +14,8 @@ lane_route_1,ars_lane,routed and extracted,16.5,0.0,-6.1,0,0,not recorded,lane_r
 lane_route_2,ars_lane,routed and extracted,17.3,0.0,10.3,0,0,11171,lane_route.rst
 lane_route_3,ars_lane,routed and extracted,13.2,0.0,10.0,0,0,11152,lane_route.rst
 lane_route_3_signoff,ars_lane,sign-off reading of the routed lane,20.8,0.0,9.6,0,0,11152,lane_route.rst
+top_route_5,ars_top,routed and extracted,11.2,0.0,6.7,1,0,not recorded,top_route.rst
+top_route_5_signoff,ars_top,sign-off reading of the routed top,11.8,0.0,6.4,1,0,not recorded,top_route.rst
+top_route_6,ars_top,routed and extracted,7.4,0.0,6.1,0,0,not recorded,top_route.rst
+top_route_6_kit_update,ars_top,routed and extracted with the kit update,9.7,0.0,6.3,0,0,not recorded,top_route.rst
+top_route_6_signoff,ars_top,sign-off reading of the routed top,41.5,0.0,5.4,0,0,not recorded,top_route.rst
