@@ -170,8 +170,8 @@ Open
 Hold repair added 1,400 buffers in run 6, nearly three quarters of them on
 the global route. In run 5 the registers at the ends of the spine arrived up
 to 47 ps later at FF on the global route's wires than on the placement
-estimate after the tree, and the input ports' registers then fall behind the mean arrival
-that the port budgets count from.
+estimate after the tree, so the input ports' registers fell behind the mean
+arrival that the port budgets count from.
 
 Each table's clock is set against the slow corner alone. In run 6 the west
 table found no net nearer than 41 ps to its target among the eight it tried.
