@@ -107,8 +107,10 @@ parasitics, electrical, slack, routing and clocks), and all eight passed. The
 equivalence check compares the final netlist with the synthesized one, so it
 also covers the SRAM clock pins moved onto the register tree. An earlier
 reading of the same layout, before the nets were renamed, passed grid, macros
-and corners, and found no antenna rules in the kit. The figures are in the
-following table.
+and corners, and found no antenna rules in the kit. A reading of the GDS with
+the kit's DRC deck passed too, on 36 of the die's 176 windows, with the SRAMs
+taken as their LEF pins. It set aside 13,984 markers in 11 rules that stock
+blocks also break. The figures are in the following table.
 
 ==========================  ============
 Figure                      Run 3
@@ -156,11 +158,13 @@ The eight sign-off checks took about 5 minutes, most of it in the clock checks.
 Open
 ====
 
-The other sign-off checks were not run, among them drc, lvs, power, ir, sdc,
-constrained, gatesim and rtl. The GDS holds no SRAM layouts, because the kit ships none, and
+The other sign-off checks were not run, among them lvs, power, ir, sdc,
+constrained, gatesim and rtl, and drc read only a sample of the die. The GDS holds no SRAM layouts, because the kit ships none, and
 no metal fill was added, so the minimum density rules of M5 are unchecked. The
 pin move belongs in the floorplan: placing the pins after the power grid, or
 clear of the straps, would leave the lane's pins where the placed abstract put
-them. The shared names come from the scan stitch, which the top uses too. The
+them. Until then the top reads the final lane's abstract, so a build of the
+top's placement runs the lane's back end first. The shared names come from
+the scan stitch, which the top uses too. The
 lane's views are not checked against its layout, and the top reads them as
 given.
