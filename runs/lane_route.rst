@@ -159,12 +159,13 @@ Open
 ====
 
 The other sign-off checks were not run, among them lvs, power, ir, sdc,
-constrained, gatesim and rtl, and drc read only a sample of the die. The GDS holds no SRAM layouts, because the kit ships none, and
-no metal fill was added, so the minimum density rules of M5 are unchecked. The
-pin move belongs in the floorplan: placing the pins after the power grid, or
-clear of the straps, would leave the lane's pins where the placed abstract put
-them. Until then the top reads the final lane's abstract, so a build of the
-top's placement runs the lane's back end first. The shared names come from
-the scan stitch, which the top uses too. The
-lane's views are not checked against its layout, and the top reads them as
-given.
+constrained, gatesim and rtl, and drc read only a sample of the die. The GDS
+holds no SRAM layouts, because the kit ships none. No metal fill was added,
+and no step of the flow holds the LEF's density rules for M5.
+
+The pin move belongs in the floorplan: placing the pins after the power grid,
+or clear of the straps, would leave the lane's pins where the placed abstract
+put them. Until then the top reads the final lane's abstract, so a build of
+the top's placement runs the lane's back end first. The shared names come from
+the scan stitch, which the top uses too. The lane's views are not checked
+against its layout, and the top reads them as given.
