@@ -170,6 +170,49 @@ check-latency:
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Route gate of the final layouts
+# ----------------------------------------------------------------------------
+
+# The report script reads the final database in both modes, and the verdict
+# adds the router's violation report and the routed timing reports. A row
+# LEVEL:CHECK or LEVEL:CHECK:ITEM of signoff/pending leaves a failing item
+# open, where CHECK is one of constrained, sdc, macros, grid, routing and
+# slack. An item that could not be judged fails whatever the list holds.
+GATE_PENDING        ?= signoff/pending
+ars_lane_GATE_TIMING = $(foreach corner,SS TT FF,$(BUILD)/ars_lane/reports/route_$(corner).log)
+ars_top_GATE_TIMING  = $(BUILD)/ars_top/reports/route.log
+ars_lane_GATE_SLACK := setup_SS setup_TT setup_FF hold_SS hold_TT hold_FF
+ars_top_GATE_SLACK  := setup_SS hold_SS hold_FF
+
+define route_gate
+GATE_DB_$(1)     ?= $(BUILD)/$(1)/10_final.odb
+GATE_SDC_$(1)    ?= flow/constraints/$(1).sdc
+GATE_DRC_$(1)    ?= $(BUILD)/$(1)/reports/route_drc.rpt
+GATE_TIMING_$(1) ?= $$($(1)_GATE_TIMING)
+GATE_DIR_$(1)    ?= $(CHECKS_DIR)/$(1)/gate
+
+gate-$(2):
+	@$$(call need_input,route gate $(1),$$(GATE_DB_$(1)))
+	@mkdir -p $$(GATE_DIR_$(1))
+	@for mode in func shift; do \
+	  rm -f $$(GATE_DIR_$(1))/$$$$mode.log; \
+	  $$(call layout_env,$(1),$(2)) ARS_MODE=$$$$mode SDC=$$(GATE_SDC_$(1)) IN_DB=$$(GATE_DB_$(1)) \
+	    $$(call router_run,flow/checks/route_gate.tcl,$$(GATE_DIR_$(1))/$$$$mode.log) > /dev/null \
+	  || echo "  the report script stopped in mode $$$$mode"; \
+	done
+	@python3 flow/checks/route_gate.py --level $(1) \
+	  --func-log $$(GATE_DIR_$(1))/func.log --shift-log $$(GATE_DIR_$(1))/shift.log \
+	  --timing $$(GATE_TIMING_$(1)) --slack $$($(1)_GATE_SLACK) --drc $$(GATE_DRC_$(1)) \
+	  --database $$(GATE_DB_$(1)) --pending $$(GATE_PENDING) > $$(GATE_DIR_$(1))/verdict.txt; \
+	  status=$$$$?; cat $$(GATE_DIR_$(1))/verdict.txt; exit $$$$status
+endef
+
+$(eval $(call route_gate,ars_lane,lane))
+$(eval $(call route_gate,ars_top,top))
+
+.PHONY: gate-lane gate-top
+
+# ----------------------------------------------------------------------------
 # All checks, each with its wall time
 # ----------------------------------------------------------------------------
 
