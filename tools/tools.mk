@@ -59,3 +59,34 @@ $(BUILD)/%/equiv.log: $(BUILD)/%/synth.v tools/equiv.sh
 	PLATFORM_DIR=$(PLATFORM_DIR) tools/equiv.sh $* $(realpath $(BUILD))/$* "$($*_RTL)" "$($*_MACRO_LIBS)" "$($*_BLACKBOXES)" "$($*_CLOCKS)" $(THREADS) > $@.tmp 2>&1 \
 	  || { tail -30 $@.tmp; mv $@.tmp $@.fail; exit 1; }
 	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Equivalence, final netlist against the RTL
+# ----------------------------------------------------------------------------
+
+# The routed netlist is checked as the flow left it, so the check never
+# starts a layout run. It needs the synthesis stages as hints.
+define equiv_final
+equiv-$(2)-final:
+	@test -f $(BUILD)/$(1)/final.v || { echo "equiv $(1) final: not run, $(BUILD)/$(1)/final.v is missing"; exit 1; }
+	@test -d $(BUILD)/$(1)/stages || { echo "equiv $(1) final: not run, $(BUILD)/$(1)/stages is missing"; exit 1; }
+	@rm -f $(BUILD)/$(1)/equiv_final.log $(BUILD)/$(1)/equiv_final.log.fail
+	@started=$$$$(date +%s); \
+	PLATFORM_DIR=$(PLATFORM_DIR) tools/equiv.sh $(1) $$(realpath $(BUILD))/$(1) "$$($(1)_RTL)" "$$($(1)_MACRO_LIBS)" \
+	  "$$($(1)_BLACKBOXES)" "$$($(1)_CLOCKS)" $(THREADS) final.v > $(BUILD)/$(1)/equiv_final.log.tmp 2>&1; \
+	status=$$$$?; \
+	seconds=$$$$(( $$$$(date +%s) - started )); \
+	grep 'Verdict' $(BUILD)/$(1)/equiv_final.log.tmp || tail -20 $(BUILD)/$(1)/equiv_final.log.tmp; \
+	if [ $$$$status -eq 0 ]; then \
+	  mv $(BUILD)/$(1)/equiv_final.log.tmp $(BUILD)/$(1)/equiv_final.log; \
+	  echo "equiv $(1) final: pass, $$$$seconds s"; \
+	else \
+	  mv $(BUILD)/$(1)/equiv_final.log.tmp $(BUILD)/$(1)/equiv_final.log.fail; \
+	  echo "equiv $(1) final: FAIL, exit $$$$status, $$$$seconds s"; exit 1; \
+	fi
+endef
+
+$(eval $(call equiv_final,ars_lane,lane))
+$(eval $(call equiv_final,ars_top,top))
+
+.PHONY: equiv-lane-final equiv-top-final
