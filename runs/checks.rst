@@ -143,6 +143,7 @@ Check                      Damaged input                               Verdict
 ``gate-lane``              the same timing reports, older than the     FAIL, each slack item not run
                            damaged database
 ``gate-lane``              no router violation report                  FAIL, ``routing:drc`` not run
+``gate-lane``              a lone M7 shape on ``VDD``                  FAIL, ``grid:VDD`` (unconnected shape)
 ``equiv-lane-final``       one ``AND2x2`` of the final netlist made    FAIL, exit 1, not equivalent at 6,342 points
                            an ``OR2x2``                                (49 s)
 =========================  ==========================================  ==================================================
