@@ -6,7 +6,8 @@
 # Test notes: a damaged copy of the final lane (build/checks/bad/gate/) with
 # two banks overlapping, three nets stripped of their wires, a VDD pin cut,
 # a dropped output budget, a constraint on a missing cell, one router
-# violation and -3.2 ps of hold at FF fails on all of them.
+# violation and -3.2 ps of hold at FF fails on all of them. A lone M7 shape
+# on VDD (build/checks/bad/gate/grid/) fails on the grid item.
 
 import argparse
 import fnmatch
