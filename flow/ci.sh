@@ -33,9 +33,18 @@ step bench_top       signoff run signoff/ars_top.toml --only lock,design,bench,c
 step layout_lane     make -s lane-place
 step early_lane      signoff run signoff/ars_lane.toml --early build/ars_lane/6_detail_place.def --out build/signoff-ci/ars_lane.early
 step floorplan_lane  make -s check-lane
+step route_lane      make -s lane-final lane-views lane-report
+step gate_lane       make -s gate-lane
+step equiv_lane      make -s equiv-lane-final
 step layout_top      make -s top-place
 step early_top       signoff run signoff/ars_top.toml --early build/ars_top/6_detail_place.def --out build/signoff-ci/ars_top.early
 step floorplan_top   make -s check-top
+step route_top       make -s top-final
+step gate_top        make -s gate-top
+step equiv_top       make -s equiv-top-final
+
+# project checks
+step checks          make -s checks
 
 echo
 if [ "${failed}" -gt 0 ]; then
