@@ -159,7 +159,10 @@ Utilization                 62.9%         62.9%
 Wall time                   7 min 53 s    8 min 46 s
 ==========================  ============  ============
 
-Neither run has a wire on M8 or M9, and run 6 has 4,685 um on M7. Sign-off
+The lane wrote new views while run 6's reading was under way. The top was
+then built again on those views with the same scripts, and its routed figures
+and a second sign-off reading (7 min 31 s) came out the same to the last
+digit. Neither run has a wire on M8 or M9, and run 6 has 4,685 um on M7. Sign-off
 times each corner alone, where the port budgets count from a register chosen
 for that corner, so its setup slack of run 6 reads 34 ps better than the
 flow's two-corner reading, and its FF hold 0.7 ps worse.
