@@ -7,6 +7,7 @@ module ars_corr_seq
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          rst_n_pin,
 
   // row scheduler
   input  logic                          slot_start,
@@ -210,9 +211,10 @@ module ars_corr_seq
     end
   end
 
-  // a slot read never meets a register access on the same macro, checked
-  // from the first release of the synchronized reset
-  assert property (@(posedge clk) rst !== 1'b0 || (slot_sel & fabric_sel) == '0);
-  assert property (@(posedge clk) rst !== 1'b0 || !(slot_start && running));
+  // A slot read never meets a register access on the same macro. Checked
+  // only while the reset pin is high and its synchronized copy has ended,
+  // so that a random start state before the first reset is never judged.
+  assert property (@(posedge clk) !rst_n_pin || rst !== 1'b0 || (slot_sel & fabric_sel) == '0);
+  assert property (@(posedge clk) !rst_n_pin || rst !== 1'b0 || !(slot_start && running));
 
 endmodule

@@ -7,6 +7,7 @@ module ars_row_sched
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              rst_n_pin,
 
   // control
   input  logic              enable,
@@ -154,9 +155,10 @@ module ars_row_sched
     end
   end
 
-  // row_go on the grid and in every lane at once, checked from the first
-  // release of the synchronized reset
-  assert property (@(posedge clk) rst !== 1'b0 || !row_go || phase == '0);
-  assert property (@(posedge clk) rst !== 1'b0 || lane_row_go == '0 || lane_row_go == '1);
+  // Row_go on the grid and in every lane at once. Checked only while the
+  // reset pin is high and its synchronized copy has ended, so that a random
+  // start state before the first reset is never judged.
+  assert property (@(posedge clk) !rst_n_pin || rst !== 1'b0 || !row_go || phase == '0);
+  assert property (@(posedge clk) !rst_n_pin || rst !== 1'b0 || lane_row_go == '0 || lane_row_go == '1);
 
 endmodule

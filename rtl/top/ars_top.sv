@@ -277,6 +277,7 @@ module ars_top
   ars_row_sched u_row_sched (
     .clk              (clk),
     .rst              (core_rst),
+    .rst_n_pin        (rst_n),
     .enable           (enable),
     .commit_pending   (commit_pending),
     .geom_segments    (geom_segments),
@@ -294,6 +295,7 @@ module ars_top
   ars_corr_seq u_corr_seq (
     .clk         (clk),
     .rst         (core_rst),
+    .rst_n_pin   (rst_n),
     .slot_start  (slot_start),
     .slot_edge   (slot_edge),
     .strip_switch(strip_switch),

@@ -61,6 +61,7 @@ module tb;
   ars_corr_seq u_dut (
     .clk         (clk),
     .rst         (rst),
+    .rst_n_pin   (!rst),
     .slot_start  (slot_start),
     .slot_edge   (slot_edge),
     .strip_switch(strip_switch),

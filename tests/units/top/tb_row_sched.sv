@@ -38,6 +38,7 @@ module tb;
   ars_row_sched u_dut (
     .clk              (clk),
     .rst              (rst),
+    .rst_n_pin        (!rst),
     .enable           (enable),
     .commit_pending   (commit_pending),
     .geom_segments    (geom_segments),
