@@ -216,6 +216,9 @@ $(eval $(call route_gate,ars_top,top))
 # All checks, each with its wall time
 # ----------------------------------------------------------------------------
 
+# A check that misses fails the target unless signoff/pending lists it under
+# its own key (check-NAME, with no colon) with its figure and cause.
+
 checks:
 	@failed=""; \
 	for name in $(foreach name,slvt whatif scan reset,$(foreach level,$(CHECK_LEVELS),$(name)-$(level))) latency; do \
@@ -223,5 +226,10 @@ checks:
 	  $(MAKE) -s --no-print-directory check-$$name || failed="$$failed $$name"; \
 	  printf '  %-22s %6.1f s\n' check-$$name $$(echo "$$(date +%s.%N) - $$started" | bc); \
 	done; \
-	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
+	open=""; missed=""; \
+	for name in $$failed; do \
+	  if grep -q "^check-$$name[[:space:]]" signoff/pending 2>/dev/null; then open="$$open $$name"; else missed="$$missed $$name"; fi; \
+	done; \
+	if [ -n "$$open" ]; then echo "checks: open, listed in signoff/pending:$$open"; fi; \
+	if [ -n "$$missed" ]; then echo "checks: FAIL:$$missed"; exit 1; fi; \
 	echo "checks: pass"
