@@ -9,7 +9,7 @@
 
 CHECKS_DIR   := $(BUILD)/checks
 CHECK_LEVELS := ars_lane ars_top
-CHECK_NAMES  := slvt whatif scan reset latency
+CHECK_NAMES  := slvt whatif scan reset latency flat
 
 # $(1) check name, $(2) input file
 need_input = test -f $(2) || { echo "$(1): not run, $(2) is missing"; exit 1; }
@@ -213,6 +213,59 @@ $(eval $(call route_gate,ars_top,top))
 .PHONY: gate-lane gate-top
 
 # ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+# Each level's final database is extracted, then the top's final netlist is
+# linked to the lane's and timed with the top's constraints, every lane
+# reading the lane's parasitics. The lane alone, with its own constraints,
+# gives the hold inside a lane to compare against. Each mode and corner runs
+# in a session of its own.
+FLAT_DIR              ?= $(BUILD)/flat
+FLAT_SDC              ?= flow/constraints/ars_top.sdc
+FLAT_RULES            ?= $(PLATFORM_DIR)/rcx_patterns.rules
+FLAT_LANES            := u_lane0 u_lane1 u_lane2 u_lane3
+FLAT_SESSIONS         := func:SS func:FF shift:SS shift:FF
+# more than a lane has hold endpoints, so that every one is listed
+FLAT_ENDPOINTS        := 50000
+FLAT_SRAM_LIBS        =  $(ars_lane_MACRO_LIBS) $(LIB_DIR)/fakeram_256x64.lib
+FLAT_DB_ars_lane      ?= $(BUILD)/ars_lane/10_final.odb
+FLAT_DB_ars_top       ?= $(BUILD)/ars_top/10_final.odb
+FLAT_NETLIST_ars_lane ?= $(BUILD)/ars_lane/final.v
+FLAT_NETLIST_ars_top  ?= $(BUILD)/ars_top/final.v
+
+# $(1) label, $(2) level, $(3) mode, $(4) corner, $(5) constraints,
+# $(6) netlists, $(7) lanes' parasitics, $(8) patterns of the inside
+flat_session = rm -f $(FLAT_DIR)/$(1)_$(3)_$(4).log; \
+  CORNER=$(4) ARS_MODE=$(3) LABEL=$(1) LEVEL=$(2) SDC=$(5) NETLISTS="$(6)" \
+  LIB_FILES="$(call corner_libs,$(4)) $(FLAT_SRAM_LIBS)" \
+  SPEF=$(FLAT_DIR)/$(2)_$(4).spef BLOCK_SPEF="$(7)" INSIDE="$(8)" ENDPOINTS=$(FLAT_ENDPOINTS) \
+  $(call router_run,flow/checks/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(3)_$(4).log) > /dev/null \
+  || echo "  the flat timing script stopped in $(1) $(3) $(4)"
+
+flat_lanes = $(foreach lane,$(FLAT_LANES),$(lane) $(FLAT_DIR)/ars_lane_$(1).spef)
+
+check-flat:
+	@started=$$(date +%s); \
+	for input in $(FLAT_DB_ars_lane) $(FLAT_DB_ars_top) $(FLAT_NETLIST_ars_lane) $(FLAT_NETLIST_ars_top) $(FLAT_SDC) $(FLAT_RULES); do \
+	  $(call need_input,flat timing,$$input); \
+	done; \
+	mkdir -p $(FLAT_DIR); \
+	rm -f $(FLAT_DIR)/*.spef; \
+	for level in ars_lane ars_top; do \
+	  case $$level in ars_lane) db=$(FLAT_DB_ars_lane);; *) db=$(FLAT_DB_ars_top);; esac; \
+	  IN_DB=$$db RC_RULES=$(FLAT_RULES) OUT_SPEF="$(FLAT_DIR)/$${level}_SS.spef $(FLAT_DIR)/$${level}_FF.spef" \
+	    $(call router_run,flow/checks/flat_spef.tcl,$(FLAT_DIR)/spef_$$level.log) > /dev/null \
+	  || echo "  extraction of $$level stopped"; \
+	done; \
+	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,lane,ars_lane,$(word 1,$(subst :, ,$(session))),$(word 2,$(subst :, ,$(session))),flow/constraints/ars_lane.sdc,$(FLAT_NETLIST_ars_lane),,*);) \
+	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,flat,ars_top,$(word 1,$(subst :, ,$(session))),$(word 2,$(subst :, ,$(session))),$(FLAT_SDC),$(FLAT_NETLIST_ars_lane) $(FLAT_NETLIST_ars_top),$(call flat_lanes,$(word 2,$(subst :, ,$(session)))),$(foreach lane,$(FLAT_LANES),$(lane)/*));) \
+	python3 flow/checks/flat_timing.py --dir $(FLAT_DIR) --sessions $(FLAT_SESSIONS) > $(FLAT_DIR)/verdict.txt; \
+	status=$$?; cat $(FLAT_DIR)/verdict.txt; \
+	echo "flat timing: wall time $$(( $$(date +%s) - started )) s"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # All checks, each with its wall time
 # ----------------------------------------------------------------------------
 
@@ -221,7 +274,7 @@ $(eval $(call route_gate,ars_top,top))
 
 checks:
 	@failed=""; \
-	for name in $(foreach name,slvt whatif scan reset,$(foreach level,$(CHECK_LEVELS),$(name)-$(level))) latency; do \
+	for name in $(foreach name,slvt whatif scan reset,$(foreach level,$(CHECK_LEVELS),$(name)-$(level))) latency flat; do \
 	  started=$$(date +%s.%N); \
 	  $(MAKE) -s --no-print-directory check-$$name || failed="$$failed $$name"; \
 	  printf '  %-22s %6.1f s\n' check-$$name $$(echo "$$(date +%s.%N) - $$started" | bc); \
