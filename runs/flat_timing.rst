@@ -93,10 +93,13 @@ the loss stays within the margin. Over all endpoints the mean loss is 0.0 ps.
 In mode ``func`` a few endpoints with ample slack read worse flat, by up to
 36.6 ps at SS and 18.4 ps at FF. The worst at FF is ``u_lane2``
 ``u_interpolator.hprod[4][17]``, with 95.9 ps left flat against 114.3 ps
-alone. On that path the full adder
-``_44426_`` gives its B to SN arc 14.7 ps alone and -3.7 ps flat, with the
-same input slew and load. Mode ``shift`` shows no such change, and the cause
-was not established.
+alone. On that path the full adder ``_44426_`` gives its B to SN arc 14.7 ps
+alone and -3.7 ps flat, with the same input slew and load. The flat session
+applies a multi-input switching reduction to the adder's early delay, and the
+lane alone does not. The arrival windows at the adder's inputs are wider flat
+(87.6 ps at B alone, 97.5 ps flat), because the longer clock path carries the
+derate, which is the likely reason that the inputs count as switching
+together. Mode ``shift`` shows no such change.
 
 4. Failing runs
 ===============
@@ -134,4 +137,5 @@ link about 370,000 cells, fillers included.
 - Port budgets count from the register nearest the mean clock arrival. Flat,
   that mean includes the lanes' registers, so port paths read against another
   reference than at sign-off.
-- The func-mode arc difference of section 3.
+- Whether sign-off applies the multi-input switching reduction of
+  section 3 was not checked.
