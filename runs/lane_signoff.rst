@@ -1,0 +1,62 @@
+.. ============================================================================
+.. lane_signoff.rst : whole sign-off runs of the routed lane
+.. ============================================================================
+
+=====================
+Lane sign-off
+=====================
+
+Two whole sign-off runs read the routed lane of run 3 of the routing record
+(build/ars_lane, rebuilt by ``make lane-final`` from the committed scripts).
+
+Run 1
+=====
+
+The first run, at commit bb4613d, passed every check but gate-level simulation. All 18
+gate-level items failed at the first edge from a random start state, on an
+assertion of the top's row scheduler that the lane's testbench simulates as
+RTL::
+
+    fail synth/test=workload: fails from seed3, ones: %Error:
+    ars_row_sched.sv:159: Assertion failed in ars_tb.dut.u_row_sched
+
+The assertion was judged while the synchronized reset was still random,
+before the reset had acted. It now also requires the raw reset pin to be high,
+which the testbench holds low from time zero (commit edbb974). The record
+check had no runs/signoff.csv to compare with.
+
+Run 2
+=====
+
+The second run started at 01:03 on commit edbb974 with ``--record``, on the
+same layout, and gave the verdict below in 20 minutes on 4 cores::
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 36 of the die's 176 windows
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS ars_lane: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+The main figures are in the following table, and all of them are in
+runs/signoff.csv.
+
+==========================  ============
+Figure                      Run 2
+==========================  ============
+Setup slack                 +20.8 ps
+Hold slack                  +9.6 ps
+Die area                    16,498 um2
+Core area                   15,940 um2
+Cell area                   6,122 um2
+Synthesized cells           33,605
+Wire length                 243,070 um
+Power, workload             115.8 mW
+==========================  ============
+
+Notes of the run that limit what it shows: the DRC deck sampled 36 of 176
+windows, the SRAMs are black boxes in DRC and LVS and have typical-only
+timing views, and the IR drop is static with ideal supplies on the lane's M6
+pins. The lane is signed off at its own level only, and the top has not yet
+passed a whole run.

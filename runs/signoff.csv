@@ -1,0 +1,15 @@
+name,figure,value
+ars_lane,bench_cycles,29136
+ars_lane,bench_pixels_per_cycle,4
+ars_lane,cell_area_um2,6122.48
+ars_lane,core_area_um2,15940.4
+ars_lane,die_area_um2,16497.6
+ars_lane,excepted_endpoints,0
+ars_lane,exceptions,1
+ars_lane,hold_slack_ns,0.009609
+ars_lane,period_ns,0.689
+ars_lane,power_mw,115.789
+ars_lane,setup_slack_ns,0.020803
+ars_lane,synth_cells,33605
+ars_lane,timed_endpoints,28430
+ars_lane,wire_length_um,243074
