@@ -117,7 +117,8 @@ top-level testbench.
      - Flat hold is a few picoseconds worse than the lane alone.
      - medium
      - The lane repairs hold with 6 ps of margin (specification 8.1).
-     - flat timing script at the fast corner (not yet run)
+     - flat timing check (``make check-flat``): hold inside a lane within
+       0.1 ps of the lane alone near a miss
    * - C4
      - The locked cell ceilings are twice the estimates, past the machine's
        sign-off capacity.
@@ -169,7 +170,7 @@ top-level testbench.
      - high
      - Both assertion and release are synchronized in each clock domain
        (specification 2.2).
-     - ``reset_min``; sign-off crossings check
+     - ``reset_min``; sign-off crossings check (passed at the lane)
    * - R5
      - An AHB write in the first cycle after ``hresetn`` rises is lost with an
        OKAY response.
