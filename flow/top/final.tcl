@@ -10,6 +10,21 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_thread_count $route_threads
 
+# net names
+# The scan enable's tree names its buffers and their nets alike, and a
+# Verilog reader refuses a cell and a wire of one name, so such nets get a
+# suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from cells: $renamed"
+
 # fill
 filler_placement $filler_masters
 global_connect
