@@ -190,3 +190,41 @@ sources.VSS = [
   ["M9", 14.660, 79.500], ["M9", 14.660, 83.500], ["M9", 14.660, 87.500], ["M9", 14.660, 91.500], ["M9", 14.660, 95.500],
   ["M9", 14.660, 129.500], ["M9", 14.660, 133.500], ["M9", 14.660, 137.500], ["M9", 14.660, 141.500], ["M9", 14.660, 145.500]
 ]
+
+# ----------------------------------------------------------------------------
+# Structure and crossings
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are taken alike, so only bit 1 of the transfer type is read"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_sync.meta", "u_core_reset_fabric.u_sync.meta"]
+modes  = ["func"]
+reason = "core reset pin, synchronized in assertion and release on clk and on hclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_fabric_reset.u_sync.meta"]
+modes  = ["func"]
+reason = "fabric reset pin, synchronized in assertion and release on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge_fabric.req", "u_bridge_core.ack"]
+reason = "four-phase request and acknowledge of the register bridge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_fabric.req_addr", "u_bridge_fabric.req_write", "u_bridge_fabric.req_wdata", "u_bridge_fabric.req_size_ok"]
+reason = "held from the request until the acknowledge, captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_core.ack_rdata", "u_bridge_core.ack_error"]
+reason = "held by the core until the request falls, captured on the synchronized acknowledge"
