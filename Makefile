@@ -82,4 +82,5 @@ $(foreach level,ars_lane ars_top,$(foreach mode,func shift,$(eval $(call sdc_che
 include tools/tools.mk
 -include flow/layout.mk
 -include tb/bench.mk
+-include flow/release.mk
 -include flow/checks.mk

@@ -1,0 +1,34 @@
+# ============================================================================
+# release.mk : whole sign-off and the hand-off views of both levels
+# ============================================================================
+
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: signoff signoff-lane signoff-top handoff
+
+# Each level is rebuilt from its committed scripts, then judged whole. The
+# lane runs first, because the top's run reads the lane's verdict on the
+# same layout.
+signoff-lane: lane-final lane-views lane-report
+	signoff run signoff/ars_lane.toml -j $(THREADS)
+
+signoff-top: signoff-lane top-final
+	signoff run signoff/ars_top.toml -j $(THREADS)
+
+signoff: signoff-top
+	$(MAKE) -s gate-lane gate-top equiv-lane-final equiv-top-final checks
+
+# Hand-off views: GDS, LEF, Liberty, netlist, parasitics and constraints of
+# each level. The parasitics are the extraction that the flat timing check
+# writes, at SS and FF.
+handoff: lane-final lane-views top-final check-flat
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/ars_lane $(HANDOFF)/ars_top
+	cp $(BUILD)/ars_lane/final.gds $(BUILD)/ars_lane/final.v $(BUILD)/ars_lane/views/ars_lane.lef \
+	   $(BUILD)/ars_lane/views/ars_lane_SS.lib $(BUILD)/ars_lane/views/ars_lane_TT.lib \
+	   $(BUILD)/ars_lane/views/ars_lane_FF.lib $(BUILD)/flat/ars_lane_SS.spef $(BUILD)/flat/ars_lane_FF.spef \
+	   flow/constraints/ars_lane.sdc $(HANDOFF)/ars_lane/
+	cp $(BUILD)/ars_top/final.gds $(BUILD)/ars_top/final.v \
+	   $(BUILD)/flat/ars_top_SS.spef $(BUILD)/flat/ars_top_FF.spef \
+	   flow/constraints/ars_top.sdc $(HANDOFF)/ars_top/
+	ls -l $(HANDOFF)/*
