@@ -1,0 +1,68 @@
+.. ============================================================================
+.. top_signoff.rst : whole sign-off runs of the routed top
+.. ============================================================================
+
+=====================
+Top sign-off
+=====================
+
+Whole sign-off runs read the routed top of run 6 of the routing record,
+rebuilt by ``make top-final`` from the committed scripts, with the lane of
+runs/lane_signoff.rst (SIGNOFF PASS) as its hardened block.
+
+Run 1
+=====
+
+The first run, at commit edbb974, could not read the top's final netlist.
+The scan enable's buffer tree gives 138 buffers and the nets they drive one
+name each, which a Verilog reader refuses::
+
+    ERROR: Cannot add cell `\scan_en_tree_0_0' because a signal with the
+    same name was already created
+
+The rtl, structure, crossings, equiv, gatesim, power and ir checks stopped
+on it, and parasitics found those 138 nets without parasitics. The top's final
+stage now gives such nets a suffix, as the lane's does (commit 650bab9). The
+run was stopped after that reading.
+
+Run 2
+=====
+
+The second run started at 01:37 on commit 650bab9. The checks read by 02:00
+are in the following table.
+
+=============  =========  ==================================================
+Check          Verdict    Figure or cause
+=============  =========  ==================================================
+slack          pass       36 of 36 items
+clocks         pass       16 of 16 items
+gatesim        pass       18 of 18 items
+lvs            pass       7 of 7 items
+routing        pass       6 of 6 items
+power          pass       4 of 4 items
+structure      fail       ``ahb_htrans[0]`` unread and not listed
+crossings      fail       91 crossings of the bridge and resets not listed
+ir             fail       VDD 11.89%, VSS 7.43%, against 2.0%
+=============  =========  ==================================================
+
+Structure and crossings were mended in the configuration: the unread bit is
+listed with its reason (NONSEQ and SEQ are taken alike), and the bridge's
+request and acknowledge are listed as synchronisers, its held address, data
+and response as qualified data, and both reset pins as resets. A run of those
+two checks alone then passed, 7 of 7 items each.
+
+IR drop
+=======
+
+The worst points of both rails lie at the centres of the lanes and of the
+correction tables::
+
+    drop/VDD: 11.888 % (at most 2), 83.2 mV at u_lane0 (78.105, 57.108)
+    drop/VSS: 7.4324 % (at most 2), 52 mV at u_lane3 (561.511, 57.112)
+
+The voltage file gives each lane and each table one node, at its centre, on
+M1. The standard cells of the top read at most 1.7% outside the spine, while
+the west table reads 9.2% at its centre. The drop is therefore taken where
+each block's current enters the top's grid, and the joins of the top grid to
+the lanes' M6 pins and to the tables' M4 pins are the first suspects. No fix
+has been tried yet, and the misses stand in signoff/pending.
