@@ -61,8 +61,9 @@ correction tables::
     drop/VSS: 7.4324 % (at most 2), 52 mV at u_lane3 (561.511, 57.112)
 
 The voltage file gives each lane and each table one node, at its centre, on
-M1. The standard cells of the top read at most 1.7% outside the spine, while
-the west table reads 9.2% at its centre. The drop is therefore taken where
-each block's current enters the top's grid, and the joins of the top grid to
-the lanes' M6 pins and to the tables' M4 pins are the first suspects. No fix
+M1. The west table reads 9.2% at its centre, and fillers in the channel
+beside lane 0 read 8.3%, while the average drop of the rail is 3.5%. The
+drop is largest where the blocks' currents enter the top's grid, and the
+joins of the top grid to the lanes' M6 pins and to the tables' M4 pins are
+the first suspects. No fix
 has been tried yet, and the misses stand in signoff/pending.
