@@ -20,3 +20,4 @@ top_route_6,ars_top,routed and extracted,7.4,0.0,6.1,0,0,not recorded,top_route.
 top_route_6_kit_update,ars_top,routed and extracted with the kit update,9.7,0.0,6.3,0,0,not recorded,top_route.rst
 top_route_6_signoff,ars_top,sign-off reading of the routed top,41.5,0.0,5.4,0,0,not recorded,top_route.rst
 lane_signoff_2,ars_lane,whole sign-off,20.8,0.0,9.6,0,0,11152,lane_signoff.rst
+top_signoff_2,ars_top,whole sign-off,41.5,0.0,5.4,0,0,not recorded,top_signoff.rst

@@ -28,8 +28,9 @@ run was stopped after that reading.
 Run 2
 =====
 
-The second run started at 01:37 on commit 650bab9. The checks read by 02:00
-are in the following table.
+The second run started at 01:37 on commit 650bab9 with ``--record`` and ended
+after 43 minutes on 5 cores with SIGNOFF FAIL: 26 checks passed, and
+structure, crossings and ir failed. Its checks are in the following table.
 
 =============  =========  ==================================================
 Check          Verdict    Figure or cause
@@ -42,8 +43,14 @@ routing        pass       6 of 6 items
 power          pass       4 of 4 items
 structure      fail       ``ahb_htrans[0]`` unread and not listed
 crossings      fail       91 crossings of the bridge and resets not listed
+mutants        pass       2 of 2 items
+drc            pass       231 of 1,152 windows sampled
+levels         pass       the lane's whole run of the same layout passed
 ir             fail       VDD 11.89%, VSS 7.43%, against 2.0%
 =============  =========  ==================================================
+
+The run wrote 15 figures to runs/signoff.csv: setup slack +41.5 ps, hold
+slack +5.4 ps, power 488.6 mW on the workload, die area 114,310 um2.
 
 Structure and crossings were mended in the configuration: the unread bit is
 listed with its reason (NONSEQ and SEQ are taken alike), and the bridge's

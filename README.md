@@ -21,12 +21,12 @@ resets in [doc/interface.rst](doc/interface.rst), the integration notes in
 The design is **not signed off**. Both levels have been taken from RTL to a
 routed, merged GDS at full size, and CI rebuilds them through detailed
 routing. The lane passed a whole run of the sign-off command (SIGNOFF PASS,
-runs/lane_signoff.rst). The top's whole run (runs/top_signoff.rst) passed
-slack, clocks, gate-level simulation, LVS, routing and power, and fails the
-static IR drop (11.9% on VDD and 7.4% on VSS against 2.0%); its structure and
-crossings entries were added after that run and passed on their own, and its
-DRC, mutants and levels checks had not been read when these figures were
-taken. The RTL is not yet frozen, and the late kit update (ECO) has not been
+runs/lane_signoff.rst). The top's whole run (runs/top_signoff.rst) ended
+SIGNOFF FAIL with 26 checks passed (slack, clocks, gate-level simulation,
+DRC, LVS, routing, power, mutants, levels among them) and the static IR drop
+failing (11.9% on VDD and 7.4% on VSS against 2.0%); its structure and
+crossings failures were mended in the configuration after that run and
+passed in a run of those two checks alone. The RTL is not yet frozen, and the late kit update (ECO) has not been
 started. The figures below come from the build of commit 650bab9 (lane
 layout unchanged since commit c55377f).
 
@@ -50,7 +50,7 @@ and the records in [runs/](runs/).
 | Routing layers | lane M1-M6, top M1-M7 | M2-M6 | M2-M7, grid M7-M9 | sign-off routing |
 | Static IR drop | lane 1.0%, top 2.0% | pass | **11.9% VDD, 7.4% VSS** (open) | lane_signoff_2, top_signoff.rst |
 | Kit-update what-if at SS | slack >= 0 | +4.9 ps (placed) | -29.8 ps placed (open), +9.7 ps routed | kit_update_whatif.rst, top_route.rst |
-| DRC / LVS | no error beyond a stock block's | pass / pass (DRC on 36 of 176 windows) | not read / pass | lane_signoff_2, top_signoff.rst |
+| DRC / LVS | no error beyond a stock block's | pass / pass (DRC on 36 of 176 windows) | pass (231 of 1,152 windows) / pass | lane_signoff_2, top_signoff.rst |
 | Synthesized cells | plan 70,000 / 20,000 | 33,605 | 7,734 | synthesis.rst, lane_signoff_2 |
 
 `TAPS` stays at 6, the largest setting, because both levels synthesize to
@@ -59,8 +59,8 @@ the synthesized counts, and no logic was added to reach it.
 
 ## Open items
 
-- Top static IR drop, and the rest of the top's whole sign-off run (DRC,
-  mutants, levels); the misses stand in [signoff/pending](signoff/pending).
+- Top static IR drop, in [signoff/pending](signoff/pending), and a whole
+  top run with the mended structure and crossings entries.
 - The placed top misses the kit-update what-if by 29.8 ps before repair; the
   routed top meets it.
 - RTL freeze and the fixed outlines; the ECO for the late kit update.
