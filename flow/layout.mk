@@ -43,7 +43,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth.v flow/$(2)/floorplan.tcl flo
 	@$$(call layout_run,$(1),$(2),flow/$(2)/floorplan.tcl,1_floorplan,NETLIST=$$< OUT_DB=$$@)
 
 $(BUILD)/$(1)/2_power.odb: $(BUILD)/$(1)/1_floorplan.odb flow/$(2)/pdn.tcl
-	@$$(call layout_run,$(1),$(2),flow/$(2)/pdn.tcl,2_power,IN_DB=$$< OUT_DB=$$@ BUMP_FILE=$(BUILD)/$(1)/bumps.csv)
+	@$$(call layout_run,$(1),$(2),flow/$(2)/pdn.tcl,2_power,IN_DB=$$< OUT_DB=$$@ BUMP_FILE=$(BUILD)/$(1)/bumps.csv SOURCE_FILE=$(BUILD)/$(1)/feed_points.csv)
 
 $(BUILD)/$(1)/3_scan_swap.odb: $(BUILD)/$(1)/2_power.odb flow/scan/swap.tcl flow/scan/trace.tcl
 	@$$(call layout_run,$(1),$(2),flow/scan/swap.tcl,3_scan_swap,IN_DB=$$< OUT_DB=$$@)

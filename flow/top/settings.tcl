@@ -28,13 +28,21 @@ set hor_pin_layer     M4
 set ver_pin_layer     M5
 
 # power grid
+# M8 and M9 carry no signals and take wide straps at the 1.0 um spacing that
+# the deck asks beside a long strap. M7 is dense over the lanes and tables,
+# where the top routes no signal.
 set rail_width        0.018
 set strap_m7_width    0.544
-set strap_m7_pitch    10.8
+set strap_m7_pitch    5.4
+set strap_m7_macro    2.16
 set strap_m8_width    1.6
-set strap_m8_pitch    25.0
+set strap_m8_pitch    5.2
 set strap_m9_width    1.6
+set strap_m9_pitch    5.2
+set strap_wide_space  1.0
 set bump_pitch        50.0
+set bump_pad          16.0
+set bump_point_step   4.0
 
 # placement
 set place_density     0.70
