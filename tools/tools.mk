@@ -14,10 +14,12 @@ SIMULATOR    := poppy
 
 # Other fragments run a layout script as $(call router_run,SCRIPT,LOG),
 # a testbench as $(call simulate,FILELIST,TOP,SEED) and a Verilator build
-# as $(call verilate,OPTIONS).
-router_run = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
-simulate   = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
-verilate   = $(SIMULATOR) verilate --build-jobs $(THREADS) $(1)
+# as $(call verilate,OPTIONS). $(call simulate_random,FILELIST,TOP,SEED,MODULE)
+# starts every register of MODULE from a random value drawn with SEED.
+router_run      = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+simulate        = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS)
+simulate_random = $(call simulate,$(1),$(2),$(3)) --two-state=random:$(3) --two-state-module $(4)
+verilate        = $(SIMULATOR) verilate --build-jobs $(THREADS) $(1)
 
 # ----------------------------------------------------------------------------
 # Synthesis
