@@ -83,9 +83,9 @@ $(eval $(call layout_level,ars_top,top))
 
 # The top reads the abstract of the final lane, because the lane's back end
 # moves some pins off the power straps.
-$(LANE_LEF): $(BUILD)/ars_lane/10_final.odb flow/lane/abstract.tcl
+$(LANE_LEF): $(BUILD)/ars_lane/10_final.odb flow/abstract.tcl
 	mkdir -p $(@D)
-	@$(call layout_run,ars_lane,lane,flow/lane/abstract.tcl,abstract,IN_DB=$< OUT_LEF=$@)
+	@$(call layout_run,ars_lane,lane,flow/abstract.tcl,abstract,IN_DB=$< OUT_LEF=$@)
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -226,3 +226,16 @@ doc/img/ars_top_routed.png: $(TOP_DIR)/final.def flow/top/picture_routed.tcl
 top-cts: $(TOP_DIR)/7_cts.odb
 top-route: $(TOP_DIR)/9_detail_route.odb
 top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+
+# views of the routed top, the timing view one corner a session with the
+# lanes' view at that corner
+$(TOP_DIR)/views/ars_top.lef: $(TOP_DIR)/10_final.odb flow/abstract.tcl
+	mkdir -p $(@D)
+	@$(call layout_run,ars_top,top,flow/abstract.tcl,abstract,IN_DB=$< OUT_LEF=$@)
+
+$(TOP_DIR)/views/ars_top_%.lib: $(TOP_DIR)/10_final.odb $(LANE_DIR)/views/ars_lane_%.lib flow/top/views.tcl flow/top/settings.tcl flow/constraints/ars_top.sdc $(LAYOUT_HOOKS)
+	mkdir -p $(@D)
+	@$(call layout_run,ars_top,top,flow/top/views.tcl,views_$*,IN_DB=$< OUT_LIB=$@ CORNER=$* LIB_FILES="$(call corner_libs,$*) $(LIB_DIR)/fakeram_256x64.lib $(LANE_DIR)/views/ars_lane_$*.lib" LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+
+.PHONY: top-views
+top-views: $(TOP_DIR)/views/ars_top.lef $(foreach corner,SS TT FF,$(TOP_DIR)/views/ars_top_$(corner).lib)

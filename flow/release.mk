@@ -21,14 +21,15 @@ signoff: signoff-top
 # Hand-off views: GDS, LEF, Liberty, netlist, parasitics and constraints of
 # each level. The parasitics are the extraction that the flat timing check
 # writes, at SS and FF.
-handoff: lane-final lane-views top-final check-flat
+handoff: lane-final lane-views top-final top-views check-flat
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ars_lane $(HANDOFF)/ars_top
 	cp $(BUILD)/ars_lane/final.gds $(BUILD)/ars_lane/final.v $(BUILD)/ars_lane/views/ars_lane.lef \
 	   $(BUILD)/ars_lane/views/ars_lane_SS.lib $(BUILD)/ars_lane/views/ars_lane_TT.lib \
 	   $(BUILD)/ars_lane/views/ars_lane_FF.lib $(BUILD)/flat/ars_lane_SS.spef $(BUILD)/flat/ars_lane_FF.spef \
 	   flow/constraints/ars_lane.sdc $(HANDOFF)/ars_lane/
-	cp $(BUILD)/ars_top/final.gds $(BUILD)/ars_top/final.v \
-	   $(BUILD)/flat/ars_top_SS.spef $(BUILD)/flat/ars_top_FF.spef \
+	cp $(BUILD)/ars_top/final.gds $(BUILD)/ars_top/final.v $(BUILD)/ars_top/views/ars_top.lef \
+	   $(BUILD)/ars_top/views/ars_top_SS.lib $(BUILD)/ars_top/views/ars_top_TT.lib \
+	   $(BUILD)/ars_top/views/ars_top_FF.lib $(BUILD)/flat/ars_top_SS.spef $(BUILD)/flat/ars_top_FF.spef \
 	   flow/constraints/ars_top.sdc $(HANDOFF)/ars_top/
 	ls -l $(HANDOFF)/*

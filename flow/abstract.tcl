@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : lane abstract view for the top
+# abstract.tcl : abstract view of a routed level
 # ============================================================================
 
 read_db $::env(IN_DB)
