@@ -66,7 +66,10 @@ def main():
     if errors:
         sys.exit(f"stream_gds: {errors} faults, no GDS written")
 
-    merged.write(args.out)
+    # no time stamps, so that the same layout always gives the same file
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"stream_gds: {args.out}, {merged.cells()} cells")
 
 
