@@ -70,6 +70,92 @@ foreach bterm [$block getBTerms] {
 }
 puts "port registers held at their pins: [llength $held]"
 
+# spine stages
+# The placer bunches a spine's stages near the edge whose port registers are
+# held, which leaves the hop into lane 3 and the hop out of lane 0 far too
+# long. Each stage register starts on the line from its bit's port to its
+# bit's lane pin, at the share of the way that gives every hop its share of
+# the cycle, and is held there while the rest is spread. A hop that starts
+# or ends inside a lane gets less, because the lane's own clock-to-output or
+# setup arc is longer than a register's.
+set by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set by_name [string map {\\ {}} [$inst getName]] $inst
+}
+
+proc pin_point {inst pin_name} {
+  set location [$inst getLocation]
+  set box [[[$inst getMaster] findMTerm $pin_name] getBBox]
+  return [list [expr {[lindex $location 0] + ([$box xMin] + [$box xMax]) / 2}] \
+               [expr {[lindex $location 1] + ([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_point {block port_name} {
+  set box [[$block findBTerm $port_name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc hold_on_line {inst share from to} {
+  global held core row_height
+  set master [$inst getMaster]
+  set x [expr {int([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}]
+  set y [expr {int([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+
+# slices: skid s of lane i's chain of i + 2 stages, skid 0 at the west pins
+set stage_count 0
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set lane_inst [$block findInst u_lane$lane]
+  set stages [expr {$lane + 2}]
+  set whole [expr {($stages - 1) * $hop_budget + $lane_hop_budget}]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set share [expr {$stage * $hop_budget / $whole}]
+    for {set bit 0} {$bit < 18} {incr bit} {
+      if {$bit < 16} {
+        set from [port_point $block "src_data\[[expr {16 * $lane + $bit}]\]"]
+        set to [pin_point $lane_inst "src_data\[$bit\]"]
+      } else {
+        set marker [expr {$bit == 16 ? "src_row_start" : "src_strip_start"}]
+        set from [port_point $block "$marker\[$lane\]"]
+        set to [pin_point $lane_inst $marker]
+      }
+      foreach side {main side} {
+        set name "g_slice\[$lane\].u_spine.g_stage\[$stage\].u_skid.${side}_data\[$bit\]\$_DFFE_PP_"
+        if {[dict exists $by_name $name]} {
+          hold_on_line [dict get $by_name $name] $share $from $to
+          incr stage_count
+        }
+      }
+    }
+  }
+}
+
+# pixels: stages 0 and 1 of each lane's bits, stage 2 at the east pins
+set whole [expr {$lane_hop_budget + 2 * $hop_budget}]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set lane_inst [$block findInst u_lane$lane]
+  for {set bit 0} {$bit < 10} {incr bit} {
+    set index [expr {10 * $lane + $bit}]
+    set from [pin_point $lane_inst "dst_data\[$bit\]"]
+    set to [port_point $block "dst_data\[$index\]"]
+    foreach stage {0 1} {
+      set share [expr {($lane_hop_budget + $stage * $hop_budget) / $whole}]
+      set name "u_pixel_spine.data_stage\[[expr {40 * $stage + $index}]\]\$_DFF_P_"
+      if {[dict exists $by_name $name]} {
+        hold_on_line [dict get $by_name $name] $share $from $to
+        incr stage_count
+      }
+    }
+  }
+}
+puts "spine stage registers held on their lines: $stage_count"
+
 global_placement -timing_driven -density $place_density
 
 foreach inst $held {

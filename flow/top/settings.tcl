@@ -51,6 +51,13 @@ set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set unheld_ports      {clk hclk rst_n hresetn test_mode scan_en scan_in* scan_out*}
 set held_per_port     4
 
+# spine stages
+# Shares of the cycle for a hop between two top registers and for a hop that
+# starts or ends at a lane pin, in ps at SS, from the placed what-if paths.
+set lane_count        4
+set hop_budget        535.0
+set lane_hop_budget   385.0
+
 # scan
 set reset_ports       {rst_n hresetn}
 set scan_enable       scan_en
