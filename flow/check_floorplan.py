@@ -15,6 +15,7 @@ from collections import defaultdict
 PLAN = {
     "lane": {
         "utilization": 63.0,
+        "die": (150.498, 109.620),
         "signal_layers": "M2-M6",
         "supply_pin_layer": "M6",
         "grid_layers": {"M1", "M2", "M5", "M6"},
@@ -22,6 +23,7 @@ PLAN = {
     },
     "top": {
         "utilization": 62.0,
+        "die": (639.522, 178.740),
         "signal_layers": "M2-M7",
         "grid_layers": {"M1", "M2", "M7", "M8", "M9"},
         "chains": {"clk": 3, "hclk": 1},
@@ -268,6 +270,14 @@ def check_utilization(misses, figures, plan, floorplan, settings, masters):
     misses.expect(abs(utilization - plan["utilization"]) <= UTILIZATION_TOLERANCE,
                   f"utilization at the floorplan is {utilization:.2f}%, the plan sizes the core for "
                   f"{plan['utilization']:.0f}%")
+
+    # outline fixed at RTL freeze
+    die = floorplan["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    misses.expect(abs(width - plan["die"][0]) < 1e-3 and abs(height - plan["die"][1]) < 1e-3,
+                  f"die is {width:.3f} x {height:.3f} um, the outline fixed at RTL freeze is "
+                  f"{plan['die'][0]:.3f} x {plan['die'][1]:.3f} um")
 
 
 def check_placed(misses, figures, placed, settings, masters):

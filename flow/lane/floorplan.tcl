@@ -54,8 +54,9 @@ set bank [[ord::get_db] findMaster $bank_master]
 set bank_width [expr {[$bank getWidth] / double($dbu)}]
 set pair_pitch [expr {2 * $bank_width + $bank_channel}]
 set core_width [expr {ceil([llength $banks] / 2 * $pair_pitch / $site_width) * $site_width}]
-set core_height [expr {($cell_area + $macro_area) / $core_utilization / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set sized_height [expr {($cell_area + $macro_area) / $core_utilization / $core_width}]
+set sized_height [expr {ceil($sized_height / $row_height) * $row_height}]
+set core_height $core_height_fixed
 
 set core_lx $core_margin
 set core_ly $core_margin
@@ -68,8 +69,8 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (sized %.2f), utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $sized_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # bank row

@@ -3,6 +3,10 @@
 # ============================================================================
 
 # outline
+# The core height is fixed since RTL freeze, at the height that sized the
+# frozen netlist for 63% at the floorplan. The floorplan reports the
+# utilization that the current netlist gives in it.
+set core_height_fixed 107.46
 set core_utilization  0.63
 set core_margin       1.08
 set site_name         asap7sc7p5t

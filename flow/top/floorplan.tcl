@@ -53,8 +53,9 @@ set lane_width [microns [$lane getWidth]]
 set lane_height [microns [$lane getHeight]]
 set lane_pitch [expr {ceil(($lane_width + $lane_channel) / $lane_grid) * $lane_grid}]
 set core_width [expr {ceil((3 * $lane_pitch + $lane_width) / $site_width) * $site_width}]
-set core_height [expr {($cell_area + $macro_area) / $core_utilization / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set sized_height [expr {($cell_area + $macro_area) / $core_utilization / $core_width}]
+set sized_height [expr {ceil($sized_height / $row_height) * $row_height}]
+set core_height $core_height_fixed
 set spine_height [expr {$core_height - $lane_height}]
 
 set core_lx $core_margin
@@ -66,8 +67,8 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-puts [format "outline: cells %.1f um2, macros and lanes %.1f um2, core %.2f x %.2f um, spine %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height $spine_height \
+puts [format "outline: cells %.1f um2, macros and lanes %.1f um2, core %.2f x %.2f um (sized %.2f), spine %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $sized_height $spine_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # lanes, lane 0 at the west

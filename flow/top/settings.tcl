@@ -3,6 +3,10 @@
 # ============================================================================
 
 # outline
+# The core height is fixed since RTL freeze, at the height that sized the
+# frozen netlist for 62% at the floorplan. The floorplan reports the
+# utilization that the current netlist gives in it.
+set core_height_fixed 174.42
 set core_utilization  0.62
 set core_margin       2.16
 set site_name         asap7sc7p5t
