@@ -28,6 +28,7 @@ step model_tests     python3 -m pytest -q model/tests
 step lock            signoff lock
 step bench_lane      signoff run signoff/ars_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci/ars_lane
 step bench_top       signoff run signoff/ars_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci/ars_top
+step bench_random    make -s bench-random
 
 # layout at full size
 step layout_lane     make -s lane-place
@@ -39,7 +40,8 @@ step equiv_lane      make -s equiv-lane-final
 step layout_top      make -s top-place
 step early_top       signoff run signoff/ars_top.toml --early build/ars_top/6_detail_place.def --out build/signoff-ci/ars_top.early
 step floorplan_top   make -s check-top
-step route_top       make -s top-final
+step feed_points     python3 flow/feed_points.py --check --points build/ars_top/feed_points.csv --config signoff/ars_top.toml
+step route_top       make -s top-final top-views
 step gate_top        make -s gate-top
 step equiv_top       make -s equiv-top-final
 
