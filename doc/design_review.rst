@@ -111,8 +111,11 @@ top-level testbench.
      - One source point per bump at 50 um reads 2.7% drop at the top.
      - high
      - Source points along the straps under each 16 um pad; 40 um pitch if
-       the workload needs it.
-     - sign-off ``ir`` at the top (not yet run)
+       the workload needs it. At the workload's 4.3 W/mm2 the top needed
+       dense M7 to M9 straps as well (specification 7.3); the 50 um pitch
+       was kept.
+     - sign-off ``ir`` at the top: 1.19% on VDD, 1.50% on VSS (run record
+       "Top IR drop")
    * - C3
      - Flat hold is a few picoseconds worse than the lane alone.
      - medium

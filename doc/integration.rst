@@ -40,10 +40,13 @@ of the top, one clock per chain.
 4. Power
 ========
 
-The block's grid ends on M9 and is fed from bumps 50 um apart for each rail,
-with source points along the M9 straps under each bump's 16 um pad. The block's
-share of the static IR-drop budget is 3% per rail, of which 1.0% inside each
-lane and 2.0% at the top.
+The block's grid ends on M9 and is fed from bumps with 16 um pads on a 25 um
+checkerboard centred on the block, VDD and VSS alternating, so that each rail
+has a bump every 50 um in x and y. The bump sites are those of the
+specification, section 7.3; the chip's bump array must land a bump of the same
+rail on each of them. The block draws 489 mW in the sustained workload
+(4.3 W/mm2). Its share of the static IR-drop budget is 3% per rail, of which
+1.0% inside each lane and 2.0% at the top.
 
 5. Software sequence
 ====================

@@ -25,8 +25,12 @@ The sizing parameter ``TAPS`` (taps per axis) is set in the package ``ars_pkg``
 and is never overridden at an instance. The plan is 6. Every width and index
 below is given for a general ``TAPS`` of 4 to 6, with the figures for 6 in
 parentheses. The ports, registers and the behaviour seen at them are in the
-interface specification (doc/interface.rst). This document gives the function,
-the internal organisation, the floorplan and the budgets.
+interface specification. This document gives the function, the internal
+organisation, the floorplan and the budgets.
+
+The RTL is frozen. It stands as at commit edbb974, and the outlines of
+section 7.4 are fixed with it. A later change to the RTL needs a reason from a
+report, a review or a failing test, and is recorded with that reason.
 
 2. Clocks, resets and modes
 ===========================
@@ -484,12 +488,61 @@ the height that the utilization of section 8.2 leaves above the lanes. With the
 synthesized sizes that is about 66 um, less than the 88 um that the first cell
 estimates gave. The 64 slice bits enter at the spine's west end and the 40 pixel
 bits leave at its east end, so they run west to east past the lanes in the
-spine, pipelined by registers placed along it. The correction tables, the
+spine, pipelined by registers placed along it. Each stage register stands on
+the line from its bit's port to its bit's lane pin, at the share of the way
+that the budgets of its two hops give. A hop that starts or ends in a lane has
+about 385 ps of the cycle at SS, against 535 ps between two top registers,
+because the lane's clock-to-output and setup arcs are longer than a
+register's. The correction tables, the
 correction sequencer and the row scheduler lie at the middle of the spine, so
 the correction bus and the row lockstep reach the four lanes with equal stages.
 The AHB-Lite slave, the bridge and the control registers lie beside them under
-the AHB pins. The top routes signals on M2 to M7 and its grid on M7 to M9, fed
-on M9 from bumps 50 um apart for each rail.
+the AHB pins. The top routes signals on M2 to M7 and its grid on M7 to M9.
+
+7.3 Power grid
+--------------
+
+The lane's grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
+0.288 um, each at a pitch of 5.4 um for a VDD and VSS pair. Its M6 straps are
+its supply pins. The top's grid is given in the following table. M8 and M9
+carry no signals and take wide straps, with the 1.0 um spacing that the deck
+asks beside a long strap. M7 is dense over
+the lanes and the correction tables, where the top routes no signal.
+
+=====  ======================  =========  ==============
+Layer  Where                   Width      Pitch of pair
+=====  ======================  =========  ==============
+M1-M2  rails                   0.018 um   row
+M7     spine                   0.544 um   5.4 um
+M7     over lanes and tables   0.544 um   2.16 um
+M8     whole die               1.6 um     5.2 um
+M9     whole die               1.6 um     5.2 um
+=====  ======================  =========  ==============
+
+The grid is fed on M9 from bumps with 16 um pads on a 25 um checkerboard,
+centred on the die with every pad inside it. VDD takes the even columns of the
+even rows and VSS the odd columns of the odd rows, so each rail has a bump
+every 50 um in x and y (52 VDD and 36 VSS bumps). Each pad feeds its rail's M9
+straps under it at points 4 um apart. At the workload's 489 mW on 0.114 mm2
+(4.3 W/mm2) the static drop reads 1.19% on VDD and 1.50% on VSS at the top,
+against its 2.0% share.
+
+7.4 Outlines
+------------
+
+The outlines were fixed at RTL freeze. The following table gives them, with
+the utilization that sized each core at the floorplan.
+
+=====  ======================  ====================  ===========  ===========
+Level  Die                     Core                  Core area    Utilization
+=====  ======================  ====================  ===========  ===========
+Lane   150.498 x 109.620 um    148.34 x 107.46 um    15,941 um2   63.0%
+Top    639.522 x 178.740 um    635.20 x 174.42 um    110,792 um2  61.9%
+=====  ======================  ====================  ===========  ===========
+
+The lane counts its standard cells and macros. The top counts each lane at its
+full outline, with its own cells and the two correction tables. The channels
+between lanes are 11.07 um wide.
 
 8. Budgets
 ==========
