@@ -60,3 +60,23 @@ windows, the SRAMs are black boxes in DRC and LVS and have typical-only
 timing views, and the IR drop is static with ideal supplies on the lane's M6
 pins. The lane is signed off at its own level only, and the top has not yet
 passed a whole run.
+
+Run 3
+=====
+
+The lane's GDS had been streamed again from the same layout, with a new time
+stamp, so the top's levels check found no lane run on that file (top sign-off
+record, run 3). The streaming now writes no time stamps (commit 1e33832). The
+third run started at 04:19 on commit b74e065 with
+``--record``, on the same layout (the DEF's checksum is that of run 2), and
+passed in 18 minutes on 5 cores::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS ars_lane: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Its figures equal those of run 2: setup +20.8 ps, hold +9.6 ps at FF, static
+drop 0.95% against the lane's 1.0%, 115.8 mW, line coverage 99.6% and branch
+coverage 97.6%.

@@ -21,3 +21,9 @@ top_route_6_kit_update,ars_top,routed and extracted with the kit update,9.7,0.0,
 top_route_6_signoff,ars_top,sign-off reading of the routed top,41.5,0.0,5.4,0,0,not recorded,top_route.rst
 lane_signoff_2,ars_lane,whole sign-off,20.8,0.0,9.6,0,0,11152,lane_signoff.rst
 top_signoff_2,ars_top,whole sign-off,41.5,0.0,5.4,0,0,not recorded,top_signoff.rst
+top_route_7,ars_top,routed and extracted with the dense grid,41.4,0.0,6.4,3,0,not recorded,top_ir.rst
+top_ir_1,ars_top,sign-off IR check alone on top_route_7 (VDD 1.19% / VSS 1.50%),not run,not run,not run,3,0,not recorded,top_ir.rst
+top_place_6,ars_top,kit-update what-if on the placed top with the dense grid,-63.6,-179.5,not run,3,not run,not recorded,top_spine.rst
+top_place_7,ars_top,kit-update what-if on the placed top with spine stages held,-31.9,-88.9,not run,1,not run,not recorded,top_spine.rst
+top_route_8,ars_top,routed and extracted with spine stages held,27.2,0.0,7.4,1,0,not recorded,top_spine.rst
+top_route_8_kit_update,ars_top,routed and extracted with the kit update,26.8,0.0,7.6,1,0,not recorded,top_spine.rst

@@ -74,3 +74,21 @@ drop is largest where the blocks' currents enter the top's grid, and the
 joins of the top grid to the lanes' M6 pins and to the tables' M4 pins are
 the first suspects. No fix
 has been tried yet, and the misses stand in signoff/pending.
+
+Run 3
+=====
+
+The third run started at 03:27 on commit fe56ac8, with the new power grid of
+the run record "Top IR drop", and ended after 49 minutes on 5 cores with
+SIGNOFF FAIL. Every check passed but one::
+
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 2904 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ars_lane: no run of its own has judged this GDS
+    SIGNOFF FAIL ars_top (not signed off): 28 passed; failed: levels
+
+The lane's layout was unchanged, but make had streamed its GDS again, and the
+file differed from the one that the lane's run 2 judged only by its time
+stamps. The streaming now writes none (commit 1e33832), and the lane was run
+whole again on the new file (lane sign-off record, run 3).
