@@ -15,16 +15,16 @@ ars_lane,timed_endpoints,28430
 ars_lane,wire_length_um,243074
 ars_top,bench_cycles,29136
 ars_top,bench_pixels_per_cycle,4
-ars_top,cell_area_um2,2099.61
+ars_top,cell_area_um2,2112.98
 ars_top,core_area_um2,110792
 ars_top,die_area_um2,114308
 ars_top,excepted_endpoints,1632
 ars_top,exceptions,7
-ars_top,hold_slack_ns,0.005438
+ars_top,hold_slack_ns,0.006806
 ars_top,max_delays_ns,10.689
 ars_top,period_ns,0.689
-ars_top,power_mw,488.562
-ars_top,setup_slack_ns,0.041511
+ars_top,power_mw,488.481
+ars_top,setup_slack_ns,0.027811
 ars_top,synth_cells,7177
 ars_top,timed_endpoints,13867
-ars_top,wire_length_um,218817
+ars_top,wire_length_um,229959

@@ -27,3 +27,7 @@ top_place_6,ars_top,kit-update what-if on the placed top with the dense grid,-63
 top_place_7,ars_top,kit-update what-if on the placed top with spine stages held,-31.9,-88.9,not run,1,not run,not recorded,top_spine.rst
 top_route_8,ars_top,routed and extracted with spine stages held,27.2,0.0,7.4,1,0,not recorded,top_spine.rst
 top_route_8_kit_update,ars_top,routed and extracted with the kit update,26.8,0.0,7.6,1,0,not recorded,top_spine.rst
+lane_signoff_3,ars_lane,whole sign-off (SIGNOFF PASS),20.8,0.0,9.6,0,0,not recorded,lane_signoff.rst
+top_signoff_3,ars_top,whole sign-off (levels failed),not recorded,not recorded,not recorded,3,0,not recorded,top_signoff.rst
+top_signoff_4,ars_top,whole sign-off (levels failed),not recorded,not recorded,not recorded,1,0,not recorded,top_signoff.rst
+top_signoff_5,ars_top,whole sign-off (SIGNOFF PASS),27.8,0.0,6.8,1,0,2113,top_signoff.rst

@@ -92,3 +92,56 @@ The lane's layout was unchanged, but make had streamed its GDS again, and the
 file differed from the one that the lane's run 2 judged only by its time
 stamps. The streaming now writes none (commit 1e33832), and the lane was run
 whole again on the new file (lane sign-off record, run 3).
+
+Run 4
+=====
+
+The fourth run started at 04:20 on commit b74e065, with the spine stages of
+the run record "Top spine stages", one minute after the lane's run 3. All
+checks passed but levels, which read the lane's report while the lane's run
+had emptied its folder::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ars_lane: no run of its own has judged this GDS
+
+A run of levels alone after the lane's run had ended passed (1 of 1 items).
+A top run must start after its lanes' runs have ended.
+
+Run 5
+=====
+
+The fifth run started at 05:29 on commit cfe881c with ``--record``, on the
+layout of run 4, and passed in 49 minutes on 6 cores::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD 1.1864 % (at most 2), 8.31 mV at u_lane3
+            drop/VSS 1.4974 % (at most 2), 10.5 mV at u_lane0
+    PASS  drc          3 of 3 items passed, 2958 s
+            note: the deck ran on 231 of the die's 1152 windows
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS ars_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The main figures are in the following table, and all recorded ones are in
+runs/signoff.csv.
+
+==========================  ===================
+Figure                      Run 5
+==========================  ===================
+Setup slack, SS             +27.8 ps
+Hold slack, SS / TT / FF    +17.6 / +8.7 / +6.8 ps
+Clock skew, latency, slew   25.6 ps, 350 ps, 25.1 ps
+Static drop, VDD / VSS      1.19% / 1.50%
+Power, workload             488.5 mW (4.27 W/mm2)
+Die area                    114,308 um2
+Core area                   110,792 um2
+Placed utilization          62.9%
+Cells, all levels           141,524
+Line / branch coverage      99.6% / 98.5%
+==========================  ===================
+
+Not shown by this run: the DRC deck sampled 231 of 1,152 windows, the SRAMs
+are black boxes in DRC and LVS with typical-only timing views, each lane's
+current is drawn at the middle of its M6 straps in the IR analysis, and the
+project's kit-update what-if on the placed top is open (signoff/pending).

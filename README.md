@@ -18,17 +18,19 @@ resets in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken from RTL to a
-routed, merged GDS at full size, and CI rebuilds them through detailed
-routing. The lane passed a whole run of the sign-off command (SIGNOFF PASS,
-runs/lane_signoff.rst). The top's whole run (runs/top_signoff.rst) ended
-SIGNOFF FAIL with 26 checks passed (slack, clocks, gate-level simulation,
-DRC, LVS, routing, power, mutants, levels among them) and the static IR drop
-failing (11.9% on VDD and 7.4% on VSS against 2.0%); its structure and
-crossings failures were mended in the configuration after that run and
-passed in a run of those two checks alone. The RTL is not yet frozen, and the late kit update (ECO) has not been
-started. The figures below come from the build of commit 650bab9 (lane
-layout unchanged since commit c55377f).
+The RTL is frozen (as at commit edbb974) and the outlines are fixed
+(specification, section 7.4). Both levels are built from RTL to a routed,
+merged GDS at full size, and CI rebuilds them through detailed routing. The
+lane passed a whole run of the sign-off command on its current layout
+(SIGNOFF PASS, runs/lane_signoff.rst, run 3). The top's whole run on its
+current layout ended SIGNOFF PASS with 29 checks passed (runs/top_signoff.rst, run 5). The static IR
+drop at the top, which failed at 11.9% before the grid was rebuilt, reads
+1.19% on VDD and 1.50% on VSS against 2.0% (runs/top_ir.rst). Both levels
+therefore have SIGNOFF PASS from the command, in separate runs rather than
+one `make signoff`. The design is still not signed off as a whole, because
+one of the project's own checks is open: the kit-update what-if on the placed
+top (below). The late kit update (ECO) has not been started. The figures below come from the build
+of commit cfe881c (layout scripts as of commit b74e065).
 
 ## Targets and results
 
@@ -38,20 +40,21 @@ and the records in [runs/](runs/).
 
 | Target | Required | Lane | Top | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV, 20 ps | slack >= 0 at 0.689 ns | +20.8 ps (sign-off) | +41.5 ps (sign-off) | lane_signoff_2, top_route_6_signoff |
-| Hold at SS / TT / FF, 8 ps | slack >= 0 | +26.4 / +16.0 / +9.6 ps | +16.4 / +7.8 / +5.4 ps | lane_route_3, top_route_6 |
-| Flat timing across the hierarchy | slack >= 0 | -- | setup +16.0 ps SS, hold +6.4 ps FF | flat_timing.rst |
+| Core clock, setup at SS with 5% OCV, 20 ps | slack >= 0 at 0.689 ns | +20.8 ps (sign-off) | +27.8 ps (sign-off) | lane_signoff_3, top_signoff_5 |
+| Hold at SS / TT / FF, 8 ps | slack >= 0 | +26.4 / +16.0 / +9.6 ps | +17.6 / +8.7 / +6.8 ps | lane_signoff_3, top_signoff_5 |
+| Flat timing across the hierarchy | slack >= 0 | -- | setup +16.0 ps SS, hold +6.9 ps FF | checks (check-flat), commit cfe881c |
 | Throughput | 4 pixels per cycle | -- | 4.0 (`test=workload`) | sign-off bench |
-| Latency, read slot to east edge | fixed, equal, <= 15 | -- | 15 cycles, every lane and row | checks.rst (check-latency) |
-| SLVT share | <= 35% | 12.8% | 0.2% | checks.rst |
+| Latency, read slot to east edge | fixed, equal, <= 15 | -- | 15 cycles, every lane and row | checks (check-latency) |
+| SLVT share | <= 35% | 13.6% | 12.8% | checks (check-slvt) |
 | Utilization at floorplan | lane 63%, top 62% | 62.99% | 61.93% | check_floorplan |
-| Outline (die) | fixed at RTL freeze | 150.50 x 109.62 um | 639.52 x 178.74 um | check_floorplan |
-| Channels between lanes | <= 12 um | -- | 11.07 um | top_route.rst |
+| Outline (die), fixed at RTL freeze | rectangle | 150.498 x 109.620 um | 639.522 x 178.740 um | check_floorplan |
+| Channels between lanes | <= 12 um | -- | 11.07 um | check_floorplan |
 | Routing layers | lane M1-M6, top M1-M7 | M2-M6 | M2-M7, grid M7-M9 | sign-off routing |
-| Static IR drop | lane 1.0%, top 2.0% | pass | **11.9% VDD, 7.4% VSS** (open) | lane_signoff_2, top_signoff.rst |
-| Kit-update what-if at SS | slack >= 0 | +4.9 ps (placed) | -29.8 ps placed (open), +9.7 ps routed | kit_update_whatif.rst, top_route.rst |
-| DRC / LVS | no error beyond a stock block's | pass / pass (DRC on 36 of 176 windows) | pass (231 of 1,152 windows) / pass | lane_signoff_2, top_signoff.rst |
-| Synthesized cells | plan 70,000 / 20,000 | 33,605 | 7,734 | synthesis.rst, lane_signoff_2 |
+| Static IR drop | lane 1.0%, top 2.0% | 0.95% | 1.19% VDD, 1.50% VSS (4.3 W/mm2) | lane_signoff_3, top_ir_1 |
+| Kit-update what-if at SS | slack >= 0 | +4.9 ps (placed) | **-31.9 ps placed (open)**, +26.8 ps routed | top_place_7, top_route_8_kit_update |
+| DRC / LVS | no error beyond a stock block's | pass / pass | pass (231 of 1,152 windows) / pass | lane_signoff_3, top_signoff_5 |
+| Power, sustained workload | -- | 115.8 mW | 488.5 mW, lanes included | lane_signoff_3, top_signoff_5 |
+| Synthesized cells | plan 70,000 / 20,000 | 33,605 | 7,177 | synthesis.rst, sign-off size |
 
 `TAPS` stays at 6, the largest setting, because both levels synthesize to
 about half of their planned size. The planned size is therefore corrected to
@@ -59,29 +62,35 @@ the synthesized counts, and no logic was added to reach it.
 
 ## Open items
 
-- Top static IR drop, in [signoff/pending](signoff/pending), and a whole
-  top run with the mended structure and crossings entries.
-- The placed top misses the kit-update what-if by 29.8 ps before repair; the
-  routed top meets it.
-- RTL freeze and the fixed outlines; the ECO for the late kit update.
-- The top's own LEF and Liberty for hand-off (`make handoff` gives GDS,
-  netlist, SPEF and SDC of the top, and every view of the lane).
+- The kit-update what-if on the placed top misses by 31.9 ps (listed in
+  [signoff/pending](signoff/pending)). The failing paths gather all four
+  lanes in one cycle (the lanes' marker comparison and the configuration
+  read-back); the routed top meets the update with +26.8 ps.
+- The ECO for the late kit update, the frozen release and its [frozen]
+  configuration.
 - Mutants that no port can show are listed in [tb/README.rst](tb/README.rst).
-- Random-start runs of the testbench in the four-state simulator have no make
-  target yet.
+- The IR analysis draws each lane's current at the middle of its M6 straps,
+  not over its area; current density is not checked (the kit has no limits).
+- DRC runs on a sample of windows at each level (the sign-off command's
+  choice); the SRAMs are black boxes in DRC and LVS and have typical-only
+  timing views, so their figures are estimates.
 
 ## Test command
 
     make ci
 
-`.ci/run` calls it; a clean run took 18 minutes here. It runs the reference model's tests, the sign-off
+`.ci/run` calls it; a clean run took 19.5 minutes here. It runs the reference model's tests, the sign-off
 command's lock, design, testbench, coverage and mutant checks at both levels,
+the reset runs from a random start state in the four-state simulator,
 the layout flow at full size through detailed routing at both levels with the
 early sign-off checks, the floorplan and route gates and the equivalence of
-each level's final netlist with its RTL, and the project's own checks.
+each level's final netlist with its RTL, the check that the sign-off file's
+feed points are those of the top's grid, each level's hand-off views, and the
+project's own checks.
 `make signoff` rebuilds both levels and runs the whole sign-off of each,
 then the route gates, equivalence and project checks; `make handoff` collects
-the hand-off views. `make model` runs the Murphi models of the bank ownership
+the hand-off views of both levels (GDS, abstract LEF, Liberty at SS, TT and
+FF, netlist, SPEF and SDC). `make model` runs the Murphi models of the bank ownership
 protocol. These three run outside CI.
 
 ## Tools
