@@ -5,6 +5,8 @@
 BUILD        := build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_UPDATE   := $(BUILD)/kit_update
+LAYER_RC     := $(PLATFORM_DIR)/setRC.tcl
+RC_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 
 # ----------------------------------------------------------------------------

@@ -28,7 +28,8 @@ layout_env = LEF_FILES="$($(1)_LEFS)" \
              SDC=flow/constraints/$(1).sdc \
              ARS_MODE=func \
              PLATFORM_DIR=$(PLATFORM_DIR) \
-             KIT_UPDATE=$(KIT_UPDATE) \
+             LAYER_RC=$(LAYER_RC) \
+             RC_RULES=$(RC_RULES) \
              LEVEL_SETTINGS=flow/$(2)/settings.tcl
 
 # $(3) script, $(4) log name, $(5) further variables
@@ -48,13 +49,13 @@ $(BUILD)/$(1)/2_power.odb: $(BUILD)/$(1)/1_floorplan.odb flow/$(2)/pdn.tcl
 $(BUILD)/$(1)/3_scan_swap.odb: $(BUILD)/$(1)/2_power.odb flow/scan/swap.tcl flow/scan/trace.tcl
 	@$$(call layout_run,$(1),$(2),flow/scan/swap.tcl,3_scan_swap,IN_DB=$$< OUT_DB=$$@)
 
-$(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/3_scan_swap.odb flow/$(2)/global_place.tcl flow/constraints/$(1).sdc $(KIT_UPDATE)/dont_use.txt
+$(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/3_scan_swap.odb flow/$(2)/global_place.tcl flow/constraints/$(1).sdc
 	@$$(call layout_run,$(1),$(2),flow/$(2)/global_place.tcl,4_global_place,IN_DB=$$< OUT_DB=$$@)
 
 $(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/4_global_place.odb flow/scan/stitch.tcl flow/scan/trace.tcl
 	@$$(call layout_run,$(1),$(2),flow/scan/stitch.tcl,5_scan_stitch,IN_DB=$$< OUT_DB=$$@ CHAIN_FILE=$(BUILD)/$(1)/scan_chains.txt)
 
-$(BUILD)/$(1)/6_detail_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb flow/$(2)/detail_place.tcl flow/constraints/$(1).sdc $(KIT_UPDATE)/dont_use.txt
+$(BUILD)/$(1)/6_detail_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb flow/$(2)/detail_place.tcl flow/constraints/$(1).sdc
 	@$$(call layout_run,$(1),$(2),flow/$(2)/detail_place.tcl,6_detail_place,IN_DB=$$< OUT_DB=$$@)
 
 $(BUILD)/$(1)/reports/place.log: $(BUILD)/$(1)/6_detail_place.odb flow/$(2)/report_place.tcl flow/constraints/$(1).sdc

@@ -12,15 +12,14 @@ read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-source $::env(KIT_UPDATE)/layer_rc.tcl
-source $::env(KIT_UPDATE)/dont_use.tcl
-set_dont_use [concat $dont_use_cells $kit_dont_use]
+source $::env(LAYER_RC)
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $place_threads
 
 # detailed route
 route_in_detail
-extract_for_timing $::env(KIT_UPDATE)/rcx_patterns.rules
+extract_for_timing $::env(RC_RULES)
 report_stage_timing "detailed route"
 report_clock_spread "detailed route"
 

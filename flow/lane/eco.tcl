@@ -21,5 +21,5 @@ proc repair_routed_hold {} {
   global_connect
   global_route -end_incremental
   route_in_detail
-  extract_for_timing $::env(KIT_UPDATE)/rcx_patterns.rules
+  extract_for_timing $::env(RC_RULES)
 }

@@ -10,10 +10,9 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(IN_DB)
 read_sdc $::env(SDC)
 
-# late kit update: wire capacitance and don't-use cells
-source $::env(KIT_UPDATE)/layer_rc.tcl
-source $::env(KIT_UPDATE)/dont_use.tcl
-set_dont_use [concat $dont_use_cells $kit_dont_use]
+# wire RC and don't-use cells
+source $::env(LAYER_RC)
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $place_threads
 

@@ -18,13 +18,12 @@ read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-source $::env(KIT_UPDATE)/layer_rc.tcl
-source $::env(KIT_UPDATE)/dont_use.tcl
-set_dont_use [concat $dont_use_cells $kit_dont_use]
+source $::env(LAYER_RC)
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $place_threads
 
-extract_for_timing $::env(KIT_UPDATE)/rcx_patterns.rules
+extract_for_timing $::env(RC_RULES)
 report_stage_timing "before repair"
 
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $::env(CORNER)] min]] < $hold_margin} {

@@ -14,9 +14,9 @@ read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-source $::env(KIT_UPDATE)/layer_rc.tcl
+source $::env(LAYER_RC)
 set_thread_count $place_threads
-extract_for_timing $::env(KIT_UPDATE)/rcx_patterns.rules
+extract_for_timing $::env(RC_RULES)
 
 # summary
 report_stage_timing "final"

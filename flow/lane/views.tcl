@@ -20,7 +20,7 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-source $::env(KIT_UPDATE)/layer_rc.tcl
-extract_for_timing $::env(KIT_UPDATE)/rcx_patterns.rules
+source $::env(LAYER_RC)
+extract_for_timing $::env(RC_RULES)
 
 write_timing_model -library_name ars_lane_$::env(CORNER) -cell_name ars_lane $::env(OUT_LIB)

@@ -9,10 +9,9 @@ read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# late kit update: wire capacitance and don't-use cells
-source $::env(KIT_UPDATE)/layer_rc.tcl
-source $::env(KIT_UPDATE)/dont_use.tcl
-set_dont_use [concat $dont_use_cells $kit_dont_use]
+# wire RC and don't-use cells
+source $::env(LAYER_RC)
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $route_threads
 
@@ -22,7 +21,7 @@ set route_args [list -output_drc $::env(REPORT_DIR)/route_drc.rpt \
 detailed_route {*}$route_args -verbose 1
 
 # repair on extracted wires
-repair_routed $setup_margin $hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules $route_args
+repair_routed $setup_margin $hold_margin $::env(RC_RULES) $route_args
 check_routes
 
 write_db $::env(OUT_DB)

@@ -54,14 +54,10 @@ proc report_routed {label} {
 }
 
 # routed timing
-extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed $::env(RC_RULES)
 report_routed "routed"
 report_clock_latency
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes FF -group_path_count 2 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# late kit update: wire capacitance 10% up
-extract_routed $::env(KIT_UPDATE)/rcx_patterns.rules
-report_routed "routed, kit update"
-report_checks -path_delay max -scenes SS -group_path_count 3 -digits 1

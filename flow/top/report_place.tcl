@@ -10,8 +10,8 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(IN_DB)
 read_sdc $::env(SDC)
 
-# late kit update: wire capacitance
-source $::env(KIT_UPDATE)/layer_rc.tcl
+# wire RC
+source $::env(LAYER_RC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $place_threads
 

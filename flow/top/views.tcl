@@ -19,6 +19,6 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed $::env(RC_RULES)
 
 write_timing_model -library_name ars_top_$::env(CORNER) -cell_name ars_top $::env(OUT_LIB)
