@@ -5,7 +5,6 @@
 set top      $::env(SYNTH_TOP)
 set out      $::env(SYNTH_OUT)
 set platform $::env(PLATFORM_DIR)
-set kit      $::env(KIT_UPDATE)
 set lib_dir  $platform/lib/NLDM
 
 set_thread_count $::env(THREADS)
@@ -31,17 +30,11 @@ read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-source $kit/layer_rc.tcl
+source $::env(LAYER_RC)
 
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
-
-# late kit update
-set fh [open $kit/dont_use.txt]
-set kit_cells [split [string trim [read $fh]] "\n"]
-close $fh
-set_dont_use -quiet $kit_cells
 
 # The platform's own bars, scan flops (swapped in after the floorplan), and
 # every flop or latch that has no scan twin.

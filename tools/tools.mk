@@ -30,7 +30,7 @@ verilate        = $(SIMULATOR) verilate --build-jobs $(THREADS) $(1)
 # One level a run. The level's sources, macro views and hardened blocks come
 # from the Makefile as LEVEL_RTL, LEVEL_MACRO_LIBS, LEVEL_BLACKBOXES and
 # LEVEL_DONT_TOUCH.
-$(BUILD)/%/synth.v: $(KIT_UPDATE)/dont_use.txt tools/synth.tcl flow/constraints/%.sdc $$($$*_RTL) $$($$*_MACRO_LIBS)
+$(BUILD)/%/synth.v: tools/synth.tcl flow/constraints/%.sdc $$($$*_RTL) $$($$*_MACRO_LIBS)
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
 	printf '%s\n' $($*_RTL) > $(@D)/sources.txt
@@ -41,7 +41,7 @@ $(BUILD)/%/synth.v: $(KIT_UPDATE)/dont_use.txt tools/synth.tcl flow/constraints/
 	SYNTH_MACRO_LIBS="$($*_MACRO_LIBS)" \
 	SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
 	SYNTH_DONT_TOUCH="$($*_DONT_TOUCH)" \
-	KIT_UPDATE=$(KIT_UPDATE) \
+	LAYER_RC=$(LAYER_RC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	THREADS=$(THREADS) \
 	ARS_MODE=func \
