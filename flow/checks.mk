@@ -9,7 +9,7 @@
 
 CHECKS_DIR   := $(BUILD)/checks
 CHECK_LEVELS := ars_lane ars_top
-CHECK_NAMES  := slvt whatif scan reset latency flat
+CHECK_NAMES  := slvt forecast scan reset latency flat
 
 # $(1) check name, $(2) input file
 need_input = test -f $(2) || { echo "$(1): not run, $(2) is missing"; exit 1; }
@@ -21,7 +21,7 @@ level_db  = $(firstword $(wildcard $(foreach stage,10_final 9_detail_route 8_glo
               $(BUILD)/$(1)/6_detail_place.odb)
 
 .PHONY: checks $(foreach name,$(CHECK_NAMES),check-$(name)) \
-        $(foreach name,slvt whatif scan reset,$(foreach level,$(CHECK_LEVELS),check-$(name)-$(level)))
+        $(foreach name,slvt forecast scan reset,$(foreach level,$(CHECK_LEVELS),check-$(name)-$(level)))
 
 # ----------------------------------------------------------------------------
 # SLVT share
@@ -42,28 +42,38 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call slvt_check,$(level))))
 check-slvt: $(foreach level,$(CHECK_LEVELS),check-slvt-$(level))
 
 # ----------------------------------------------------------------------------
-# Late kit update, what-if timing of the placed levels
+# Late kit update, forecast of the placed and routed levels
 # ----------------------------------------------------------------------------
 
-define whatif_check
-WHATIF_DB_$(1) ?= $(BUILD)/$(1)/6_detail_place.odb
+# Each level's placed and routed layout is timed at SS with the update's
+# wire capacitance, and its barred instances are counted by cell. The
+# figures are a report and gate nothing; the check fails only where a
+# report could not be written.
+FORECAST_STAGES := placed:6_detail_place routed:10_final
 
-check-whatif-$(1):
-	@$$(call need_input,kit what-if $(1),$$(WHATIF_DB_$(1)))
-	@$$(call need_input,kit what-if $(1),$(KIT_UPDATE)/dont_use.tcl)
+define forecast_check
+check-forecast-$(1): $(KIT_UPDATE)/dont_use.txt
 	@mkdir -p $(CHECKS_DIR)/$(1)
-	@rm -f $(CHECKS_DIR)/$(1)/kit_whatif.log
-	@$$(call layout_env,$(1),$(2)) IN_DB=$$(WHATIF_DB_$(1)) \
-	  $$(call router_run,flow/checks/kit_whatif.tcl,$(CHECKS_DIR)/$(1)/kit_whatif.log) > /dev/null; \
-	  grep '^kit what-if' $(CHECKS_DIR)/$(1)/kit_whatif.log \
-	  || echo "kit what-if $(1): FAIL, no verdict in $(CHECKS_DIR)/$(1)/kit_whatif.log"; \
-	  grep -q '^kit what-if $(1): pass' $(CHECKS_DIR)/$(1)/kit_whatif.log
+	@failed=0; \
+	for entry in $(FORECAST_STAGES); do \
+	  stage=$$$${entry%%:*}; db=$(BUILD)/$(1)/$$$${entry#*:}.odb; \
+	  log=$(CHECKS_DIR)/$(1)/forecast_$$$$stage.log; \
+	  rm -f $$$$log; \
+	  if [ ! -f $$$$db ]; then echo "forecast $(1) $$$$stage: not run, $$$$db is missing"; failed=1; continue; fi; \
+	  $$(call layout_env,$(1),$(2)) IN_DB=$$$$db STAGE=$$$$stage KIT_UPDATE=$(KIT_UPDATE) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	    $$(call router_run,flow/checks/kit_forecast.tcl,$$$$log) > /dev/null \
+	  || echo "forecast $(1) $$$$stage: the script stopped"; \
+	  grep -E '^forecast .*(barred instances|setup)' $$$$log; \
+	  grep -q "^forecast $(1) $$$$stage, update capacitance, barred SLVT at LVT: setup" $$$$log \
+	  || { echo "forecast $(1) $$$$stage: FAIL, the report is incomplete"; failed=1; }; \
+	done; \
+	exit $$$$failed
 endef
 
-$(eval $(call whatif_check,ars_lane,lane))
-$(eval $(call whatif_check,ars_top,top))
+$(eval $(call forecast_check,ars_lane,lane))
+$(eval $(call forecast_check,ars_top,top))
 
-check-whatif: $(foreach level,$(CHECK_LEVELS),check-whatif-$(level))
+check-forecast: $(foreach level,$(CHECK_LEVELS),check-forecast-$(level))
 
 # ----------------------------------------------------------------------------
 # Scan shift of the stitched netlists
@@ -274,7 +284,7 @@ check-flat:
 
 checks:
 	@failed=""; \
-	for name in $(foreach name,slvt whatif scan reset,$(foreach level,$(CHECK_LEVELS),$(name)-$(level))) latency flat; do \
+	for name in $(foreach name,slvt forecast scan reset,$(foreach level,$(CHECK_LEVELS),$(name)-$(level))) latency flat; do \
 	  started=$$(date +%s.%N); \
 	  $(MAKE) -s --no-print-directory check-$$name || failed="$$failed $$name"; \
 	  printf '  %-22s %6.1f s\n' check-$$name $$(echo "$$(date +%s.%N) - $$started" | bc); \
