@@ -38,20 +38,24 @@ module ars_cfg_bus
   logic                   out_write;
   logic [9:0]             out_addr;
   logic [63:0]            out_wdata;
-  logic [1:0]             read_lane;
+  logic [LANES-1:0]       read_select;
   logic [LANES-1:0]       return_valid;
   logic [LANES-1:0][63:0] return_data;
+  logic                   gather_valid;
+  logic [63:0]            return_any;
+  logic [63:0]            gather_data;
 
   assign issue = (start || pending) && quiet == '0;
 
   // issue and spacing
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending   <= 1'b0;
-      waiting   <= 1'b0;
-      quiet     <= '0;
-      out_valid <= '0;
-      done      <= 1'b0;
+      pending      <= 1'b0;
+      waiting      <= 1'b0;
+      quiet        <= '0;
+      out_valid    <= '0;
+      gather_valid <= 1'b0;
+      done         <= 1'b0;
     end else begin
       pending <= (start || pending) && !issue;
       if (issue) begin
@@ -64,10 +68,11 @@ module ars_cfg_bus
       end
       if (issue) begin
         waiting <= !write;
-      end else if (return_valid[read_lane]) begin
+      end else if (|return_valid) begin
         waiting <= 1'b0;
       end
-      done <= (issue && write) || (waiting && return_valid[read_lane]);
+      gather_valid <= waiting && |return_valid;
+      done         <= (issue && write) || gather_valid;
     end
   end
 
@@ -77,11 +82,13 @@ module ars_cfg_bus
       out_write <= write;
       out_addr  <= addr;
       out_wdata <= wdata;
-      read_lane <= lane;
     end
   end
 
   // second stage and read return, one per lane
+  // Only the lane that was read passes its return on, so the read data of
+  // the four lanes meet in an OR one stage later, and no select crosses
+  // the lanes.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -89,23 +96,40 @@ module ars_cfg_bus
         return_valid[l] <= 1'b0;
       end else begin
         cfg_valid[l]    <= out_valid[l];
-        return_valid[l] <= cfg_rvalid[l];
+        return_valid[l] <= cfg_rvalid[l] && read_select[l];
+      end
+      if (issue) begin
+        read_select[l] <= lane == 2'(l);
       end
       if (out_valid[l]) begin
         cfg_write[l] <= out_write;
         cfg_addr[l]  <= out_addr;
         cfg_wdata[l] <= out_wdata;
       end
-      if (cfg_rvalid[l]) begin
+      if (cfg_rvalid[l] && read_select[l]) begin
         return_data[l] <= cfg_rdata[l];
+      end else begin
+        return_data[l] <= '0;
       end
     end
   end
 
-  // selected lane's read data
+  // gather of the four lanes' returns
+  always_comb begin
+    return_any = '0;
+    for (int l = 0; l < LANES; l++) begin
+      return_any = return_any | return_data[l];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (waiting && return_valid[read_lane]) begin
-      rdata <= return_data[read_lane];
+    gather_data <= return_any;
+  end
+
+  // read data, held until the next read
+  always_ff @(posedge clk) begin
+    if (gather_valid) begin
+      rdata <= gather_data;
     end
   end
 

@@ -29,7 +29,7 @@ module ars_pixel_spine
   logic [LANES-1:0]                       valid_first;
   logic [LANES-1:0]                       row_first;
   logic [LANES-1:0]                       strip_first;
-  logic                                   differ;
+  logic [LANES-1:1]                       lane_differs;
 
   // data of every lane
   always_ff @(posedge clk) begin
@@ -64,15 +64,19 @@ module ars_pixel_spine
   assign dst_strip_start = marker_stage[DST_STAGES-1][2];
 
   // lane comparison
-  assign differ = valid_first != {LANES{valid_first[0]}}
-               || row_first != {LANES{row_first[0]}}
-               || strip_first != {LANES{strip_first[0]}};
-
+  // Each lane is compared with lane 0 in a stage of its own, and the flag
+  // gathers the results a cycle later, so that no path crosses the four
+  // lanes in one cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      mismatch <= 1'b0;
+      lane_differs <= '0;
+      mismatch     <= 1'b0;
     end else begin
-      mismatch <= differ;
+      for (int l = 1; l < LANES; l++) begin
+        lane_differs[l] <= {strip_first[l], row_first[l], valid_first[l]}
+                        != {strip_first[0], row_first[0], valid_first[0]};
+      end
+      mismatch <= |lane_differs;
     end
   end
 
