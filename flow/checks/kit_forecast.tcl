@@ -59,25 +59,83 @@ if {$stage eq "placed"} {
 report_forecast "update capacitance"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1
 
-# Barred SLVT cells at the same drive in LVT bound the cost of replacing
-# them from above, since the ECO may take a larger SLVT drive instead. The
-# three-input gates keep their own timing here.
-set swapped 0
-foreach master [array names barred] {
-  if {![string match *_ASAP7_75t_SL $master]} {
-    continue
+# Barred SLVT cells are put first at the next larger SLVT drive of their
+# name, where the kit has one, and else at the same drive in LVT, as the
+# ECO would choose on a critical path. All of them at LVT bound that cost
+# from above. The three-input gates, barred in every Vt, keep their own
+# timing here, so the pairs that replace them are not forecast.
+proc drive_of {name} {
+  if {![regexp {^(.*?)x(p?)([0-9]+)$} $name -> prefix point digits]} {
+    return ""
   }
-  set twin [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
-  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
-    continue
+  if {$point eq "p"} {
+    return [list $prefix [expr {double("0.$digits")}]]
   }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      replace_cell [$inst getName] $twin
-      incr swapped
+  return [list $prefix [expr {double($digits)}]]
+}
+
+proc next_slvt_drive {master} {
+  set base [string map {_ASAP7_75t_SL ""} $master]
+  lassign [drive_of $base] prefix drive
+  if {$prefix eq ""} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      set name [$candidate getName]
+      if {![string match *_ASAP7_75t_SL $name]} {
+        continue
+      }
+      lassign [drive_of [string map {_ASAP7_75t_SL ""} $name]] other other_drive
+      if {$other ne $prefix || $other_drive <= $drive} {
+        continue
+      }
+      if {$best eq "" || $other_drive < $best_drive} {
+        set best $name
+        set best_drive $other_drive
+      }
     }
   }
+  return $best
 }
+
+# barred SLVT instances outside the three-input rule, which bars every Vt
+set slvt_barred {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_SL $master] && [lsearch -exact $kit_dont_use $master] >= 0
+      && [lsearch -exact $kit_dont_use [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]] < 0} {
+    lappend slvt_barred [list [$inst getName] $master]
+  }
+}
+
+proc replace_barred {rule} {
+  array set target {}
+  set count 0
+  foreach entry $::slvt_barred {
+    lassign $entry name master
+    if {![info exists target($master)]} {
+      set target($master) [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+      if {$rule eq "next drive" && [next_slvt_drive $master] ne ""} {
+        set target($master) [next_slvt_drive $master]
+      }
+    }
+    if {[[ord::get_db] findMaster $target($master)] ne "NULL"} {
+      replace_cell $name $target($master)
+      incr count
+    }
+  }
+  return $count
+}
+
+set swapped [replace_barred "next drive"]
+puts "forecast $level $stage: barred SLVT instances at the next SLVT drive or else LVT $swapped"
+report_forecast "update capacitance, barred SLVT at the next drive or LVT"
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1
+
+set swapped [replace_barred "lvt"]
 puts "forecast $level $stage: barred SLVT instances put at LVT $swapped"
 report_forecast "update capacitance, barred SLVT at LVT"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1

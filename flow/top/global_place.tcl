@@ -155,6 +155,31 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 puts "spine stage registers held on their lines: $stage_count"
 
+# configuration returns
+# Each lane's read return register starts on the line from its bit's lane
+# pin to the AHB-Lite read data pins, one lane hop out of that line's three
+# hops (return, gather, read data), so that the gather of the four lanes
+# finds every return a hop away.
+set by_base [dict create]
+dict for {name inst} $by_name {
+  dict set by_base [regsub {\$_[A-Z0-9_]+_$} $name ""] $inst
+}
+set return_count 0
+set share [expr {$lane_hop_budget / ($lane_hop_budget + 2 * $hop_budget)}]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set lane_inst [$block findInst u_lane$lane]
+  for {set bit 0} {$bit < 64} {incr bit} {
+    set from [pin_point $lane_inst "cfg_rdata\[$bit\]"]
+    set to [port_point $block "ahb_hrdata\[[expr {$bit % 32}]\]"]
+    set name "u_cfg_bus.return_data\[[expr {64 * $lane + $bit}]\]"
+    if {[dict exists $by_base $name]} {
+      hold_on_line [dict get $by_base $name] $share $from $to
+      incr return_count
+    }
+  }
+}
+puts "configuration return registers held on their lines: $return_count"
+
 global_placement -timing_driven -density $place_density
 
 foreach inst $held {
