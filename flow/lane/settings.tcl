@@ -70,8 +70,10 @@ set clock_max_skew       25
 set sram_clock_buffer    BUFx8_ASAP7_75t_SL
 
 # timing repair, ps
-# The hold margin is the lane's 6 ps beyond the constraints' uncertainty.
-set setup_margin         5
+# The setup margin leaves room for the late kit update, from its forecast
+# (specification, section 8.3). The hold margin is the lane's 6 ps beyond
+# the constraints' uncertainty.
+set setup_margin         60
 set hold_margin          6
 
 # fill

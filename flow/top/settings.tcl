@@ -88,7 +88,9 @@ set table_clock_reach 60
 set table_clock_tries 8
 
 # repair after the tree and after routing
-set setup_margin      5
+# The setup margin covers the late kit update's capacitance on the placed
+# top's forecast (specification, section 8.3).
+set setup_margin      30
 set hold_margin       6
 
 # routing
