@@ -31,6 +31,7 @@ PLAN = {
     },
 }
 UTILIZATION_TOLERANCE = 0.5
+UTILIZATION_BELOW     = 2.0
 BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
@@ -267,9 +268,13 @@ def check_utilization(misses, figures, plan, floorplan, settings, masters):
     utilization = 100.0 * (cells + blocks) / area(core)
     figures["core"] = f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um"
     figures["floorplan utilization"] = f"{utilization:.2f}%"
-    misses.expect(abs(utilization - plan["utilization"]) <= UTILIZATION_TOLERANCE,
-                  f"utilization at the floorplan is {utilization:.2f}%, the plan sizes the core for "
-                  f"{plan['utilization']:.0f}%")
+    # The outline was sized at RTL freeze for the plan's figure. A netlist
+    # rebuilt since then may fill it a little less, never more.
+    misses.expect(plan["utilization"] - UTILIZATION_BELOW <= utilization
+                  <= plan["utilization"] + UTILIZATION_TOLERANCE,
+                  f"utilization at the floorplan is {utilization:.2f}%, the outline was sized for "
+                  f"{plan['utilization']:.0f}% (from {UTILIZATION_BELOW:.1f} points below to "
+                  f"{UTILIZATION_TOLERANCE:.1f} above)")
 
     # outline fixed at RTL freeze
     die = floorplan["die"]
