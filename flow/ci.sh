@@ -40,7 +40,7 @@ step equiv_lane      make -s equiv-lane-final
 step layout_top      make -s top-place
 step early_top       signoff run signoff/ars_top.toml --early build/ars_top/6_detail_place.def --out build/signoff-ci/ars_top.early
 step floorplan_top   make -s check-top
-step feed_points     python3 flow/feed_points.py --check --points build/ars_top/feed_points.csv --config signoff/ars_top.toml
+step feed_points     make -s feed-points
 step route_top       make -s top-final top-views
 step gate_top        make -s gate-top
 step equiv_top       make -s equiv-top-final

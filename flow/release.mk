@@ -4,19 +4,33 @@
 
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: signoff signoff-lane signoff-top handoff
+.PHONY: signoff signoff-lane signoff-top handoff feed-points
 
 # Each level is rebuilt from its committed scripts, then judged whole. The
 # lane runs first, because the top's run reads the lane's verdict on the
-# same layout.
-signoff-lane: lane-final lane-views lane-report
-	signoff run signoff/ars_lane.toml -j $(THREADS)
+# same layout. SIGNOFF_ARGS takes --record for a run whose figures become
+# the record. The project's own checks follow, each run even when one
+# before it fails.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 
-signoff-top: signoff-lane top-final
-	signoff run signoff/ars_top.toml -j $(THREADS)
+signoff-lane: lane-final lane-views lane-report check-lane
+	signoff run signoff/ars_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-top: signoff-lane top-final check-top
+	signoff run signoff/ars_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff: signoff-top
-	$(MAKE) -s gate-lane gate-top equiv-lane-final equiv-top-final checks
+	@failed=""; \
+	for target in gate-lane gate-top equiv-lane-final equiv-top-final feed-points checks; do \
+	  $(MAKE) -s --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: project checks failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every project check passed"
+
+# feed points of the top's sign-off file against its power grid
+feed-points:
+	python3 flow/feed_points.py --check --points $(BUILD)/ars_top/feed_points.csv --config signoff/ars_top.toml
 
 # Hand-off views: GDS, LEF, Liberty, netlist, parasitics and constraints of
 # each level. The parasitics are the extraction that the flat timing check
