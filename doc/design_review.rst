@@ -140,9 +140,11 @@ top-level testbench.
      - The kit update bans the SLVT full adder, and the interpolator had no
        margin for the slower LVT one.
      - medium
-     - Each level is also timed with the update's don't-use list and
-       capacitance from the first placement.
-     - what-if timing run at placement, recorded in runs/
+     - Each level's placed and routed layout is also timed as a forecast
+       with the update's capacitance and barred cells, and the setup margin of
+       repair is taken from it (specification 8.3).
+     - the forecast of each level (``make check-forecast``), recorded in
+       runs/
    * - R1
      - A lane cannot know which rows an output row needs before it starts, so
        a correction or curvature beyond the taps reads a missing or released
@@ -181,3 +183,20 @@ top-level testbench.
      - An address phase seen while the internal reset is still asserted is
        answered with ERROR once it ends (interface 6).
      - ``reset_fabric``
+   * - E1
+     - The frozen release was built with the kit update's cell list and
+       capacitance, so its database held no barred instance and the ECO would
+       have had nothing to replace.
+     - high
+     - The frozen flow loads nothing of the update; the update appears only in
+       the forecast and in the ECO (specification 8.3).
+     - the frozen build on the installed kit and its forecast counts of
+       barred instances
+   * - E2
+     - The lanes' marker comparison and the configuration read-back gathered
+       all four lanes in one cycle across the top, and the placed forecast
+       missed by 31.9 ps on them.
+     - medium
+     - A register stage in each gather, with the status flag's and the
+       read-back's timing restated (specification 5.1 and 5.4).
+     - the top's placed forecast; ``errors`` and ``ahb``

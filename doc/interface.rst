@@ -163,6 +163,11 @@ lane + ``0x54``   ``LANE_STATUS``             W1C     [0] ``CFG_ERR``, [1] ``ROW
 ``0x3000``        ``CORR_LIVE``               RO      256 entries of 8 bytes, active table
 ================  ==========================  ======  ==================================================
 
+``LANE_MISMATCH`` is set on the fourth core edge after the lanes' outputs
+differ, one edge after the pixels concerned leave the east edge. A read of a
+lane register or a coefficient table completes on the third core edge after the
+lane returns its data, and ``ahb_hreadyout`` stays low until then.
+
 The ``_HI`` registers hold 8 bits, and their upper bits read 0. In every
 register, bits outside the listed fields read 0 and ignore writes. The lane
 registers and ``GEOM`` are shadows. The active copies are not readable.

@@ -30,7 +30,10 @@ organisation, the floorplan and the budgets.
 
 The RTL is frozen. It stands as at commit edbb974, and the outlines of
 section 7.4 are fixed with it. A later change to the RTL needs a reason from a
-report, a review or a failing test, and is recorded with that reason.
+report, a review or a failing test, and is recorded with that reason. One such
+change was made at the top, a register stage in each of the two gathers of
+sections 5.1 and 5.4 (commit 0c295c5), for the kit update's forecast and the
+review finding E2. The lane's RTL is unchanged since the freeze.
 
 2. Clocks, resets and modes
 ===========================
@@ -364,7 +367,11 @@ and lost.
 Each lane's pixel is carried east through 3 register stages, the same for every
 lane, and the last stage drives the port. ``dst_valid`` and the markers are
 taken from lane 0. The sticky status bit ``LANE_MISMATCH`` records any cycle in
-which the four lanes' valids or markers differ.
+which the four lanes' valids or markers differ. The comparison takes two
+register stages, each lane against lane 0 and then the three results together,
+so that no path gathers the four lanes in one cycle. The bit is set on the
+fourth edge after the differing outputs leave the lanes, one edge after the
+pixels concerned leave the east edge.
 
 5.2 Row lockstep
 ----------------
@@ -417,7 +424,10 @@ the access completes.
 
 Configuration goes to the lanes over a pipelined bus with one valid per lane.
 Coefficient writes go to all four lanes at once, and reads come back from the
-lane that ``CTRL.READ_LANE`` selects. Table words are 64 bits wide and the
+lane that ``CTRL.READ_LANE`` selects. Only that lane's return passes its
+return register, and the four return registers meet in an OR in a register
+stage of their own, so no select crosses the lanes. A lane read completes on
+the third edge after the lane's ``cfg_rvalid``. Table words are 64 bits wide and the
 macros have no write mask, so a low-half write is held in a staging register
 and the high-half write commits the whole word. A low-half read captures the
 whole word for the following high-half read.
@@ -542,7 +552,9 @@ Top    639.522 x 178.740 um    635.20 x 174.42 um    110,792 um2  61.9%
 
 The lane counts its standard cells and macros. The top counts each lane at its
 full outline, with its own cells and the two correction tables. The channels
-between lanes are 11.07 um wide.
+between lanes are 11.07 um wide. The frozen netlists on the installed kit
+(section 8.3) fill 62.0% of the lane's core and 61.9% of the top's at the
+floorplan.
 
 8. Budgets
 ==========
@@ -567,6 +579,41 @@ at the top. The IR analysis adds 3 mW per 256x32, 4 mW per 128x64 and 6 mW per
 is sized for 63% utilization, counting its standard cells and macros at the
 floorplan. The top's core is sized for 62%, counting each lane at its full
 outline together with the top's own cells and macros.
+
+8.3 Late kit update
+-------------------
+
+The frozen release is built and signed off on the installed kit as it stands.
+Its synthesis, layout stages, extraction and the lane's timing views use the
+kit's own cell list and RC values. The late update is derived from the
+installed kit at build time and is taken by an ECO on the frozen routed
+databases.
+
+Each level's placed and routed layout is also timed as a forecast at SS with
+the update's wire capacitance. Its barred SLVT cells are put at the next
+larger SLVT drive, or in LVT where the full adder and other cells have no
+larger drive, and then all in LVT as a bound. The three-input gates keep their
+own timing in the forecast. The forecast is a report and gates nothing. The
+setup margin to which each level's flow repairs is derived from it, as the
+following table gives for the routed lane.
+
+======  ============  ==============  ==================  ==========
+Margin  Lane setup    Update's        Next drive or LVT   Endpoints
+                      capacitance                         failing
+======  ============  ==============  ==================  ==========
+5 ps    +15.3 ps      +10.8 ps        -52.1 ps            252
+30 ps   +39.9 ps      +35.5 ps        -27.5 ps            102
+60 ps   +39.7 ps      +38.9 ps        -8.7 ps             18
+======  ============  ==============  ==================  ==========
+
+The capacitance alone costs the routed lane under 5 ps. The SLVT full adders,
+which go to LVT, cost the rest, mostly in the position accumulators and the
+interpolator's sums. Above 30 ps the lane's worst path stays at +39.7 ps, an
+input port path whose hold buffers set it, while the paths below it keep
+improving. At 60 ps the forecast leaves 18 endpoints within 9 ps for the ECO's
+repair, at an SLVT share of 31%, so the lane repairs setup with 60 ps of
+margin. The top's spine wires lose 30 ps to the update's capacitance at
+placement, so the top repairs setup with 30 ps of margin.
 
 9. Verification
 ===============
