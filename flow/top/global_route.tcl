@@ -21,6 +21,20 @@ estimate_parasitics -global_routing
 puts [format "global route: wns %.1f ps, tns %.1f ps, hold %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
+# scan_en tree
+# Case analysis holds scan_en constant in the flow's timing, so repair sees
+# no slew on the tree and sized a buffer over the spread configuration
+# return registers down to x2, which broke the slew limit in shift. The
+# tree keeps the sizes that placement and the clock tree stage gave it.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_en_*tree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "scan_en tree buffers kept: $kept"
+
 # repair
 global_route -start_incremental
 repair_design
