@@ -512,9 +512,13 @@ the AHB pins. The top routes signals on M2 to M7 and its grid on M7 to M9.
 7.3 Power grid
 --------------
 
-The lane's grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of
-0.288 um, each at a pitch of 5.4 um for a VDD and VSS pair. Its M6 straps are
-its supply pins. The top's grid is given in the following table. M8 and M9
+The lane's grid has M1 and M2 rails, M5 straps of 0.12 um at a pitch of
+4.944 um and M6 straps of 0.288 um at 5.4 um, each pitch for a VDD and VSS
+pair. The M5 pitch is a fifth of the bank pairs' pitch of 24.72 um, and its
+offset puts a strap of each net in the middle of the rows in every channel
+between bank pairs. At 5.4 um a strap could fall on a bank's halo, which left
+a channel's rails fed from one end, and the lane's drop read 1.08% there. Its
+M6 straps are its supply pins. The top's grid is given in the following table. M8 and M9
 carry no signals and take wide straps, with the 1.0 um spacing that the deck
 asks beside a long strap. M7 is dense over
 the lanes and the correction tables, where the top routes no signal.

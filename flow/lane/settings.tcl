@@ -38,7 +38,7 @@ set place_threads     4
 # power grid
 set rail_width        0.018
 set strap_m5_width    0.12
-set strap_m5_pitch    5.4
+set strap_m5_per_pair 5
 set strap_m6_width    0.288
 set strap_m6_pitch    5.4
 
