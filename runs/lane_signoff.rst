@@ -80,3 +80,37 @@ passed in 18 minutes on 5 cores::
 Its figures equal those of run 2: setup +20.8 ps, hold +9.6 ps at FF, static
 drop 0.95% against the lane's 1.0%, 115.8 mW, line coverage 99.6% and branch
 coverage 97.6%.
+
+Run 4
+=====
+
+The first run of ``make signoff SIGNOFF_ARGS=--record`` for the frozen release
+started at 07:13 on a fresh clone of commit 0f28a5b, with the flow on the
+installed kit, the setup margin of 60 ps and the top's gather stages. The lane
+failed its drop alone, and the run was stopped before the top::
+
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 1.0779 % (at most 1), 7.54 mV at clkbuf_sram5251 (65.07, 40.23)
+    SIGNOFF FAIL ars_lane (not signed off): 27 passed; failed: ir
+
+Its timing passed: setup +38.9 ps at SS, hold +21.4, +12.7 and +6.9 ps at SS,
+TT and FF.
+
+The drop's map showed the rails at y = 40.23 um falling from 0.6982 V at the
+left end of the channel between banks 4 and 5 to 0.6925 V at its right end.
+The channel's rows run from 59.88 to 65.88 um, and the M5 straps of VDD stood
+at 60.48 and 65.88 um, so the second one lay on bank 5's halo and never met
+the rails. The rails were fed from one end, and the SRAM clock buffer at the
+far end drew its current through 5 um of rail. The M5 straps now repeat five
+times in the bank pairs' pitch of 24.72 um, at 4.944 um, with an offset that
+puts a strap of each net in the middle of every channel's rows (commit
+4247083). A run of the power and drop checks alone on the new lane read
+0.84% on VDD and 0.77% on VSS at 116.2 mW.
+
+==========================  ============  ============
+Figure                      Run 4         After
+==========================  ============  ============
+Drop, VDD                   1.08%         0.84%
+Drop, VSS                   0.84%         0.77%
+Power, workload             116 mW        116.2 mW
+==========================  ============  ============

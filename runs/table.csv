@@ -31,3 +31,10 @@ lane_signoff_3,ars_lane,whole sign-off (SIGNOFF PASS),20.8,0.0,9.6,0,0,not recor
 top_signoff_3,ars_top,whole sign-off (levels failed),not recorded,not recorded,not recorded,3,0,not recorded,top_signoff.rst
 top_signoff_4,ars_top,whole sign-off (levels failed),not recorded,not recorded,not recorded,1,0,not recorded,top_signoff.rst
 top_signoff_5,ars_top,whole sign-off (SIGNOFF PASS),27.8,0.0,6.8,1,0,2113,top_signoff.rst
+lane_route_m5,ars_lane,routed and extracted (frozen flow on the installed kit; setup margin 5 ps),13.2,0.0,10.0,0,0,not recorded,kit_forecast.rst
+lane_route_m30,ars_lane,routed and extracted (setup margin 30 ps),39.9,0.0,5.9,0,0,11041,kit_forecast.rst
+lane_route_m60,ars_lane,routed and extracted (setup margin 60 ps),39.7,0.0,5.9,0,0,11128,kit_forecast.rst
+top_place_e2_1,ars_top,global route after placement (gather stages; forecast -47.7 ps with the update),-12.2,-24.4,not recorded,0,not run,not recorded,rtl_fixes.rst
+top_place_e2_2,ars_top,global route after placement (return registers held; forecast +14.4 ps with the update),44.8,0.0,not recorded,0,not run,not recorded,rtl_fixes.rst
+top_route_m30,ars_top,routed and extracted (setup margin 30 ps; shift slew 0.336 ns at sign-off),37.9,0.0,9.8,0,0,not recorded,kit_forecast.rst
+lane_signoff_4,ars_lane,whole sign-off (IR drop failed; release attempt 1),38.9,0.0,6.9,0,0,6098,lane_signoff.rst
