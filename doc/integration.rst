@@ -44,7 +44,7 @@ The block's grid ends on M9 and is fed from bumps with 16 um pads on a 25 um
 checkerboard centred on the block, VDD and VSS alternating, so that each rail
 has a bump every 50 um in x and y. The bump sites are those of the
 specification, section 7.3; the chip's bump array must land a bump of the same
-rail on each of them. The block draws 489 mW in the sustained workload
+rail on each of them. The block draws 491 mW in the sustained workload
 (4.3 W/mm2). Its share of the static IR-drop budget is 3% per rail, of which
 1.0% inside each lane and 2.0% at the top.
 
@@ -56,3 +56,47 @@ inactive correction table, then committed by ``CTRL.COMMIT``. The first row of
 the next strip waits for the commit. Coefficient tables are written only while
 ``BUSY`` is 0, that is with ``ENABLE`` cleared and the pipeline drained.
 Table words are written low word first and read low word first.
+
+6. Views
+========
+
+``make handoff`` collects the views of each level in ``build/handoff``, one
+folder a level, as the following table gives. The timing views are written one
+corner a session from the routed database and its extraction, with the
+constraints' port drivers left out, so that a view's clock-to-output arcs are
+those of its own corner.
+
+=========================  ====================================================
+View                       Contents
+=========================  ====================================================
+``final.gds``              merged layout, SRAMs as empty cells
+``LEVEL.lef``              abstract: outline, pins, and obstructions on the
+                           routing layers
+``LEVEL_SS.lib`` ... FF    timing view at SS, TT and FF, mode ``func``
+``final.v``                routed netlist with scan
+``LEVEL_SS.spef``, FF      parasitics of the routed database at SS and FF
+``LEVEL.sdc``              constraints of both modes, selected by ``ARS_MODE``
+=========================  ====================================================
+
+The top is built on the lane's abstract, timing views and GDS of the same
+run, and the lane's views are the partition release that the top uses.
+
+7. Lane partition
+=================
+
+The lane is placed four times inside the top and is not an integration
+object of its own. Its ports all lie on its north edge on M5, its supply pins
+are its M6 straps, and the top's M7 straps join them. Every lane port is
+registered next to its pin and has 400 ps of the core period outside the lane
+(interface, section 7), which the top's spine stages are placed to meet.
+
+8. Estimates
+============
+
+The SRAMs have typical timing views only, which every corner takes with a
+10% derate, and they are black boxes in DRC and LVS. Paths into and out of
+the SRAMs, the power of the SRAMs and the drop that it causes are therefore
+estimates. The top is timed and checked on the lane's abstract and timing
+views, not flat, except in the project's flat timing check, which reads both
+routed netlists and their parasitics.
+

@@ -537,7 +537,7 @@ The grid is fed on M9 from bumps with 16 um pads on a 25 um checkerboard,
 centred on the die with every pad inside it. VDD takes the even columns of the
 even rows and VSS the odd columns of the odd rows, so each rail has a bump
 every 50 um in x and y (52 VDD and 36 VSS bumps). Each pad feeds its rail's M9
-straps under it at points 4 um apart. At the workload's 489 mW on 0.114 mm2
+straps under it at points 4 um apart. At the workload's 491 mW on 0.114 mm2
 (4.3 W/mm2) the static drop reads 1.19% on VDD and 1.50% on VSS at the top,
 against its 2.0% share.
 

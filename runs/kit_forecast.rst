@@ -80,7 +80,29 @@ The placed top's one failing endpoint under the barred-cell swap is a single
 path of 3.9 ps. The routed top meets the update with 36.5 ps to spare before
 its three-input gates are replaced.
 
-3. What was not checked
+3. Frozen release
+=================
+
+The lane's grid changed after these runs (M5 straps at 4.944 um, lane
+sign-off record, run 4), so the frozen release's layouts differ from those
+above. The forecast of the frozen release run (commit 4247083) gave the
+following figures at SS.
+
+=====  =======  =======  =========  ==========  ==========  ==========
+Level  Stage    Barred   Installed  Update      Next drive  LVT bound
+                                    capacit.    or LVT
+=====  =======  =======  =========  ==========  ==========  ==========
+lane   placed   11,045   +24.0 ps   +14.1 ps    -38.8 ps    -68.4 ps
+lane   routed   12,429   +43.5 ps   +40.4 ps    -24.0 ps    -30.4 ps
+top    placed   707      +55.5 ps   +39.6 ps    +32.0 ps    +27.8 ps
+top    routed   747      +32.5 ps   +28.6 ps    +28.6 ps    +22.4 ps
+=====  =======  =======  =========  ==========  ==========  ==========
+
+The routed lane's forecast at the next drive fails on 5 endpoints (tns
+-29.5 ps), against 18 before the grid change. Its worst is 24.0 ps, more than
+the 8.7 ps of run ``lane_route_m60``, on fewer endpoints.
+
+4. What was not checked
 =======================
 
 The forecast does not place the pairs of gates that replace the three-input

@@ -114,3 +114,34 @@ Drop, VDD                   1.08%         0.84%
 Drop, VSS                   0.84%         0.77%
 Power, workload             116 mW        116.2 mW
 ==========================  ============  ============
+
+Run 5, frozen release
+=====================
+
+The second run of ``make signoff SIGNOFF_ARGS=--record`` started at 07:43 on a
+fresh clone of commit 4247083 with an empty build folder, and ended in 64
+minutes with both levels and every project check passing. Its lane part
+passed whole::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS ars_lane: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+==========================  ======================
+Figure                      Run 5
+==========================  ======================
+Setup slack, SS             +47.5 ps
+Hold slack, SS / TT / FF    +19.8 / +11.9 / +8.4 ps
+Static drop, VDD / VSS      0.84% / 0.77%
+Power, workload             116.2 mW
+Die area                    16,498 um2
+Placed cells                40,786
+Synthesized cells           33,573
+SLVT share                  29.6%
+Line / branch coverage      99.6% / 97.6%
+==========================  ======================
+
+Not shown by this run: the DRC deck sampled 36 of 176 windows, and the SRAMs
+are black boxes in DRC and LVS with typical-only timing views.

@@ -1,30 +1,30 @@
 name,figure,value
 ars_lane,bench_cycles,29136
 ars_lane,bench_pixels_per_cycle,4
-ars_lane,cell_area_um2,6122.48
+ars_lane,cell_area_um2,6080.85
 ars_lane,core_area_um2,15940.4
 ars_lane,die_area_um2,16497.6
 ars_lane,excepted_endpoints,0
 ars_lane,exceptions,1
-ars_lane,hold_slack_ns,0.009609
+ars_lane,hold_slack_ns,0.008398
 ars_lane,period_ns,0.689
-ars_lane,power_mw,115.789
-ars_lane,setup_slack_ns,0.020803
-ars_lane,synth_cells,33605
+ars_lane,power_mw,116.162
+ars_lane,setup_slack_ns,0.047469
+ars_lane,synth_cells,33573
 ars_lane,timed_endpoints,28430
-ars_lane,wire_length_um,243074
+ars_lane,wire_length_um,248823
 ars_top,bench_cycles,29136
 ars_top,bench_pixels_per_cycle,4
-ars_top,cell_area_um2,2112.98
+ars_top,cell_area_um2,2119.76
 ars_top,core_area_um2,110792
 ars_top,die_area_um2,114308
-ars_top,excepted_endpoints,1632
+ars_top,excepted_endpoints,1640
 ars_top,exceptions,7
-ars_top,hold_slack_ns,0.006806
+ars_top,hold_slack_ns,0.0088
 ars_top,max_delays_ns,10.689
 ars_top,period_ns,0.689
-ars_top,power_mw,488.481
-ars_top,setup_slack_ns,0.027811
-ars_top,synth_cells,7177
-ars_top,timed_endpoints,13867
-ars_top,wire_length_um,229959
+ars_top,power_mw,490.593
+ars_top,setup_slack_ns,0.027841
+ars_top,synth_cells,7432
+ars_top,timed_endpoints,14061
+ars_top,wire_length_um,228738

@@ -38,3 +38,5 @@ top_place_e2_1,ars_top,global route after placement (gather stages; forecast -47
 top_place_e2_2,ars_top,global route after placement (return registers held; forecast +14.4 ps with the update),44.8,0.0,not recorded,0,not run,not recorded,rtl_fixes.rst
 top_route_m30,ars_top,routed and extracted (setup margin 30 ps; shift slew 0.336 ns at sign-off),37.9,0.0,9.8,0,0,not recorded,kit_forecast.rst
 lane_signoff_4,ars_lane,whole sign-off (IR drop failed; release attempt 1),38.9,0.0,6.9,0,0,6098,lane_signoff.rst
+lane_signoff_5,ars_lane,whole sign-off (SIGNOFF PASS; frozen release),47.5,0.0,8.4,0,0,6081,lane_signoff.rst
+top_signoff_6,ars_top,whole sign-off (SIGNOFF PASS; frozen release),27.8,0.0,8.8,0,0,2120,top_signoff.rst

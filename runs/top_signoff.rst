@@ -145,3 +145,50 @@ Not shown by this run: the DRC deck sampled 231 of 1,152 windows, the SRAMs
 are black boxes in DRC and LVS with typical-only timing views, each lane's
 current is drawn at the middle of its M6 straps in the IR analysis, and the
 project's kit-update what-if on the placed top is open (signoff/pending).
+
+Run 6, frozen release
+=====================
+
+The top's part of the frozen release run (commit 4247083, fresh clone, empty
+build folder, ``make signoff SIGNOFF_ARGS=--record``) ran on the lane's views
+and GDS of the same run, after the lane's SIGNOFF PASS, and passed whole::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 231 of the die's 1152 windows
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS ars_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+    signoff: both levels and every project check passed
+
+The shift-mode slew of the scan enable over lane 1's return registers, which
+failed a timing run of the layout before it at 0.336 ns against 0.32 ns, is
+inside the limit once the tree keeps its buffer sizes (commit a4bdc67).
+
+==========================  ======================
+Figure                      Run 6
+==========================  ======================
+Setup slack, SS             +27.8 ps
+Hold slack, SS / TT / FF    +37.4 / +21.5 / +8.8 ps
+Clock skew, latency, slew   41.3 ps, 340 ps, 29.0 ps
+Static drop, VDD / VSS      1.19% / 1.50%
+Power, workload             490.6 mW (4.29 W/mm2)
+Die area                    114,308 um2
+Placed cells (own)          15,024
+Synthesized cells           7,432
+Cells, all levels           141,651
+SLVT share                  10.1%
+Line / branch coverage      99.6% / 98.5%
+==========================  ======================
+
+The project checks of the same run: both route gates, equivalence of both
+final netlists, the feed points, SLVT share, scan flush through all 68
+chains, the four-state reset runs, latency (15 cycles in both runs), flat
+timing (setup +41.6 ps at SS, hold +6.2 ps at FF, both modes) and the
+forecast report, all passing.
+
+Not shown by this run: the DRC deck sampled 231 of 1,152 windows, the SRAMs
+are black boxes in DRC and LVS with typical-only timing views, and each
+lane's current is drawn at the middle of its M6 straps in the IR analysis.

@@ -18,56 +18,66 @@ resets in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The RTL is frozen (as at commit edbb974) and the outlines are fixed
-(specification, section 7.4). Both levels are built from RTL to a routed,
-merged GDS at full size, and CI rebuilds them through detailed routing. The
-lane passed a whole run of the sign-off command on its current layout
-(SIGNOFF PASS, runs/lane_signoff.rst, run 3). The top's whole run on its
-current layout ended SIGNOFF PASS with 29 checks passed (runs/top_signoff.rst, run 5). The static IR
-drop at the top, which failed at 11.9% before the grid was rebuilt, reads
-1.19% on VDD and 1.50% on VSS against 2.0% (runs/top_ir.rst). Both levels
-therefore have SIGNOFF PASS from the command, in separate runs rather than
-one `make signoff`. The design is still not signed off as a whole, because
-one of the project's own checks is open: the kit-update what-if on the placed
-top (below). The late kit update (ECO) has not been started. The figures below come from the build
-of commit cfe881c (layout scripts as of commit b74e065).
+The frozen release is commit 4247083. From a fresh clone with an empty build
+folder, one `make signoff SIGNOFF_ARGS=--record` rebuilt both levels on the
+installed kit, gave SIGNOFF PASS at the lane and at the top, and passed every
+project check (runs/lane_signoff.rst run 5, runs/top_signoff.rst run 6). The
+frozen flow loads nothing of the late kit update, which is seen only in the
+forecast report (runs/kit_forecast.rst) and will be taken by an ECO. The
+RTL is frozen as at commit edbb974, with one later change at the top, a
+register stage in each of the two four-lane gathers (commit 0c295c5,
+runs/rtl_fixes.rst section 3). The ECO release (release 1.0) is not yet
+signed off. Every figure below comes from the frozen release run unless its
+run says otherwise.
+
+| Release | Commit | Verdict |
+| --- | --- | --- |
+| Frozen release | 4247083 | SIGNOFF PASS at both levels, every project check passing (`make signoff`, 64 minutes) |
+| Release 1.0 (kit-update ECO) | -- | not released |
 
 ## Targets and results
 
-"Sign-off" means the installed `signoff` command; "flow" means the layout
-flow's own reports; the run names are those of [runs/table.csv](runs/table.csv)
-and the records in [runs/](runs/).
+"Sign-off" means the installed `signoff` command. Run names are those of
+[runs/table.csv](runs/table.csv): lane_signoff_5 and top_signoff_6 are the two
+levels of the frozen release run, and "checks" are the project checks of the
+same run.
 
 | Target | Required | Lane | Top | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV, 20 ps | slack >= 0 at 0.689 ns | +20.8 ps (sign-off) | +27.8 ps (sign-off) | lane_signoff_3, top_signoff_5 |
-| Hold at SS / TT / FF, 8 ps | slack >= 0 | +26.4 / +16.0 / +9.6 ps | +17.6 / +8.7 / +6.8 ps | lane_signoff_3, top_signoff_5 |
-| Flat timing across the hierarchy | slack >= 0 | -- | setup +16.0 ps SS, hold +6.9 ps FF | checks (check-flat), commit cfe881c |
-| Throughput | 4 pixels per cycle | -- | 4.0 (`test=workload`) | sign-off bench |
+| Core clock, setup at SS with 5% OCV, 20 ps | slack >= 0 at 0.689 ns | +47.5 ps | +27.8 ps | lane_signoff_5, top_signoff_6 |
+| Hold at SS / TT / FF, 8 ps | slack >= 0 | +19.8 / +11.9 / +8.4 ps | +37.4 / +21.5 / +8.8 ps | lane_signoff_5, top_signoff_6 |
+| Modes | func and shift | both pass | both pass | lane_signoff_5, top_signoff_6 |
+| Flat timing across the hierarchy | slack >= 0 | -- | setup +41.6 ps SS, hold +6.2 ps FF | checks (check-flat) |
+| Throughput | 4 pixels per cycle | -- | 4.0 (`test=workload`) | top_signoff_6 (bench) |
 | Latency, read slot to east edge | fixed, equal, <= 15 | -- | 15 cycles, every lane and row | checks (check-latency) |
-| SLVT share | <= 35% | 13.6% | 12.8% | checks (check-slvt) |
-| Utilization at floorplan | lane 63%, top 62% | 62.99% | 61.93% | check_floorplan |
-| Outline (die), fixed at RTL freeze | rectangle | 150.498 x 109.620 um | 639.522 x 178.740 um | check_floorplan |
-| Channels between lanes | <= 12 um | -- | 11.07 um | check_floorplan |
-| Routing layers | lane M1-M6, top M1-M7 | M2-M6 | M2-M7, grid M7-M9 | sign-off routing |
-| Static IR drop | lane 1.0%, top 2.0% | 0.95% | 1.19% VDD, 1.50% VSS (4.3 W/mm2) | lane_signoff_3, top_ir_1 |
-| Kit-update what-if at SS | slack >= 0 | +4.9 ps (placed) | **-31.9 ps placed (open)**, +26.8 ps routed | top_place_7, top_route_8_kit_update |
-| DRC / LVS | no error beyond a stock block's | pass / pass | pass (231 of 1,152 windows) / pass | lane_signoff_3, top_signoff_5 |
-| Power, sustained workload | -- | 115.8 mW | 488.5 mW, lanes included | lane_signoff_3, top_signoff_5 |
-| Synthesized cells | plan 70,000 / 20,000 | 33,605 | 7,177 | synthesis.rst, sign-off size |
+| SLVT share | <= 35% | 29.6% | 10.1% | checks (check-slvt) |
+| Utilization at floorplan | sized at 63% / 62% | 62.0% | 61.9% | checks (check_floorplan) |
+| Outline (die), fixed at RTL freeze | rectangle, area goal | 150.498 x 109.620 um (16,498 um2) | 639.522 x 178.740 um (114,308 um2) | lane_signoff_5, top_signoff_6 (goals) |
+| Channels between lanes | <= 12 um | -- | 11.07 um | checks (check_floorplan) |
+| Routing layers | lane M1-M6, top M1-M7 | M2-M6 | M2-M7, grid M7-M9 | lane_signoff_5, top_signoff_6 (routing) |
+| Static IR drop per rail | lane 1.0%, top 2.0% | 0.84% VDD, 0.77% VSS | 1.19% VDD, 1.50% VSS | lane_signoff_5, top_signoff_6 |
+| DRC / LVS | no error beyond a stock block's | pass (36 of 176 windows) / pass | pass (231 of 1,152 windows) / pass | lane_signoff_5, top_signoff_6 |
+| Power, sustained workload | -- | 116.2 mW | 490.6 mW, lanes included (4.29 W/mm2) | lane_signoff_5, top_signoff_6 |
+| Kit-update forecast, routed, at SS | a report | 12,429 barred instances; -24.0 ps at the next drive | 747 barred instances; +28.6 ps | checks (check-forecast) |
+| Synthesized cells | plan 70,000 / 20,000 | 33,573 | 7,432 | lane_signoff_5, top_signoff_6 (size) |
+| Placed cells, without fill and taps | about 300,000 in all | 40,786 | 15,024 own; 178,168 in all | lane_signoff_5, top_signoff_6 |
 
-`TAPS` stays at 6, the largest setting, because both levels synthesize to
-about half of their planned size. The planned size is therefore corrected to
-the synthesized counts, and no logic was added to reach it.
+The synthesized-cells row gives the sign-off command's count of the
+synthesized netlist (`synth_cells`), with each lane counted once at the lane
+and not at the top. In the frozen release run the synthesis summary gives the
+same counts (33,573 and 7,432). An earlier synthesis record (7,734 at the
+top) came from a build with the kit update loaded and an older lane view.
+The block's placed total is four lanes (163,144) and the top's own cells
+(15,024), about 60% of the requirements' estimate of 300,000. `TAPS` stays at
+6, the largest setting, because both levels synthesize to about half of their
+planned size, and no logic was added to reach a size.
 
 ## Open items
 
-- The kit-update what-if on the placed top misses by 31.9 ps (listed in
-  [signoff/pending](signoff/pending)). The failing paths gather all four
-  lanes in one cycle (the lanes' marker comparison and the configuration
-  read-back); the routed top meets the update with +26.8 ps.
-- The ECO for the late kit update, the frozen release and its [frozen]
-  configuration.
+- The kit-update ECO (release 1.0): its scripts, sign-off variant and report
+  are not yet in this repository, and no ECO release has been signed off.
+- The routed lane's forecast misses by 24.0 ps on 5 endpoints once its SLVT
+  full adders go to LVT (runs/kit_forecast.rst); the ECO must repair them.
 - Mutants that no port can show are listed in [tb/README.rst](tb/README.rst).
 - The IR analysis draws each lane's current at the middle of its M6 straps,
   not over its area; current density is not checked (the kit has no limits).
