@@ -38,8 +38,14 @@ ars_top_CLOCKS      := clk hclk
 
 kit-update: $(KIT_UPDATE)/dont_use.txt
 
+# The gate trees that replace the barred three-input gates leave out the
+# cells that the layout flow never places (flow/lane/settings.tcl).
+KIT_AVOID := '*x1p*_ASAP7*' '*xp*_ASAP7*'
+
 $(KIT_UPDATE)/dont_use.txt: flow/kit_update.py
-	python3 flow/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT_UPDATE)
+	python3 flow/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT_UPDATE) --avoid $(KIT_AVOID)
+
+$(KIT_UPDATE)/replacements.tcl: $(KIT_UPDATE)/dont_use.txt ;
 
 synth-lane: $(BUILD)/ars_lane/synth.v
 synth-top: $(BUILD)/ars_top/synth.v
