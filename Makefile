@@ -92,3 +92,4 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/release.mk
 -include flow/checks.mk
+-include flow/eco.mk

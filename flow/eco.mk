@@ -1,0 +1,110 @@
+# ============================================================================
+# eco.mk : kit-update ECO of both levels and its checks
+# ============================================================================
+
+# The ECO starts from each level's frozen final database, which it leaves
+# as it is, and writes its own folder. Every stage and view of the ECO
+# reads the update's layer RC and extraction rules.
+ECO_HOOKS    := tools/eco_hooks.tcl
+ECO_LANE_DIR  = $(BUILD)/ars_lane_eco
+ECO_TOP_DIR   = $(BUILD)/ars_top_eco
+ECO_RC        = LAYER_RC=$(KIT_UPDATE)/layer_rc.tcl RC_RULES=$(KIT_UPDATE)/rcx_patterns.rules
+ECO_INPUTS    = flow/eco/settings.tcl flow/eco/replace.tcl $(ECO_HOOKS) $(KIT_UPDATE)/replacements.tcl
+
+# The frozen databases come from the frozen build and are never rebuilt
+# here, so each ECO follows its start through a stamp of its checksum.
+ECO_LANE_START ?= $(LANE_DIR)/10_final.odb
+ECO_TOP_START  ?= $(TOP_DIR)/10_final.odb
+
+%/start.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_START) > $@.tmp || { rm -f $@.tmp; echo "eco: not run, $(ECO_START) is missing"; exit 1; }
+	@cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+
+$(ECO_LANE_DIR)/start.sha256: ECO_START = $(ECO_LANE_START)
+$(ECO_TOP_DIR)/start.sha256: ECO_START = $(ECO_TOP_START)
+
+.PHONY: FORCE
+FORCE:
+
+# $(1) level, $(2) script folder, $(3) script, $(4) log name, $(5) output
+# folder, $(6) further variables
+eco_run = echo "eco $(1): $(4)"; \
+          $(call layout_env,$(1),$(2)) $(ECO_RC) $(6) \
+          $(call router_run,$(3),$(5)/logs/$(4).log) > /dev/null \
+          || { tail -30 $(5)/logs/$(4).log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+
+# replacement and repair in one session with the three corners
+$(ECO_LANE_DIR)/1_eco.odb: $(ECO_LANE_DIR)/start.sha256 flow/eco/lane.tcl $(ECO_INPUTS) $(LANE_TIMING) flow/lane/eco.tcl
+	mkdir -p $(ECO_LANE_DIR)/logs $(ECO_LANE_DIR)/reports
+	@$(call eco_run,ars_lane,lane,flow/eco/lane.tcl,1_eco,$(ECO_LANE_DIR),IN_DB=$(ECO_LANE_START) OUT_DB=$@ \
+	  $(LANE_CORNERS) ECO_HOOKS=$(ECO_HOOKS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) KIT_UPDATE=$(KIT_UPDATE) \
+	  DRC_REPORT=$(ECO_LANE_DIR)/reports/route_drc.rpt)
+	cp $(ECO_LANE_DIR)/logs/1_eco.log $(ECO_LANE_DIR)/reports/eco.log
+	grep -E '^eco (frozen|replaced|first repair|repaired|repair):' $(ECO_LANE_DIR)/reports/eco.log
+
+# hold at the fast and typical corners, each in a session of its own
+define eco_lane_hold
+$(ECO_LANE_DIR)/$(1)_hold_$(2).odb: $(3) flow/eco/hold_corner.tcl $(ECO_INPUTS) $(LANE_TIMING)
+	@$$(call eco_run,ars_lane,lane,flow/eco/hold_corner.tcl,$(1)_hold_$(2),$(ECO_LANE_DIR),IN_DB=$$< OUT_DB=$$@ CORNER=$(2) \
+	  LIB_FILES="$$(call corner_libs,$(2)) $$(ars_lane_MACRO_LIBS)" LANE_HOOKS=$(LANE_HOOKS) KIT_UPDATE=$(KIT_UPDATE) \
+	  DRC_REPORT=$(ECO_LANE_DIR)/reports/route_drc.rpt)
+	grep -E '^eco hold' $(ECO_LANE_DIR)/logs/$(1)_hold_$(2).log
+endef
+
+$(eval $(call eco_lane_hold,2,FF,$(ECO_LANE_DIR)/1_eco.odb))
+$(eval $(call eco_lane_hold,3,TT,$(ECO_LANE_DIR)/2_hold_FF.odb))
+
+# fill and layout files, by the frozen lane's own final stage
+$(ECO_LANE_DIR)/10_final.odb: $(ECO_LANE_DIR)/3_hold_TT.odb flow/lane/final.tcl flow/lane/settings.tcl
+	@$(call eco_run,ars_lane,lane,flow/lane/final.tcl,10_final,$(ECO_LANE_DIR),IN_DB=$< OUT_DB=$@ \
+	  OUT_DEF=$(ECO_LANE_DIR)/final.def OUT_NETLIST=$(ECO_LANE_DIR)/final.v)
+
+$(ECO_LANE_DIR)/final.def $(ECO_LANE_DIR)/final.v: $(ECO_LANE_DIR)/10_final.odb ;
+
+# what the ECO changed against the frozen lane
+$(ECO_LANE_DIR)/reports/compare.txt: $(ECO_LANE_DIR)/final.def flow/eco/compare.py
+	@$(call need_input,eco compare,$(LANE_DIR)/final.def)
+	python3 flow/eco/compare.py --start $(LANE_DIR)/final.def --eco $< > $@.tmp
+	mv $@.tmp $@
+	grep '^eco compare:' $@
+
+$(ECO_LANE_DIR)/final.gds: $(ECO_LANE_DIR)/final.def flow/stream_gds.py
+	$(or $(PYTHON_EXE),python3) flow/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $< --top ars_lane --lef $(ars_lane_LEFS) --gds $(LANE_GDS_CELLS) \
+	  --allow-empty 'fakeram.*' --out $@ > $(ECO_LANE_DIR)/logs/stream_gds.log 2>&1 \
+	  || { tail -20 $(ECO_LANE_DIR)/logs/stream_gds.log; exit 1; }
+	tail -1 $(ECO_LANE_DIR)/logs/stream_gds.log
+
+$(ECO_LANE_DIR)/views/ars_lane.lef: $(ECO_LANE_DIR)/10_final.odb flow/abstract.tcl
+	mkdir -p $(@D)
+	@$(call eco_run,ars_lane,lane,flow/abstract.tcl,abstract,$(ECO_LANE_DIR),IN_DB=$< OUT_LEF=$@)
+
+# timing views, one corner a session
+$(ECO_LANE_DIR)/views/ars_lane_%.lib: $(ECO_LANE_DIR)/10_final.odb flow/lane/views.tcl flow/constraints/ars_lane.sdc $(LANE_HOOKS)
+	mkdir -p $(@D)
+	@$(call eco_run,ars_lane,lane,flow/lane/views.tcl,views_$*,$(ECO_LANE_DIR),IN_DB=$< OUT_LIB=$@ CORNER=$* \
+	  LIB_FILES="$(call corner_libs,$*) $(ars_lane_MACRO_LIBS)" LANE_HOOKS=$(LANE_HOOKS))
+
+# routed timing at each corner in func, and at SS in shift
+$(ECO_LANE_DIR)/reports/route_%.log: $(ECO_LANE_DIR)/10_final.odb flow/lane/report_route.tcl $(LANE_TIMING)
+	@$(call eco_run,ars_lane,lane,flow/lane/report_route.tcl,report_route_$*,$(ECO_LANE_DIR),IN_DB=$< CORNER=$* \
+	  LIB_FILES="$(call corner_libs,$*) $(ars_lane_MACRO_LIBS)" LANE_HOOKS=$(LANE_HOOKS))
+	cp $(ECO_LANE_DIR)/logs/report_route_$*.log $@
+	grep -E '^final:' $@
+
+$(ECO_LANE_DIR)/reports/shift_SS.log: $(ECO_LANE_DIR)/10_final.odb flow/lane/report_route.tcl $(LANE_TIMING)
+	@$(call eco_run,ars_lane,lane,flow/lane/report_route.tcl,report_shift_SS,$(ECO_LANE_DIR),IN_DB=$< CORNER=SS \
+	  ARS_MODE=shift LIB_FILES="$(call corner_libs,SS) $(ars_lane_MACRO_LIBS)" LANE_HOOKS=$(LANE_HOOKS))
+	cp $(ECO_LANE_DIR)/logs/report_shift_SS.log $@
+	grep -E '^final:' $@ | sed 's/^final:/shift:/'
+
+.PHONY: eco-lane eco-lane-views eco-lane-report
+
+eco-lane: $(ECO_LANE_DIR)/final.def $(ECO_LANE_DIR)/final.gds eco-lane-views eco-lane-report $(ECO_LANE_DIR)/reports/compare.txt
+eco-lane-views: $(ECO_LANE_DIR)/views/ars_lane.lef $(foreach corner,SS TT FF,$(ECO_LANE_DIR)/views/ars_lane_$(corner).lib)
+eco-lane-report: $(foreach corner,SS TT FF,$(ECO_LANE_DIR)/reports/route_$(corner).log) $(ECO_LANE_DIR)/reports/shift_SS.log

@@ -1,0 +1,141 @@
+# ============================================================================
+# lane.tcl : kit-update ECO of the routed lane
+# ============================================================================
+
+source $::env(LEVEL_SETTINGS)
+source [file join [file dirname [info script]] .. lane corners.tcl]
+source [file join [file dirname [info script]] .. lane eco.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] replace.tcl]
+source $::env(LANE_HOOKS)
+source $::env(LAYOUT_HOOKS)
+source $::env(ECO_HOOKS)
+source $::env(KIT_UPDATE)/dont_use.tcl
+source $::env(KIT_UPDATE)/replacements.tcl
+
+read_corner_libraries
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+source $::env(LAYER_RC)
+eco_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $place_threads
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Frozen layout at the update's capacitance
+# ----------------------------------------------------------------------------
+
+extract_for_timing $::env(RC_RULES)
+report_stage_timing "eco frozen"
+set frozen_cells [cell_snapshot $block]
+
+# ----------------------------------------------------------------------------
+# Replacement
+# ----------------------------------------------------------------------------
+
+# Slack decides between twin and larger drive and picks each gate tree, so
+# every choice is made on the frozen timing before any cell changes.
+set barred {}
+foreach name $kit_dont_use {
+  dict set barred $name 1
+}
+set found {}
+set resizes {}
+set splits {}
+foreach inst [barred_instances $block $barred] {
+  set master [[$inst getMaster] getName]
+  dict incr found $master
+  if {[dict exists $kit_resize $master]} {
+    lappend resizes [list $inst {*}[resize_choice $inst [dict get $kit_resize $master]]]
+  } else {
+    lappend splits [list $inst [split_choice $inst [dict get $kit_split $master]]]
+  }
+}
+dict for {master count} $found {
+  puts [format "eco barred: %-28s %6d" $master $count]
+}
+puts [format "eco barred: %-28s %6d" total [tcl::mathop::+ 0 {*}[dict values $found]]]
+
+remove_fillers
+global_route -start_incremental
+
+set resized {}
+foreach entry $resizes {
+  lassign $entry inst master kind
+  set old [[$inst getMaster] getName]
+  dict incr resized "$kind $old -> $master"
+  if {$kind eq "larger"} {
+    drop_wires [signal_nets [list $inst]]
+  }
+  replace_cell [$inst getName] $master
+}
+
+set split {}
+foreach entry $splits {
+  lassign $entry inst gates
+  set old [[$inst getMaster] getName]
+  set words {}
+  foreach gate $gates {
+    lappend words [lindex $gate 0]
+  }
+  dict incr split "$old -> [join $words { + }]"
+  split_instance $block $inst [dict get $kit_split $old] $gates
+}
+global_connect
+
+dict for {change count} $resized {
+  puts [format "eco resized: %-64s %6d" $change $count]
+}
+dict for {change count} $split {
+  puts [format "eco replaced: %-96s %6d" $change $count]
+}
+
+# legal places for the new and larger cells
+set replaced_cells [cell_snapshot $block]
+legalize_changes $block $frozen_cells
+drop_wires [signal_nets [changed_cells $block $replaced_cells]]
+global_route -end_incremental
+
+# route and time the replacement
+route_in_detail
+extract_for_timing $::env(RC_RULES)
+report_stage_timing "eco replaced"
+
+# ----------------------------------------------------------------------------
+# Repair at the update's capacitance
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at SS, TT and FF, in mode func. The first
+# round works on the global routes, where the repair may size and buffer
+# freely; the router's own round on extracted wires then finishes it.
+set repair_cells [cell_snapshot $block]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_eco_setup $setup_margin
+repair_eco_hold $setup_margin $hold_margin
+legalize_changes $block $repair_cells
+drop_wires [signal_nets [changed_cells $block $repair_cells]]
+global_connect
+global_route -end_incremental
+route_in_detail
+extract_for_timing $::env(RC_RULES)
+report_stage_timing "eco first repair"
+
+lassign [split $signal_layers -] bottom_layer top_layer
+repair_eco_routed $setup_margin $hold_margin $::env(RC_RULES) [list -output_drc $::env(DRC_REPORT) \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+check_routes
+extract_for_timing $::env(RC_RULES)
+report_stage_timing "eco repaired"
+
+set repair_counts [compare_cells $block $repair_cells]
+dict for {master count} [added_by_master $block $repair_cells] {
+  puts [format "eco repair added: %-28s %6d" $master $count]
+}
+puts "eco repair: [dict get $repair_counts added] cells added, [dict get $repair_counts resized] resized, [dict get $repair_counts moved] moved"
+
+write_db $::env(OUT_DB)
