@@ -284,7 +284,8 @@ def groups_of(cell):
 # output feeds a second gate with the rest. Where no pair exists, the second
 # gate is split again, up to MOST_GATES gates in all.
 MOST_GATES = 4
-KEPT_CHOICES = 8
+KEPT_CHOICES = 16
+DRIVE_SUFFIX = re.compile(r"x\d\w*$|xp\d\w*$")
 
 
 def cell_area(cell):
@@ -355,6 +356,15 @@ def columns(table, count, bound):
     return tuple(free), tuple(result)
 
 
+def form(tree):
+    if tree[0] == "cell":
+        _, name, output, pins = tree
+        base = DRIVE_SUFFIX.sub("", name.rsplit("_ASAP7_75t_", 1)[0])
+        return f"{base}{sorted(pins)}"
+    _, inner, outer, free = tree
+    return f"({form(inner)} {form(outer)} {free})"
+
+
 def decompositions(vt, table, count, index, budget, memo):
     """Cheapest gate trees for a function, as (gates, area, tree); trees name variables by position."""
     key = (vt, table, count, budget)
@@ -386,11 +396,13 @@ def decompositions(vt, table, count, index, budget, memo):
                         for name, (first_area, output, pins) in first_cells.items():
                             inner = ("cell", name, output, list(zip(pins, bound)))
                             found.append((gates + 1, area + first_area, ("split", inner, tree, free)))
+    # One choice per form of tree and pin order, at its smallest drives,
+    # since the ECO picks among them by slack and the repair sizes later.
     found.sort(key=lambda entry: (entry[0], entry[1]))
     unique = []
     seen = set()
     for entry in found:
-        text = repr(entry[2])
+        text = form(entry[2])
         if text not in seen:
             seen.add(text)
             unique.append(entry)
