@@ -2,13 +2,13 @@
 # ars_lane.toml : sign-off configuration of the lane partition
 # ============================================================================
 
-include = "signoff/ars_lane.limits.toml"
+# The layout's files follow the variant: frozen (the default) or eco, the
+# kit-update ECO of the frozen layout (signoff run ... -D variant=eco).
+include = ["signoff/ars_lane.limits.toml", "signoff/ars_lane.$variant.toml"]
 design  = "designs/ars_lane.json"
 
-[files]
-synth = "build/ars_lane/synth.v"
-def   = "build/ars_lane/final.def"
-gds   = "build/ars_lane/final.gds"
+[vars]
+variant = "frozen"
 
 [[mode]]
 name = "func"

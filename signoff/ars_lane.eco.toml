@@ -1,0 +1,35 @@
+# ============================================================================
+# ars_lane.eco.toml : files of the lane after the kit-update ECO
+# ============================================================================
+
+# The ECO changes no function, so the frozen synthesized netlist stays the
+# reference of the equivalence check.
+[files]
+synth = "build/ars_lane/synth.v"
+def   = "build/ars_lane_eco/final.def"
+gds   = "build/ars_lane_eco/final.gds"
+
+# extraction with the update's wire capacitance
+[[corner]]
+name = "SS"
+rcx  = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx  = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx  = "build/kit_update/rcx_patterns.rules"
+
+# Ports, pin shapes, pin order and outline are kept. The rest changes:
+# logic and netlist, because every three-input AND-OR or OR-AND gate becomes
+# a tree of two to four gates; placement and base layers, because the trees,
+# larger drives and repair buffers are placed among the old cells and the
+# repair took out 177 cells; clock tree, because the repair resized 1,958
+# registers and moved 896 of them. Equivalence and the RTL check judge the
+# function.
+[frozen]
+start  = "build/ars_lane/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "kit-update ECO: barred cells replaced, timing repaired at the update's wire capacitance"
