@@ -108,3 +108,50 @@ $(ECO_LANE_DIR)/reports/shift_SS.log: $(ECO_LANE_DIR)/10_final.odb flow/lane/rep
 eco-lane: $(ECO_LANE_DIR)/final.def $(ECO_LANE_DIR)/final.gds eco-lane-views eco-lane-report $(ECO_LANE_DIR)/reports/compare.txt
 eco-lane-views: $(ECO_LANE_DIR)/views/ars_lane.lef $(foreach corner,SS TT FF,$(ECO_LANE_DIR)/views/ars_lane_$(corner).lib)
 eco-lane-report: $(foreach corner,SS TT FF,$(ECO_LANE_DIR)/reports/route_$(corner).log) $(ECO_LANE_DIR)/reports/shift_SS.log
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO layouts
+# ----------------------------------------------------------------------------
+
+# No instance of a barred cell may stay. The project's own checks run again
+# on the ECO's files through their variables, with their reports under
+# build/checks-eco. Flat timing needs both levels' ECO layouts and extracts
+# them with the update's rules.
+ECO_CHECKS_DIR := $(BUILD)/checks-eco
+ECO_BANNED_DEF_ars_lane ?= $(ECO_LANE_DIR)/final.def
+ECO_BANNED_DEF_ars_top  ?= $(ECO_TOP_DIR)/final.def
+ECO_CHECK_VARS = CHECKS_DIR=$(ECO_CHECKS_DIR) \
+                 SLVT_DEF_ars_lane=$(ECO_LANE_DIR)/final.def SLVT_DEF_ars_top=$(ECO_TOP_DIR)/final.def \
+                 SCAN_DB_ars_lane=$(ECO_LANE_DIR)/10_final.odb SCAN_DB_ars_top=$(ECO_TOP_DIR)/10_final.odb \
+                 FLAT_DIR=$(BUILD)/flat-eco FLAT_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+                 FLAT_DB_ars_lane=$(ECO_LANE_DIR)/10_final.odb FLAT_DB_ars_top=$(ECO_TOP_DIR)/10_final.odb \
+                 FLAT_NETLIST_ars_lane=$(ECO_LANE_DIR)/final.v FLAT_NETLIST_ars_top=$(ECO_TOP_DIR)/final.v
+
+define eco_banned_check
+check-eco-banned-$(1):
+	@mkdir -p $(ECO_CHECKS_DIR)/$(1)
+	@python3 flow/checks/banned_cells.py --level $(1) --def $$(ECO_BANNED_DEF_$(1)) \
+	  --dont-use $(KIT_UPDATE)/dont_use.txt > $(ECO_CHECKS_DIR)/$(1)/banned.txt; \
+	  status=$$$$?; tail -n 1 $(ECO_CHECKS_DIR)/$(1)/banned.txt; exit $$$$status
+endef
+
+$(foreach level,ars_lane ars_top,$(eval $(call eco_banned_check,$(level))))
+
+.PHONY: check-eco-banned-ars_lane check-eco-banned-ars_top check-eco-lane check-eco-top check-eco-flat checks-eco
+
+check-eco-lane: check-eco-banned-ars_lane
+	@$(MAKE) -s --no-print-directory $(ECO_CHECK_VARS) check-slvt-ars_lane check-scan-ars_lane
+
+check-eco-top: check-eco-banned-ars_top
+	@$(MAKE) -s --no-print-directory $(ECO_CHECK_VARS) check-slvt-ars_top check-scan-ars_top
+
+check-eco-flat:
+	@$(MAKE) -s --no-print-directory $(ECO_CHECK_VARS) check-flat
+
+checks-eco:
+	@failed=""; \
+	for name in lane top flat; do \
+	  $(MAKE) -s --no-print-directory check-eco-$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-eco: FAIL:$$failed"; exit 1; fi; \
+	echo "checks-eco: pass"

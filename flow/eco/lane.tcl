@@ -36,62 +36,9 @@ set frozen_cells [cell_snapshot $block]
 # Replacement
 # ----------------------------------------------------------------------------
 
-# Slack decides between twin and larger drive and picks each gate tree, so
-# every choice is made on the frozen timing before any cell changes.
-set barred {}
-foreach name $kit_dont_use {
-  dict set barred $name 1
-}
-set found {}
-set resizes {}
-set splits {}
-foreach inst [barred_instances $block $barred] {
-  set master [[$inst getMaster] getName]
-  dict incr found $master
-  if {[dict exists $kit_resize $master]} {
-    lappend resizes [list $inst {*}[resize_choice $inst [dict get $kit_resize $master]]]
-  } else {
-    lappend splits [list $inst [split_choice $inst [dict get $kit_split $master]]]
-  }
-}
-dict for {master count} $found {
-  puts [format "eco barred: %-28s %6d" $master $count]
-}
-puts [format "eco barred: %-28s %6d" total [tcl::mathop::+ 0 {*}[dict values $found]]]
-
 remove_fillers
 global_route -start_incremental
-
-set resized {}
-foreach entry $resizes {
-  lassign $entry inst master kind
-  set old [[$inst getMaster] getName]
-  dict incr resized "$kind $old -> $master"
-  if {$kind eq "larger"} {
-    drop_wires [signal_nets [list $inst]]
-  }
-  replace_cell [$inst getName] $master
-}
-
-set split {}
-foreach entry $splits {
-  lassign $entry inst gates
-  set old [[$inst getMaster] getName]
-  set words {}
-  foreach gate $gates {
-    lappend words [lindex $gate 0]
-  }
-  dict incr split "$old -> [join $words { + }]"
-  split_instance $block $inst [dict get $kit_split $old] $gates
-}
-global_connect
-
-dict for {change count} $resized {
-  puts [format "eco resized: %-64s %6d" $change $count]
-}
-dict for {change count} $split {
-  puts [format "eco replaced: %-96s %6d" $change $count]
-}
+replace_barred $block
 
 # legal places for the new and larger cells
 set replaced_cells [cell_snapshot $block]

@@ -143,11 +143,21 @@ proc split_choice {inst entry} {
   return $best
 }
 
+# A cell under dont_touch, such as a port buffer, is replaced all the same,
+# since the kit bars its master, and stays under dont_touch.
+proc resize_instance {inst master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [$inst getName] $master
+  $inst setDoNotTouch $held
+}
+
 # Rebuilds a barred gate as its tree. The last gate drives the old output net
 # and takes the old name and place; the others get new names and stand to
 # its right. Returns the new instances.
 proc split_instance {block inst entry gates} {
   set name [$inst getName]
+  set held [$inst isDoNotTouch]
   lassign [$inst getLocation] x y
   set orient [$inst getOrient]
   set site_width [[[$inst getMaster] getSite] getWidth]
@@ -161,6 +171,7 @@ proc split_instance {block inst entry gates} {
   set last [expr {[llength $gates] - 1}]
   dict set nets @$last [dict get $nets [dict get $entry output]]
   drop_wires [dict values $nets]
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 
   for {set index 0} {$index < $last} {incr index} {
@@ -177,6 +188,7 @@ proc split_instance {block inst entry gates} {
     $gate setOrient $orient
     $gate setLocation [expr {$x + $step}] $y
     $gate setPlacementStatus PLACED
+    $gate setDoNotTouch $held
     set step [expr {$step + [$master getWidth] + $::split_offset_sites * $site_width}]
     [$gate findITerm $gate_output] connect [dict get $nets @$index]
     dict for {pin source} $pins {
@@ -214,6 +226,61 @@ proc signal_nets {insts} {
     }
   }
   return [dict keys $nets]
+}
+
+# Replaces every barred instance of the block. Slack decides between twin
+# and larger drive and picks each gate tree, so every choice is made on the
+# present timing before any cell changes.
+proc replace_barred {block} {
+  set barred {}
+  foreach name $::kit_dont_use {
+    dict set barred $name 1
+  }
+  set found {}
+  set resizes {}
+  set splits {}
+  foreach inst [barred_instances $block $barred] {
+    set master [[$inst getMaster] getName]
+    dict incr found $master
+    if {[dict exists $::kit_resize $master]} {
+      lappend resizes [list $inst {*}[resize_choice $inst [dict get $::kit_resize $master]]]
+    } else {
+      lappend splits [list $inst [split_choice $inst [dict get $::kit_split $master]]]
+    }
+  }
+  dict for {master count} $found {
+    puts [format "eco barred: %-28s %6d" $master $count]
+  }
+  puts [format "eco barred: %-28s %6d" total [tcl::mathop::+ 0 {*}[dict values $found]]]
+
+  set resized {}
+  foreach entry $resizes {
+    lassign $entry inst master kind
+    dict incr resized "$kind [[$inst getMaster] getName] -> $master"
+    if {$kind eq "larger"} {
+      drop_wires [signal_nets [list $inst]]
+    }
+    resize_instance $inst $master
+  }
+  dict for {change count} $resized {
+    puts [format "eco resized: %-64s %6d" $change $count]
+  }
+
+  set split {}
+  foreach entry $splits {
+    lassign $entry inst gates
+    set old [[$inst getMaster] getName]
+    set words {}
+    foreach gate $gates {
+      lappend words [lindex $gate 0]
+    }
+    dict incr split "$old -> [join $words { + }]"
+    split_instance $block $inst [dict get $::kit_split $old] $gates
+  }
+  dict for {change count} $split {
+    puts [format "eco replaced: %-96s %6d" $change $count]
+  }
+  global_connect
 }
 
 # ----------------------------------------------------------------------------
