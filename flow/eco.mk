@@ -110,6 +110,68 @@ eco-lane-views: $(ECO_LANE_DIR)/views/ars_lane.lef $(foreach corner,SS TT FF,$(E
 eco-lane-report: $(foreach corner,SS TT FF,$(ECO_LANE_DIR)/reports/route_$(corner).log) $(ECO_LANE_DIR)/reports/shift_SS.log
 
 # ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# The top reads the lane's ECO views and GDS, and the frozen lane's abstract
+# stays in its database, since the lane's ECO keeps pins and outline (the
+# two abstracts are compared first).
+eco_top_libs = $(call corner_libs,$(1)) $(LIB_DIR)/fakeram_256x64.lib $(ECO_LANE_DIR)/views/ars_lane_$(1).lib
+ECO_TOP_LIBS = LIB_FILES="$(call eco_top_libs,SS)" TYPICAL_LIB_FILES="$(call eco_top_libs,TT)" \
+               FAST_LIB_FILES="$(call eco_top_libs,FF)"
+ECO_TOP_VIEWS = $(ECO_LANE_DIR)/views/ars_lane.lef $(foreach corner,SS TT FF,$(ECO_LANE_DIR)/views/ars_lane_$(corner).lib)
+ECO_TOP_GDS_CELLS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+                    $(ECO_LANE_DIR)/final.gds
+
+$(ECO_TOP_DIR)/1_eco.odb: $(ECO_TOP_DIR)/start.sha256 flow/eco/top.tcl $(ECO_INPUTS) $(ECO_TOP_VIEWS) flow/top/settings.tcl flow/constraints/ars_top.sdc
+	@$(call need_input,eco top,$(LANE_LEF))
+	cmp $(LANE_LEF) $(ECO_LANE_DIR)/views/ars_lane.lef \
+	  || { echo "eco top: the lane's ECO abstract differs from the frozen one"; exit 1; }
+	mkdir -p $(ECO_TOP_DIR)/logs $(ECO_TOP_DIR)/reports
+	@$(call eco_run,ars_top,top,flow/eco/top.tcl,1_eco,$(ECO_TOP_DIR),IN_DB=$(ECO_TOP_START) OUT_DB=$@ \
+	  $(ECO_TOP_LIBS) ECO_HOOKS=$(ECO_HOOKS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) KIT_UPDATE=$(KIT_UPDATE) \
+	  DRC_REPORT=$(ECO_TOP_DIR)/reports/route_drc.rpt)
+	cp $(ECO_TOP_DIR)/logs/1_eco.log $(ECO_TOP_DIR)/reports/eco.log
+	grep -E '^eco (frozen|replaced|first repair|repaired|repair):' $(ECO_TOP_DIR)/reports/eco.log
+
+# fill, layout files and routed timing, by the frozen top's own final stage
+$(ECO_TOP_DIR)/10_final.odb: $(ECO_TOP_DIR)/1_eco.odb flow/top/final.tcl flow/top/settings.tcl flow/top/corners.tcl
+	@$(call eco_run,ars_top,top,flow/top/final.tcl,10_final,$(ECO_TOP_DIR),IN_DB=$< OUT_DB=$@ \
+	  $(ECO_TOP_LIBS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) OUT_DEF=$(ECO_TOP_DIR)/final.def OUT_NETLIST=$(ECO_TOP_DIR)/final.v)
+	cp $(ECO_TOP_DIR)/logs/10_final.log $(ECO_TOP_DIR)/reports/route.log
+	grep -E '^routed' $(ECO_TOP_DIR)/reports/route.log
+
+$(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v: $(ECO_TOP_DIR)/10_final.odb ;
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(ECO_TOP_GDS_CELLS) flow/stream_gds.py
+	$(or $(PYTHON_EXE),python3) flow/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $< --top ars_top --lef $(ars_top_LEFS) --gds $(ECO_TOP_GDS_CELLS) \
+	  --allow-empty 'fakeram.*' --out $@ > $(ECO_TOP_DIR)/logs/stream_gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_DIR)/logs/stream_gds.log; exit 1; }
+	tail -1 $(ECO_TOP_DIR)/logs/stream_gds.log
+
+$(ECO_TOP_DIR)/views/ars_top.lef: $(ECO_TOP_DIR)/10_final.odb flow/abstract.tcl
+	mkdir -p $(@D)
+	@$(call eco_run,ars_top,top,flow/abstract.tcl,abstract,$(ECO_TOP_DIR),IN_DB=$< OUT_LEF=$@)
+
+$(ECO_TOP_DIR)/views/ars_top_%.lib: $(ECO_TOP_DIR)/10_final.odb $(ECO_LANE_DIR)/views/ars_lane_%.lib flow/top/views.tcl flow/top/settings.tcl flow/constraints/ars_top.sdc
+	mkdir -p $(@D)
+	@$(call eco_run,ars_top,top,flow/top/views.tcl,views_$*,$(ECO_TOP_DIR),IN_DB=$< OUT_LIB=$@ CORNER=$* \
+	  LIB_FILES="$(call eco_top_libs,$*)" LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+
+# what the ECO changed against the frozen top
+$(ECO_TOP_DIR)/reports/compare.txt: $(ECO_TOP_DIR)/final.def flow/eco/compare.py
+	@$(call need_input,eco compare,$(TOP_DIR)/final.def)
+	python3 flow/eco/compare.py --start $(TOP_DIR)/final.def --eco $< > $@.tmp
+	mv $@.tmp $@
+	grep '^eco compare:' $@
+
+.PHONY: eco-top eco-top-views
+
+eco-top: $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.gds eco-top-views $(ECO_TOP_DIR)/reports/compare.txt
+eco-top-views: $(ECO_TOP_DIR)/views/ars_top.lef $(foreach corner,SS TT FF,$(ECO_TOP_DIR)/views/ars_top_$(corner).lib)
+
+# ----------------------------------------------------------------------------
 # Checks of the ECO layouts
 # ----------------------------------------------------------------------------
 

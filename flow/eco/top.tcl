@@ -1,0 +1,87 @@
+# ============================================================================
+# top.tcl : kit-update ECO of the routed top
+# ============================================================================
+
+source $::env(LEVEL_SETTINGS)
+source [file join [file dirname [info script]] .. lane corners.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] replace.tcl]
+source $::env(LAYOUT_HOOKS)
+source $::env(ECO_HOOKS)
+source $::env(KIT_UPDATE)/dont_use.tcl
+source $::env(KIT_UPDATE)/replacements.tcl
+
+# The lanes come in as their ECO views at each corner. Their abstract is
+# that of the frozen lane, since the ECO keeps the lane's pins and outline.
+read_corner_libraries
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+source $::env(LAYER_RC)
+eco_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $route_threads
+set block [ord::get_db_block]
+set route_args [list -output_drc $::env(DRC_REPORT) \
+  -bottom_routing_layer $route_layer_min -top_routing_layer $route_layer_max]
+
+# ----------------------------------------------------------------------------
+# Frozen layout at the update's capacitance
+# ----------------------------------------------------------------------------
+
+extract_routed $::env(RC_RULES)
+report_stage_timing "eco frozen"
+set frozen_cells [cell_snapshot $block]
+
+# ----------------------------------------------------------------------------
+# Replacement
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+replace_barred $block
+
+# legal places for the new and larger cells
+set replaced_cells [cell_snapshot $block]
+legalize_changes $block $frozen_cells
+drop_wires [signal_nets [changed_cells $block $replaced_cells]]
+global_route -end_incremental
+
+# route and time the replacement
+detailed_route {*}$route_args -verbose 1
+extract_routed $::env(RC_RULES)
+report_stage_timing "eco replaced"
+
+# ----------------------------------------------------------------------------
+# Repair at the update's capacitance
+# ----------------------------------------------------------------------------
+
+# as in the lane: a round on the global routes, then the router's rounds on
+# extracted wires
+set repair_cells [cell_snapshot $block]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_eco_setup $setup_margin
+repair_eco_hold $setup_margin $hold_margin
+legalize_changes $block $repair_cells
+drop_wires [signal_nets [changed_cells $block $repair_cells]]
+global_connect
+global_route -end_incremental
+detailed_route {*}$route_args -verbose 1
+extract_routed $::env(RC_RULES)
+report_stage_timing "eco first repair"
+
+repair_eco_routed $setup_margin $hold_margin $::env(RC_RULES) $route_args
+check_routes
+extract_routed $::env(RC_RULES)
+report_stage_timing "eco repaired"
+
+set repair_counts [compare_cells $block $repair_cells]
+dict for {master count} [added_by_master $block $repair_cells] {
+  puts [format "eco repair added: %-28s %6d" $master $count]
+}
+puts "eco repair: [dict get $repair_counts added] cells added, [dict get $repair_counts resized] resized, [dict get $repair_counts moved] moved"
+
+write_db $::env(OUT_DB)
