@@ -91,6 +91,7 @@ def main():
         ("Cells removed", len(removed)),
         ("Cells resized or of another Vt, same name", len(resized)),
         ("Cells moved", len(moved)),
+        ("Cells moved with their master kept", sum(1 for n in moved if n not in resized)),
         ("Registers resized", sum(1 for n in registers if n in resized)),
         ("Registers moved", sum(1 for n in registers if n in moved)),
         ("Nets at the start", len(start_nets)),

@@ -300,8 +300,15 @@ proc cell_snapshot {block} {
   return $cells
 }
 
-# Cells of the snapshot that keep their master are locked, so that only new
-# and resized cells move, and they are set free again afterwards.
+# The threshold flavors of a cell differ only in their implant layers, so a
+# change of flavor alone moves no pin and needs no new wire.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL|SRAM)$} $master_name {} base
+  return $base
+}
+
+# Cells of the snapshot that keep their footprint are locked, so that only
+# new and resized cells move, and they are set free again afterwards.
 proc legalize_changes {block snapshot} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -309,7 +316,8 @@ proc legalize_changes {block snapshot} {
     if {![dict exists $snapshot $name]} {
       continue
     }
-    if {[lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    set same [expr {[footprint [lindex [dict get $snapshot $name] 0]] eq [footprint [[$inst getMaster] getName]]}]
+    if {$same && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -321,7 +329,7 @@ proc legalize_changes {block snapshot} {
   check_placement -verbose
 }
 
-# instances whose master or place differ from the snapshot, and new ones
+# instances whose footprint or place differ from the snapshot, and new ones
 proc changed_cells {block snapshot} {
   set changed {}
   foreach inst [$block getInsts] {
@@ -330,7 +338,12 @@ proc changed_cells {block snapshot} {
       continue
     }
     set name [$inst getName]
-    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [list [$master getName] {*}[$inst getLocation]]} {
+    if {![dict exists $snapshot $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $snapshot $name] old_master x y
+    if {[footprint $old_master] ne [footprint [$master getName]] || [list $x $y] ne [$inst getLocation]} {
       lappend changed $inst
     }
   }
