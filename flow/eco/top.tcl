@@ -63,6 +63,15 @@ set repair_cells [cell_snapshot $block]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+
+# The scan enable is held by case analysis in both modes, so the timer sees
+# no slew on its tree, while sign-off judges it: the frozen top drives 39
+# scan flops from one BUFx2 at 0.336 ns of slew at SS, against 0.32. Design
+# repair runs once more with the enable free.
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+read_sdc $::env(SDC)
+
 repair_eco_setup $setup_margin
 repair_eco_hold $setup_margin $hold_margin
 legalize_changes $block $repair_cells
