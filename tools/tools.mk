@@ -92,3 +92,35 @@ $(eval $(call equiv_final,ars_lane,lane))
 $(eval $(call equiv_final,ars_top,top))
 
 .PHONY: equiv-lane-final equiv-top-final
+
+# ----------------------------------------------------------------------------
+# Equivalence, ECO netlist against the RTL
+# ----------------------------------------------------------------------------
+
+# The ECO's final netlist, in the ECO's own folder, with the frozen
+# synthesis stages as hints. $(1) level, $(2) short name, $(3) ECO folder.
+define equiv_eco
+equiv-eco-$(2):
+	@test -f $(3)/final.v || { echo "equiv $(1) eco: not run, $(3)/final.v is missing"; exit 1; }
+	@test -d $(BUILD)/$(1)/stages || { echo "equiv $(1) eco: not run, $(BUILD)/$(1)/stages is missing"; exit 1; }
+	@rm -rf $(3)/stages $(3)/equiv_final.log $(3)/equiv_final.log.fail
+	@cp -r $(BUILD)/$(1)/stages $(3)/stages
+	@started=$$$$(date +%s); \
+	PLATFORM_DIR=$(PLATFORM_DIR) tools/equiv.sh $(1) $$(realpath $(3)) "$$($(1)_RTL)" "$$($(1)_MACRO_LIBS)" \
+	  "$$($(1)_BLACKBOXES)" "$$($(1)_CLOCKS)" $(THREADS) final.v > $(3)/equiv_final.log.tmp 2>&1; \
+	status=$$$$?; \
+	seconds=$$$$(( $$$$(date +%s) - started )); \
+	grep 'Verdict' $(3)/equiv_final.log.tmp || tail -20 $(3)/equiv_final.log.tmp; \
+	if [ $$$$status -eq 0 ]; then \
+	  mv $(3)/equiv_final.log.tmp $(3)/equiv_final.log; \
+	  echo "equiv $(1) eco: pass, $$$$seconds s"; \
+	else \
+	  mv $(3)/equiv_final.log.tmp $(3)/equiv_final.log.fail; \
+	  echo "equiv $(1) eco: FAIL, exit $$$$status, $$$$seconds s"; exit 1; \
+	fi
+endef
+
+$(eval $(call equiv_eco,ars_lane,lane,$(BUILD)/ars_lane_eco))
+$(eval $(call equiv_eco,ars_top,top,$(BUILD)/ars_top_eco))
+
+.PHONY: equiv-eco-lane equiv-eco-top
