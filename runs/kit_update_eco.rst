@@ -1,0 +1,219 @@
+.. ============================================================================
+.. kit_update_eco.rst : kit-update ECO of the routed lane and top
+.. ============================================================================
+
+==========================
+Kit-update ECO, run 1
+==========================
+
+The late kit update bars 218 cells and raises the wire capacitance of M1 to
+M7 by 10%. The ECO replaces every barred instance on the frozen routed
+databases of both levels, repairs timing at the new capacitance and writes
+each level's layout, netlist and views to build/ars_lane_eco and
+build/ars_top_eco. The frozen databases are those of the frozen build of
+06:52 (lane) and 07:07 (top), copied into the build folder unchanged.
+
+1. Replacement data
+===================
+
+``make kit-update`` derives the replacements from the slow-corner Liberty
+files of the installed kit and writes them to
+build/kit_update/replacements.tcl. The following table gives what it found
+for the 218 barred cells.
+
+==========================================  =====
+Barred cells                                Count
+==========================================  =====
+SLVT cells at their function's smallest     62
+drive, each with its larger SLVT drives
+and its LVT and RVT twins
+Three-input AND-OR or OR-AND gates with a   60
+pair of allowed gates of the same flavor
+Three-input gates with no such pair, built  96
+from three or four allowed gates
+==========================================  =====
+
+No pair exists where two three-input groups remain, as in AO33, AO331 and
+AO333, because the second gate would keep one of them whole. The script
+then takes the smallest tree of allowed gates, and report.txt lists each one
+under its own heading. Every tree is evaluated again from its gates'
+Liberty functions and compared with the barred cell's truth table before it
+is written.
+
+A platform copy without the SLVT AND-OR library stops the script::
+
+    $ python3 flow/kit_update.py --platform build/kit_update_check/platform --out build/kit_update_check/out
+    kit_update: no slow-corner Liberty file in build/kit_update_check/platform/lib/NLDM for AO SLVT
+    exit 1
+
+2. Lane
+=======
+
+2.1 Barred instances
+--------------------
+
+The frozen lane holds 10,798 instances of 54 barred cells. The following
+table gives the cells with more than 200 instances.
+
+========================  =========
+Cell                      Instances
+========================  =========
+AO32x1_ASAP7_75t_R        4,075
+OA332x1_ASAP7_75t_R       1,265
+FAx1_ASAP7_75t_SL         1,129
+AO32x1_ASAP7_75t_L        638
+AO332x1_ASAP7_75t_R       450
+AO32x1_ASAP7_75t_SL       341
+MAJx2_ASAP7_75t_SL        291
+OR2x2_ASAP7_75t_SL        288
+AO21x1_ASAP7_75t_SL       214
+AO222x2_ASAP7_75t_SL      204
+========================  =========
+
+2.2 Changes by kind
+-------------------
+
+Each barred SLVT cell took its LVT twin where its output kept 15 ps of
+setup slack at SS, and the next larger SLVT drive elsewhere. Registers
+always took their twin. Each three-input gate became the tree that left the
+most slack at its pins. The changes are given in the following table, with
+the figures of flow/eco/compare.py against the frozen DEF.
+
+=============================================  ========
+Change                                         Lane
+=============================================  ========
+SLVT cells put at their LVT twin               2,960
+SLVT cells put at a larger SLVT drive          10
+Three-input gates as a gate pair               5,068
+Three-input gates as a tree of three gates     2,688
+Three-input gates as a tree of four gates      72
+Buffers and inverters added by the repair      1,120
+Logic cells added by the repair's rebuilds     66
+Hold buffers added at FF alone                 121
+Cells added in all                             11,962
+Cells removed                                  254
+Cells resized or of another Vt                 15,663
+Cells moved                                    8,201
+Cells moved with their master kept             1,058
+Registers resized, moved                       1,894, 936
+Nets with other wires, of 42,115               26,671
+=============================================  ========
+
+Most resized cells are the output gates of the trees, which keep the old
+name, and the 7,729 cells that the setup repair sized. Most moved cells are
+such resized cells. The sign-off command counts 38,813 rerouted nets by its
+own measure.
+
+2.3 Timing
+----------
+
+The figures before repair were read in the ECO's session with SS, TT and FF
+loaded, and the final ones in one session a corner, as the following table
+gives.
+
+================================  ==========  =======
+Step                              Setup, SS   Hold, FF
+================================  ==========  =======
+Frozen lane, update capacitance   +10.8 ps    +7.6 ps
+After replacement, before repair  -105.5 ps   +11.8 ps
+After repair                      +6.0 ps     +6.2 ps
+Sign-off, eco variant             +10.9 ps    +7.8 ps
+================================  ==========  =======
+
+The replacement cost 116 ps at SS, because every three-input gate on a path
+adds a gate. The worst paths run through the interpolator's products
+(``u_pixel_path.u_interpolator.vprod``), where chains of full adders took
+their LVT twins, the only replacement that FAx1 has. A first repair on the
+global routes with the scan flops free to resize recovered most of it, and
+the router's rounds on extracted wires the rest. Held at their LVT twins,
+the flops left the repair 19.5 ps short in a trial run. Hold at TT is +13.7 ps, and mode
+``shift`` meets setup at SS by 679.7 ps. The router left no violation after
+any detailed route, and the wiring check found no fault.
+
+2.4 Checks
+----------
+
+The checks of ``make checks-eco`` on the lane passed, as the following table
+gives.
+
+=====================================  ========================================
+Check                                  Result
+=====================================  ========================================
+No barred instance                     pass, 0 of 174,101 components
+SLVT share                             pass, 15.3% of 51,059 cells
+Scan flush                             pass, 16 chains of 414 flops
+Equivalence with the RTL               pass (``make equiv-eco-lane``)
+=====================================  ========================================
+
+The barred-instance check failed on the frozen DEF::
+
+    banned ars_lane: FAIL, 10798 instances of 54 barred cells among 191188 in build/ars_lane/final.def
+
+2.5 Sign-off
+------------
+
+``signoff run signoff/ars_lane.toml -D variant=eco --only frozen,timing -j 4
+--out build/signoff-eco/ars_lane`` gave::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      14 of 14 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    SIGNOFF PARTIAL ars_lane (not signed off): 9 passed
+
+3. Top
+======
+
+The top holds 737 barred instances, 425 of them AO32x1_ASAP7_75t_R. The ECO
+read the lane's ECO views, whose abstract equals the frozen one. The
+following table gives the changes and the timing, the final hold figure
+from the top's own final stage with SS and FF loaded.
+
+=============================================  ========
+Change or figure                               Top
+=============================================  ========
+SLVT cells put at their LVT twin               49
+Three-input gates as a gate pair               440
+Three-input gates as a tree of three gates     248
+Buffers added by the repair                    356
+Cells added, resized, moved                    1,292, 1,520, 541
+Nets with other wires, of 15,663               4,103
+Setup at SS, frozen top at update capacitance  +29.5 ps
+Setup at SS after replacement                  -38.6 ps
+Setup at SS, hold at FF after repair           +63.0 ps, +10.1 ps
+=============================================  ========
+
+The scan enable is held by case analysis in both modes, so the router sees
+no slew on its tree. The frozen top drives 39 scan flops of
+``u_cfg_bus.return_data`` from one BUFx2, and sign-off's electrical check
+fails it in the frozen top at 0.336 ns against 0.32. The top's ECO repairs
+design once more with the enable free of its case analysis.
+
+The top's ECO netlist is equivalent to the RTL that built the frozen top,
+and so is the frozen netlist. Both differ from this branch's RTL, whose
+configuration bus and pixel spine are older. Flat timing of both ECO levels
+with the update's rules passes, with setup +6.0 ps at SS and hold +8.0 ps at
+FF, both inside a lane. The barred-instance, SLVT (10.7%) and scan checks
+pass at the top.
+
+``signoff run signoff/ars_top.toml -D variant=eco --only frozen,timing -j 4
+--out build/signoff-eco/ars_top`` gave 9 groups passed, with setup +55.2 ps
+at SS and hold +9.5 ps at FF. Before the scan enable's repair, the same run
+failed one group::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 40 pins over; worst u_cfg_bus.return_data[90]$_DFF_P_/SE 0.3389 ns (at most 0.32)
+
+4. Not checked
+==============
+
+The whole sign-off (DRC, LVS, IR, gate-level simulation) has not run on either ECO
+layout. The clock tree is not kept in [frozen], because the repair resized
+and moved registers. The top's own spine paths were not repaired with the
+lanes' ECO views before its frozen layout was built, so the top's ECO reads
+them as the frozen flow left them.

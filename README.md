@@ -29,7 +29,7 @@ drop at the top, which failed at 11.9% before the grid was rebuilt, reads
 therefore have SIGNOFF PASS from the command, in separate runs rather than
 one `make signoff`. The design is still not signed off as a whole, because
 one of the project's own checks is open: the kit-update what-if on the placed
-top (below). The late kit update (ECO) has not been started. The figures below come from the build
+top (below). The figures below come from the build
 of commit cfe881c (layout scripts as of commit b74e065).
 
 ## Targets and results
@@ -66,14 +66,32 @@ the synthesized counts, and no logic was added to reach it.
   [signoff/pending](signoff/pending)). The failing paths gather all four
   lanes in one cycle (the lanes' marker comparison and the configuration
   read-back); the routed top meets the update with +26.8 ps.
-- The ECO for the late kit update, the frozen release and its [frozen]
-  configuration.
+- The whole sign-off of the ECO layouts (DRC, LVS, IR and gate-level
+  simulation have not run on them).
 - Mutants that no port can show are listed in [tb/README.rst](tb/README.rst).
 - The IR analysis draws each lane's current at the middle of its M6 straps,
   not over its area; current density is not checked (the kit has no limits).
 - DRC runs on a sample of windows at each level (the sign-off command's
   choice); the SRAMs are black boxes in DRC and LVS and have typical-only
   timing views, so their figures are estimates.
+
+## Kit-update ECO
+
+The late kit update is applied to both routed levels as an ECO (`make
+eco-lane`, `make eco-top`, checked by `make checks-eco`, `make
+equiv-eco-lane` and `make equiv-eco-top`). It replaces every instance of a
+barred cell on the frozen databases and repairs timing at the update's wire
+capacitance, and each level's sign-off configuration judges it with `-D
+variant=eco`. The following table gives the first run, recorded in
+[runs/kit_update_eco.rst](runs/kit_update_eco.rst).
+
+| Figure | Lane | Top |
+| --- | --- | --- |
+| Barred instances in the frozen layout | 10,798 | 737 |
+| Setup at SS, sign-off (eco) | +10.9 ps | +55.2 ps |
+| Hold at FF, sign-off (eco) | +7.8 ps | +9.5 ps |
+| Cells added, resized, moved | 11,962, 15,663, 8,201 | 1,292, 1,520, 541 |
+| Sign-off groups run | frozen, timing: pass | frozen, timing: pass |
 
 ## Test command
 
