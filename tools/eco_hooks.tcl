@@ -2,15 +2,12 @@
 # eco_hooks.tcl : router commands behind the ECO's repair procedures
 # ============================================================================
 
-# The router's repair weighs area against period, and by default stops a
-# setup repair with tens of ps still missing on the ECO's paths. A higher
-# price of period lets it go on sizing and buffering.
+# setup repair, unchanged cells in place
 proc repair_eco_setup {setup_margin} {
-  set_opt_config -area_per_period 20
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 }
 
-# hold repair at every loaded corner
+# hold repair at every loaded corner, unchanged cells in place
 proc repair_eco_hold {setup_margin hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves
 }
