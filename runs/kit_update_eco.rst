@@ -87,21 +87,21 @@ SLVT cells put at a larger SLVT drive          10
 Three-input gates as a gate pair               5,068
 Three-input gates as a tree of three gates     2,688
 Three-input gates as a tree of four gates      72
-Buffers and inverters added by the repair      1,120
-Logic cells added by the repair's rebuilds     66
-Hold buffers added at FF alone                 121
-Cells added in all                             11,962
-Cells removed                                  254
-Cells resized or of another Vt                 15,663
-Cells moved                                    8,201
-Cells moved with their master kept             1,058
-Registers resized, moved                       1,894, 936
-Nets with other wires, of 42,115               26,671
+Buffers and inverters added by the repair      1,057
+Logic cells added by the repair's rebuilds     34
+Hold buffers added at FF alone                 120
+Cells added in all                             11,866
+Cells removed                                  176
+Cells resized or of another Vt                 14,868
+Cells moved                                    7,076
+Cells moved with their master kept             499
+Registers resized, moved                       1,737, 695
+Nets with other wires, of 42,115               25,482
 =============================================  ========
 
 Most resized cells are the output gates of the trees, which keep the old
-name, and the 7,729 cells that the setup repair sized. Most moved cells are
-such resized cells. The sign-off command counts 38,813 rerouted nets by its
+name, and the 6,579 cells that the setup repair sized. Most moved cells are
+such resized cells. The sign-off command counts 37,485 rerouted nets by its
 own measure.
 
 2.3 Timing
@@ -116,8 +116,8 @@ Step                              Setup, SS   Hold, FF
 ================================  ==========  =======
 Frozen lane, update capacitance   +10.8 ps    +7.6 ps
 After replacement, before repair  -105.5 ps   +11.8 ps
-After repair                      +6.0 ps     +6.2 ps
-Sign-off, eco variant             +10.9 ps    +7.8 ps
+After repair                      +7.3 ps     +6.1 ps
+Sign-off, eco variant             +11.7 ps    +8.1 ps
 ================================  ==========  =======
 
 The replacement cost 116 ps at SS, because every three-input gate on a path
@@ -126,9 +126,24 @@ adds a gate. The worst paths run through the interpolator's products
 their LVT twins, the only replacement that FAx1 has. A first repair on the
 global routes with the scan flops free to resize recovered most of it, and
 the router's rounds on extracted wires the rest. Held at their LVT twins,
-the flops left the repair 19.5 ps short in a trial run. Hold at TT is +13.7 ps, and mode
-``shift`` meets setup at SS by 679.7 ps. The router left no violation after
-any detailed route, and the wiring check found no fault.
+the flops left the repair 30.7 ps short in a trial run. Hold at TT is
++13.8 ps, and mode ``shift`` meets setup at SS by 678.1 ps. The router left
+no violation after any detailed route, and the wiring check found no fault.
+
+A first pass raised the router's price of period for the setup repair. With
+the flops free to resize, the router's own price met timing with fewer
+changes, as the following table gives.
+
+=============================  ===============  ================
+Lane                           Raised price     Router's price
+=============================  ===============  ================
+Cells resized                  15,663           14,868
+Cells moved                    8,201            7,076
+Registers moved                936              695
+Setup at SS, flow              +6.0 ps          +7.3 ps
+Setup at SS, sign-off          +10.9 ps         +11.7 ps
+Hold at FF, sign-off           +7.8 ps          +8.1 ps
+=============================  ===============  ================
 
 2.4 Checks
 ----------
@@ -139,8 +154,8 @@ gives.
 =====================================  ========================================
 Check                                  Result
 =====================================  ========================================
-No barred instance                     pass, 0 of 174,101 components
-SLVT share                             pass, 15.3% of 51,059 cells
+No barred instance                     pass, 0 of 173,438 components
+SLVT share                             pass, 15.4% of 51,041 cells
 Scan flush                             pass, 16 chains of 414 flops
 Equivalence with the RTL               pass (``make equiv-eco-lane``)
 =====================================  ========================================
@@ -180,12 +195,13 @@ Change or figure                               Top
 SLVT cells put at their LVT twin               49
 Three-input gates as a gate pair               440
 Three-input gates as a tree of three gates     248
-Buffers added by the repair                    356
-Cells added, resized, moved                    1,292, 1,520, 541
-Nets with other wires, of 15,663               4,103
-Setup at SS, frozen top at update capacitance  +29.5 ps
+Buffers added by the repair                    297
+Cells added, resized, moved                    1,233, 1,191, 349
+Registers resized, moved                       29, 12
+Nets with other wires, of 15,663               3,492
+Setup at SS, frozen top at update capacitance  +29.2 ps
 Setup at SS after replacement                  -38.6 ps
-Setup at SS, hold at FF after repair           +63.0 ps, +10.1 ps
+Setup at SS, hold at FF after repair           +44.1 ps, +10.1 ps
 =============================================  ========
 
 The scan enable is held by case analysis in both modes, so the router sees
@@ -194,16 +210,16 @@ no slew on its tree. The frozen top drives 39 scan flops of
 fails it in the frozen top at 0.336 ns against 0.32. The top's ECO repairs
 design once more with the enable free of its case analysis.
 
-The top's ECO netlist is equivalent to the RTL that built the frozen top,
-and so is the frozen netlist. Both differ from this branch's RTL, whose
-configuration bus and pixel spine are older. Flat timing of both ECO levels
-with the update's rules passes, with setup +6.0 ps at SS and hold +8.0 ps at
-FF, both inside a lane. The barred-instance, SLVT (10.7%) and scan checks
+The top's ECO netlist is equivalent to the RTL of the main branch, as is
+the frozen netlist. Both differ from this branch's RTL, which lacks the main
+branch's newer configuration bus and pixel spine. Flat timing of both ECO levels
+with the update's rules passes, with setup +7.4 ps at SS and hold +8.2 ps at
+FF, both inside a lane. The barred-instance, SLVT (10.0%) and scan checks
 pass at the top.
 
 ``signoff run signoff/ars_top.toml -D variant=eco --only frozen,timing -j 4
---out build/signoff-eco/ars_top`` gave 9 groups passed, with setup +55.2 ps
-at SS and hold +9.5 ps at FF. Before the scan enable's repair, the same run
+--out build/signoff-eco/ars_top`` gave 9 groups passed, with setup +43.4 ps
+at SS and hold +9.4 ps at FF. Before the scan enable's repair, the same run
 failed one group::
 
     FAIL  electrical   11 of 13 items passed
@@ -212,8 +228,8 @@ failed one group::
 4. Not checked
 ==============
 
-The whole sign-off (DRC, LVS, IR, gate-level simulation) has not run on either ECO
-layout. The clock tree is not kept in [frozen], because the repair resized
-and moved registers. The top's own spine paths were not repaired with the
-lanes' ECO views before its frozen layout was built, so the top's ECO reads
-them as the frozen flow left them.
+The whole sign-off (DRC, LVS, IR drop and gate-level simulation) has not
+run on either ECO layout, so the router's own violation report is the only
+DRC figure. The clock tree is not kept in [frozen], because the repair
+resized and moved registers. The top's equivalence with this branch's RTL
+fails as the frozen top's does, for the reason given in section 3.

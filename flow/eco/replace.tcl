@@ -4,7 +4,7 @@
 
 # The level's own list holds the scan flops back from synthesis and repair.
 # In the ECO the repair may resize them: with the LVT twins of the barred
-# SLVT flops held as they were, the lane's repair ended 19.5 ps short of
+# SLVT flops held as they were, the lane's repair ended 30.7 ps short of
 # setup at SS. The barred cells stay barred.
 proc eco_dont_use {} {
   set_dont_use [concat $::dont_use_cells $::kit_dont_use]

@@ -88,9 +88,9 @@ variant=eco`. The following table gives the first run, recorded in
 | Figure | Lane | Top |
 | --- | --- | --- |
 | Barred instances in the frozen layout | 10,798 | 737 |
-| Setup at SS, sign-off (eco) | +10.9 ps | +55.2 ps |
-| Hold at FF, sign-off (eco) | +7.8 ps | +9.5 ps |
-| Cells added, resized, moved | 11,962, 15,663, 8,201 | 1,292, 1,520, 541 |
+| Setup at SS, sign-off (eco) | +11.7 ps | +43.4 ps |
+| Hold at FF, sign-off (eco) | +8.1 ps | +9.4 ps |
+| Cells added, resized, moved | 11,866, 14,868, 7,076 | 1,233, 1,191, 349 |
 | Sign-off groups run | frozen, timing: pass | frozen, timing: pass |
 
 ## Test command
