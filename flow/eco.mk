@@ -59,8 +59,15 @@ endef
 $(eval $(call eco_lane_hold,2,FF,$(ECO_LANE_DIR)/1_eco.odb))
 $(eval $(call eco_lane_hold,3,TT,$(ECO_LANE_DIR)/2_hold_FF.odb))
 
+# setup at SS once more, after the hold buffers
+$(ECO_LANE_DIR)/4_setup_SS.odb: $(ECO_LANE_DIR)/3_hold_TT.odb flow/eco/setup_corner.tcl $(ECO_INPUTS) $(LANE_TIMING)
+	@$(call eco_run,ars_lane,lane,flow/eco/setup_corner.tcl,4_setup_SS,$(ECO_LANE_DIR),IN_DB=$< OUT_DB=$@ CORNER=SS \
+	  LIB_FILES="$(call corner_libs,SS) $(ars_lane_MACRO_LIBS)" LANE_HOOKS=$(LANE_HOOKS) ECO_HOOKS=$(ECO_HOOKS) \
+	  KIT_UPDATE=$(KIT_UPDATE) DRC_REPORT=$(ECO_LANE_DIR)/reports/route_drc.rpt)
+	grep -E '^eco setup' $(ECO_LANE_DIR)/logs/4_setup_SS.log
+
 # fill and layout files, by the frozen lane's own final stage
-$(ECO_LANE_DIR)/10_final.odb: $(ECO_LANE_DIR)/3_hold_TT.odb flow/lane/final.tcl flow/lane/settings.tcl
+$(ECO_LANE_DIR)/10_final.odb: $(ECO_LANE_DIR)/4_setup_SS.odb flow/lane/final.tcl flow/lane/settings.tcl
 	@$(call eco_run,ars_lane,lane,flow/lane/final.tcl,10_final,$(ECO_LANE_DIR),IN_DB=$< OUT_DB=$@ \
 	  OUT_DEF=$(ECO_LANE_DIR)/final.def OUT_NETLIST=$(ECO_LANE_DIR)/final.v)
 

@@ -24,6 +24,7 @@ source $::env(LAYER_RC)
 eco_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $place_threads
+set clock_cells [lock_clock_tree [ord::get_db_block]]
 
 extract_for_timing $::env(RC_RULES)
 report_stage_timing "eco hold before"
@@ -33,4 +34,5 @@ if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $::env(CORNER)] m
   report_stage_timing "eco hold after"
 }
 
+release_cells $clock_cells
 write_db $::env(OUT_DB)

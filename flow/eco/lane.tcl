@@ -23,6 +23,7 @@ eco_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $place_threads
 set block [ord::get_db_block]
+set clock_cells [lock_clock_tree $block]
 
 # ----------------------------------------------------------------------------
 # Frozen layout at the update's capacitance
@@ -85,4 +86,5 @@ dict for {master count} [added_by_master $block $repair_cells] {
 }
 puts "eco repair: [dict get $repair_counts added] cells added, [dict get $repair_counts resized] resized, [dict get $repair_counts moved] moved"
 
+release_cells $clock_cells
 write_db $::env(OUT_DB)

@@ -283,6 +283,34 @@ proc replace_barred {block} {
   global_connect
 }
 
+# Cells that drive a clock net are locked for the whole ECO, since a
+# legalization otherwise shifted two of the lane's clock buffers by a site.
+# Returns them, to be set free before the database is written.
+proc lock_clock_tree {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        break
+      }
+    }
+  }
+  puts "eco clock tree: [llength $locked] cells held in place"
+  return $locked
+}
+
+proc release_cells {cells} {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Snapshots and legalization
 # ----------------------------------------------------------------------------
