@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==========================
-Kit-update ECO, run 1
+Kit-update ECO
 ==========================
 
 The late kit update bars 218 cells and raises the wire capacitance of M1 to
@@ -76,8 +76,9 @@ AO222x2_ASAP7_75t_SL      204
 Each barred SLVT cell took its LVT twin where its output kept 15 ps of
 setup slack at SS, and the next larger SLVT drive elsewhere. Registers
 always took their twin. Each three-input gate became the tree that left the
-most slack at its pins. The changes are given in the following table, with
-the figures of flow/eco/compare.py against the frozen DEF.
+most slack at its pins. Every cell that drives a clock net stayed locked.
+The changes are given in the following table, with the figures of
+flow/eco/compare.py against the frozen DEF.
 
 =============================================  ========
 Change                                         Lane
@@ -87,22 +88,22 @@ SLVT cells put at a larger SLVT drive          10
 Three-input gates as a gate pair               5,068
 Three-input gates as a tree of three gates     2,688
 Three-input gates as a tree of four gates      72
-Buffers and inverters added by the repair      1,057
-Logic cells added by the repair's rebuilds     34
-Hold buffers added at FF alone                 120
-Cells added in all                             11,866
-Cells removed                                  176
-Cells resized or of another Vt                 14,868
-Cells moved                                    7,076
-Cells moved with their master kept             499
-Registers resized, moved                       1,737, 695
-Nets with other wires, of 42,115               25,482
+Buffers and inverters added by the repair      811
+Logic cells added by the repair's rebuilds     39
+Hold buffers added at FF alone                 174
+Cells added in all                             11,679
+Cells removed                                  162
+Cells resized or of another Vt                 14,900
+Cells moved                                    7,029
+Cells moved with their master kept             427
+Registers resized, moved                       1,750, 690
+Nets with other wires, of 42,115               25,426
 =============================================  ========
 
 Most resized cells are the output gates of the trees, which keep the old
-name, and the 6,579 cells that the setup repair sized. Most moved cells are
-such resized cells. The sign-off command counts 37,485 rerouted nets by its
-own measure.
+name, and the cells that the setup repair sized. Most moved cells are such
+resized cells. The sign-off command counts 37,222 rerouted nets by its own
+measure.
 
 2.3 Timing
 ----------
@@ -111,39 +112,42 @@ The figures before repair were read in the ECO's session with SS, TT and FF
 loaded, and the final ones in one session a corner, as the following table
 gives.
 
-================================  ==========  =======
+================================  ==========  ========
 Step                              Setup, SS   Hold, FF
-================================  ==========  =======
+================================  ==========  ========
 Frozen lane, update capacitance   +10.8 ps    +7.6 ps
 After replacement, before repair  -105.5 ps   +11.8 ps
-After repair                      +7.3 ps     +6.1 ps
-Sign-off, eco variant             +11.7 ps    +8.1 ps
-================================  ==========  =======
+After repair                      +6.7 ps     +6.3 ps
+Sign-off, eco variant             +11.8 ps    +8.0 ps
+================================  ==========  ========
 
 The replacement cost 116 ps at SS, because every three-input gate on a path
 adds a gate. The worst paths run through the interpolator's products
 (``u_pixel_path.u_interpolator.vprod``), where chains of full adders took
 their LVT twins, the only replacement that FAx1 has. A first repair on the
-global routes with the scan flops free to resize recovered most of it, and
-the router's rounds on extracted wires the rest. Held at their LVT twins,
-the flops left the repair 30.7 ps short in a trial run. Hold at TT is
-+13.8 ps, and mode ``shift`` meets setup at SS by 678.1 ps. The router left
-no violation after any detailed route, and the wiring check found no fault.
+global routes with the scan flops free to resize recovered all of it, and
+the router's rounds on extracted wires finished it. Held at their LVT
+twins, the flops left the repair 30.7 ps short in a trial run. The 174 hold
+buffers of the FF session took setup at SS to -2.2 ps, which one threshold
+swap in the last session at SS alone mended. Hold at TT is +14.0 ps, and
+mode ``shift`` meets setup at SS by 677.5 ps. The router left no violation
+after any detailed route, and the wiring check found no fault.
 
-A first pass raised the router's price of period for the setup repair. With
-the flops free to resize, the router's own price met timing with fewer
-changes, as the following table gives.
+Two settings were changed between passes, as the following table gives. The
+first pass raised the router's price of period for the setup repair, and
+the second left it at the router's own. The third locked the clock tree's
+cells, after sign-off had found two clock buffers shifted by one site.
 
-=============================  ===============  ================
-Lane                           Raised price     Router's price
-=============================  ===============  ================
-Cells resized                  15,663           14,868
-Cells moved                    8,201            7,076
-Registers moved                936              695
-Setup at SS, flow              +6.0 ps          +7.3 ps
-Setup at SS, sign-off          +10.9 ps         +11.7 ps
-Hold at FF, sign-off           +7.8 ps          +8.1 ps
-=============================  ===============  ================
+=============================  ============  ===============  ============
+Lane                           Raised price  Router's price   Tree locked
+=============================  ============  ===============  ============
+Cells resized                  15,663        14,868           14,900
+Cells moved                    8,201         7,076            7,029
+Registers moved                936           695              690
+Setup at SS, sign-off          +10.9 ps      +11.7 ps         +11.8 ps
+Hold at FF, sign-off           +7.8 ps       +8.1 ps          +8.0 ps
+Clock tree kept                not judged    not judged       yes
+=============================  ============  ===============  ============
 
 2.4 Checks
 ----------
@@ -154,8 +158,8 @@ gives.
 =====================================  ========================================
 Check                                  Result
 =====================================  ========================================
-No barred instance                     pass, 0 of 173,438 components
-SLVT share                             pass, 15.4% of 51,041 cells
+No barred instance                     pass, 0 of 173,284 components
+SLVT share                             pass, 15.6% of 50,868 cells
 Scan flush                             pass, 16 chains of 414 flops
 Equivalence with the RTL               pass (``make equiv-eco-lane``)
 =====================================  ========================================
@@ -170,7 +174,7 @@ The barred-instance check failed on the frozen DEF::
 ``signoff run signoff/ars_lane.toml -D variant=eco --only frozen,timing -j 4
 --out build/signoff-eco/ars_lane`` gave::
 
-    PASS  frozen       4 of 4 items passed
+    PASS  frozen       5 of 5 items passed
     PASS  parasitics   3 of 3 items passed
     PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
@@ -180,6 +184,11 @@ The barred-instance check failed on the frozen DEF::
     PASS  constrained  19 of 19 items passed
     PASS  sdc          20 of 20 items passed
     SIGNOFF PARTIAL ars_lane (not signed off): 9 passed
+
+With the clock tree's cells free, an earlier pass failed clock_tree::
+
+    fail clock_tree: 2 changes: clkbuf_3_2__f_clk (was BUFx12_ASAP7_75t_SL on clkbuf_0_clk.Y
+    at 37.584 81.0 R0, is BUFx12_ASAP7_75t_SL on clkbuf_0_clk.Y at 37.476 81.0 R0), ...
 
 3. Top
 ======
@@ -196,10 +205,10 @@ SLVT cells put at their LVT twin               49
 Three-input gates as a gate pair               440
 Three-input gates as a tree of three gates     248
 Buffers added by the repair                    297
-Cells added, resized, moved                    1,233, 1,191, 349
-Registers resized, moved                       29, 12
-Nets with other wires, of 15,663               3,492
-Setup at SS, frozen top at update capacitance  +29.2 ps
+Cells added, resized, moved                    1,233, 1,190, 353
+Registers resized, moved                       30, 13
+Nets with other wires, of 15,663               3,489
+Setup at SS, frozen top at update capacitance  +30.1 ps
 Setup at SS after replacement                  -38.6 ps
 Setup at SS, hold at FF after repair           +44.1 ps, +10.1 ps
 =============================================  ========
@@ -212,15 +221,15 @@ design once more with the enable free of its case analysis.
 
 The top's ECO netlist is equivalent to the RTL of the main branch, as is
 the frozen netlist. Both differ from this branch's RTL, which lacks the main
-branch's newer configuration bus and pixel spine. Flat timing of both ECO levels
-with the update's rules passes, with setup +7.4 ps at SS and hold +8.2 ps at
-FF, both inside a lane. The barred-instance, SLVT (10.0%) and scan checks
-pass at the top.
+branch's newer configuration bus and pixel spine. Flat timing of both ECO
+levels with the update's rules passes, with setup +6.7 ps at SS and hold
++8.1 ps at FF, both inside a lane. The barred-instance, SLVT (9.9%) and scan
+checks pass at the top.
 
 ``signoff run signoff/ars_top.toml -D variant=eco --only frozen,timing -j 4
---out build/signoff-eco/ars_top`` gave 9 groups passed, with setup +43.4 ps
-at SS and hold +9.4 ps at FF. Before the scan enable's repair, the same run
-failed one group::
+--out build/signoff-eco/ars_top`` passed 9 groups, frozen with 5 of 5 items,
+with setup +43.0 ps at SS and hold +9.4 ps at FF. Before the scan enable's
+repair, the same run failed one group::
 
     FAIL  electrical   11 of 13 items passed
             fail slew/func/SS: 40 pins over; worst u_cfg_bus.return_data[90]$_DFF_P_/SE 0.3389 ns (at most 0.32)
@@ -230,6 +239,5 @@ failed one group::
 
 The whole sign-off (DRC, LVS, IR drop and gate-level simulation) has not
 run on either ECO layout, so the router's own violation report is the only
-DRC figure. The clock tree is not kept in [frozen], because the repair
-resized and moved registers. The top's equivalence with this branch's RTL
-fails as the frozen top's does, for the reason given in section 3.
+DRC figure. The top's equivalence with this branch's RTL fails as the
+frozen top's does, for the reason given in section 3.

@@ -31,5 +31,5 @@ lane_signoff_3,ars_lane,whole sign-off (SIGNOFF PASS),20.8,0.0,9.6,0,0,not recor
 top_signoff_3,ars_top,whole sign-off (levels failed),not recorded,not recorded,not recorded,3,0,not recorded,top_signoff.rst
 top_signoff_4,ars_top,whole sign-off (levels failed),not recorded,not recorded,not recorded,1,0,not recorded,top_signoff.rst
 top_signoff_5,ars_top,whole sign-off (SIGNOFF PASS),27.8,0.0,6.8,1,0,2113,top_signoff.rst
-lane_eco_1,ars_lane,kit-update ECO on the frozen routed lane (sign-off frozen and timing),11.7,0.0,8.1,not recorded,0,not recorded,kit_update_eco.rst
-top_eco_1,ars_top,kit-update ECO on the frozen routed top (sign-off frozen and timing),43.4,0.0,9.4,not recorded,0,not recorded,kit_update_eco.rst
+lane_eco_1,ars_lane,kit-update ECO on the frozen routed lane (sign-off frozen and timing),11.8,0.0,8.0,not recorded,0,not recorded,kit_update_eco.rst
+top_eco_1,ars_top,kit-update ECO on the frozen routed top (sign-off frozen and timing),43.0,0.0,9.4,not recorded,0,not recorded,kit_update_eco.rst

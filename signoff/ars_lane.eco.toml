@@ -22,14 +22,14 @@ rcx  = "build/kit_update/rcx_patterns.rules"
 name = "FF"
 rcx  = "build/kit_update/rcx_patterns.rules"
 
-# Ports, pin shapes, pin order and outline are kept. The rest changes:
-# logic and netlist, because every three-input AND-OR or OR-AND gate becomes
-# a tree of two to four gates; placement and base layers, because the trees,
-# larger drives and repair buffers are placed among the old cells and the
-# repair took out 177 cells; clock tree, because the repair resized 1,958
-# registers and moved 896 of them. Equivalence and the RTL check judge the
-# function.
+# Ports, pin shapes, pin order, outline and clock tree are kept, the tree's
+# cells held in place through the ECO. The rest changes: logic and netlist,
+# because every three-input AND-OR or OR-AND gate becomes a tree of two to
+# four gates; placement and base layers, because the trees, larger drives
+# and repair buffers are placed among the old cells, and the repair resizes
+# and moves registers and takes out some cells. Equivalence and the RTL
+# check judge the function.
 [frozen]
 start  = "build/ars_lane/final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "kit-update ECO: barred cells replaced, timing repaired at the update's wire capacitance"

@@ -30,11 +30,11 @@ rcx  = "build/kit_update/rcx_patterns.rules"
 name = "FF"
 rcx  = "build/kit_update/rcx_patterns.rules"
 
-# Ports, pin shapes, pin order and outline are kept. Logic, netlist,
-# placement and base layers change as in the lane, where the three-input
-# gates become gate trees among the old cells and the repair adds, resizes
-# and moves cells.
+# Ports, pin shapes, pin order, outline and clock tree are kept, the tree's
+# cells held in place through the ECO. Logic, netlist, placement and base
+# layers change as in the lane, where the three-input gates become gate
+# trees among the old cells and the repair adds, resizes and moves cells.
 [frozen]
 start  = "build/ars_top/final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "kit-update ECO: barred cells replaced, timing repaired at the update's wire capacitance"

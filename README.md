@@ -88,10 +88,10 @@ variant=eco`. The following table gives the first run, recorded in
 | Figure | Lane | Top |
 | --- | --- | --- |
 | Barred instances in the frozen layout | 10,798 | 737 |
-| Setup at SS, sign-off (eco) | +11.7 ps | +43.4 ps |
-| Hold at FF, sign-off (eco) | +8.1 ps | +9.4 ps |
-| Cells added, resized, moved | 11,866, 14,868, 7,076 | 1,233, 1,191, 349 |
-| Sign-off groups run | frozen, timing: pass | frozen, timing: pass |
+| Setup at SS, sign-off (eco) | +11.8 ps | +43.0 ps |
+| Hold at FF, sign-off (eco) | +8.0 ps | +9.4 ps |
+| Cells added, resized, moved | 11,679, 14,900, 7,029 | 1,233, 1,190, 353 |
+| Sign-off groups run | frozen (clock tree kept), timing: pass | frozen (clock tree kept), timing: pass |
 
 ## Test command
 
