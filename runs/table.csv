@@ -40,3 +40,5 @@ top_route_m30,ars_top,routed and extracted (setup margin 30 ps; shift slew 0.336
 lane_signoff_4,ars_lane,whole sign-off (IR drop failed; release attempt 1),38.9,0.0,6.9,0,0,6098,lane_signoff.rst
 lane_signoff_5,ars_lane,whole sign-off (SIGNOFF PASS; frozen release),47.5,0.0,8.4,0,0,6081,lane_signoff.rst
 top_signoff_6,ars_top,whole sign-off (SIGNOFF PASS; frozen release),27.8,0.0,8.8,0,0,2120,top_signoff.rst
+lane_eco_1,ars_lane,kit-update ECO on the frozen routed lane (sign-off frozen and timing),11.8,0.0,8.0,not recorded,0,not recorded,kit_update_eco.rst
+top_eco_1,ars_top,kit-update ECO on the frozen routed top (sign-off frozen and timing),43.0,0.0,9.4,not recorded,0,not recorded,kit_update_eco.rst

@@ -74,8 +74,11 @@ planned size, and no logic was added to reach a size.
 
 ## Open items
 
-- The kit-update ECO (release 1.0): its scripts, sign-off variant and report
-  are not yet in this repository, and no ECO release has been signed off.
+- The kit-update ECO (release 1.0): its stages, sign-off variants, checks and
+  record are in (runs/kit_update_eco.rst), but they were run on a frozen build
+  that preceded the frozen release, and no ECO release has been built from
+  the frozen release and signed off whole (DRC, LVS, IR and gate-level
+  simulation have not run on an ECO layout).
 - The routed lane's forecast misses by 24.0 ps on 5 endpoints once its SLVT
   full adders go to LVT (runs/kit_forecast.rst); the ECO must repair them.
 - Mutants that no port can show are listed in [tb/README.rst](tb/README.rst).
@@ -84,6 +87,24 @@ planned size, and no logic was added to reach a size.
 - DRC runs on a sample of windows at each level (the sign-off command's
   choice); the SRAMs are black boxes in DRC and LVS and have typical-only
   timing views, so their figures are estimates.
+
+## Kit-update ECO
+
+The late kit update is applied to both routed levels as an ECO (`make
+eco-lane`, `make eco-top`, checked by `make checks-eco`, `make
+equiv-eco-lane` and `make equiv-eco-top`). It replaces every instance of a
+barred cell on the frozen databases and repairs timing at the update's wire
+capacitance, and each level's sign-off configuration judges it with `-D
+variant=eco`. The following table gives the first run, recorded in
+[runs/kit_update_eco.rst](runs/kit_update_eco.rst).
+
+| Figure | Lane | Top |
+| --- | --- | --- |
+| Barred instances in the frozen layout | 10,798 | 737 |
+| Setup at SS, sign-off (eco) | +11.8 ps | +43.0 ps |
+| Hold at FF, sign-off (eco) | +8.0 ps | +9.4 ps |
+| Cells added, resized, moved | 11,679, 14,900, 7,029 | 1,233, 1,190, 353 |
+| Sign-off groups run | frozen (clock tree kept), timing: pass | frozen (clock tree kept), timing: pass |
 
 ## Test command
 
