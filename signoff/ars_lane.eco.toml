@@ -2,6 +2,10 @@
 # ars_lane.eco.toml : files of the lane after the kit-update ECO
 # ============================================================================
 
+# The ECO release keeps its own name, so that its verdict and recorded
+# figures stand beside the frozen release's.
+name = "ars_lane-eco"
+
 # The ECO changes no function, so the frozen synthesized netlist stays the
 # reference of the equivalence check.
 [files]

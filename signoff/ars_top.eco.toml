@@ -2,6 +2,10 @@
 # ars_top.eco.toml : files of the top and its lanes after the kit-update ECO
 # ============================================================================
 
+# The ECO release keeps its own name, so that its verdict and recorded
+# figures stand beside the frozen release's.
+name = "ars_top-eco"
+
 # The ECO changes no function, so the frozen synthesized netlist stays the
 # reference of the equivalence check.
 [files]
@@ -15,7 +19,7 @@ name   = "ars_lane"
 lef    = "build/ars_lane_eco/views/ars_lane.lef"
 gds    = "build/ars_lane_eco/final.gds"
 lib    = { slow = "build/ars_lane_eco/views/ars_lane_SS.lib", typical = "build/ars_lane_eco/views/ars_lane_TT.lib", fast = "build/ars_lane_eco/views/ars_lane_FF.lib" }
-report = "build/signoff-eco/ars_lane/report.json"
+report = "build/signoff/ars_lane-eco/report.json"
 
 # extraction with the update's wire capacitance
 [[corner]]
