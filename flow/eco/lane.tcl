@@ -31,6 +31,8 @@ set clock_cells [lock_clock_tree $block]
 
 extract_for_timing $::env(RC_RULES)
 report_stage_timing "eco frozen"
+report_checks -path_delay max -group_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
 set frozen_cells [cell_snapshot $block]
 
 # ----------------------------------------------------------------------------
@@ -51,6 +53,8 @@ global_route -end_incremental
 route_in_detail
 extract_for_timing $::env(RC_RULES)
 report_stage_timing "eco replaced"
+report_checks -path_delay max -group_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
 
 # ----------------------------------------------------------------------------
 # Repair at the update's capacitance
@@ -79,6 +83,8 @@ repair_eco_routed $setup_margin $hold_margin $::env(RC_RULES) [list -output_drc 
 check_routes
 extract_for_timing $::env(RC_RULES)
 report_stage_timing "eco repaired"
+report_checks -path_delay max -group_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
 
 set repair_counts [compare_cells $block $repair_cells]
 dict for {master count} [added_by_master $block $repair_cells] {

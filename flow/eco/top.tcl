@@ -33,6 +33,8 @@ set route_args [list -output_drc $::env(DRC_REPORT) \
 
 extract_routed $::env(RC_RULES)
 report_stage_timing "eco frozen"
+report_checks -path_delay max -group_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
 set frozen_cells [cell_snapshot $block]
 
 # ----------------------------------------------------------------------------
@@ -53,6 +55,8 @@ global_route -end_incremental
 detailed_route {*}$route_args -verbose 1
 extract_routed $::env(RC_RULES)
 report_stage_timing "eco replaced"
+report_checks -path_delay max -group_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
 
 # ----------------------------------------------------------------------------
 # Repair at the update's capacitance
@@ -87,6 +91,8 @@ repair_eco_routed $setup_margin $hold_margin $::env(RC_RULES) $route_args
 check_routes
 extract_routed $::env(RC_RULES)
 report_stage_timing "eco repaired"
+report_checks -path_delay max -group_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
 
 set repair_counts [compare_cells $block $repair_cells]
 dict for {master count} [added_by_master $block $repair_cells] {
