@@ -48,6 +48,12 @@ step equiv_top       make -s equiv-top-final
 # project checks
 step checks          make -s checks
 
+# kit-update ECO of both levels and its checks
+step eco_lane        make -s eco-lane
+step eco_top         make -s eco-top
+step equiv_eco       make -s equiv-eco-lane equiv-eco-top
+step checks_eco      make -s checks-eco
+
 echo
 if [ "${failed}" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
