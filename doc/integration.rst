@@ -60,8 +60,16 @@ Table words are written low word first and read low word first.
 6. Views
 ========
 
-``make handoff`` collects the views of each level in ``build/handoff``, one
-folder a level, as the following table gives. The timing views are written one
+The block comes in two releases. The frozen release is built and signed off
+on the installed kit. Release 1.0 is the frozen release after the late kit
+update's ECO, on the update's cell list and wire capacitance, and is the one
+to integrate with the updated kit. Its ports, pins, outline, grid and clock
+tree are those of the frozen release, so the two are interchangeable in a
+floorplan; their timing views differ.
+
+``make handoff`` collects the views of both releases in ``build/handoff``,
+under ``frozen`` and ``eco``, one folder a level, as the following table
+gives. The timing views are written one
 corner a session from the routed database and its extraction, with the
 constraints' port drivers left out, so that a view's clock-to-output arcs are
 those of its own corner.
@@ -74,12 +82,15 @@ View                       Contents
                            routing layers
 ``LEVEL_SS.lib`` ... FF    timing view at SS, TT and FF, mode ``func``
 ``final.v``                routed netlist with scan
-``LEVEL_SS.spef``, FF      parasitics of the routed database at SS and FF
-``LEVEL.sdc``              constraints of both modes, selected by ``ARS_MODE``
+``LEVEL_SS.spef``, FF      parasitics of the routed database at SS and FF,
+                           with the update's rules in release 1.0
+``LEVEL_func.sdc``,        constraints of modes ``func`` and ``shift``
+``LEVEL_shift.sdc``
 =========================  ====================================================
 
-The top is built on the lane's abstract, timing views and GDS of the same
-run, and the lane's views are the partition release that the top uses.
+In each release the top is built on the lane's abstract, timing views and
+GDS of the same release, and those lane views are the partition release that
+the top uses.
 
 7. Lane partition
 =================

@@ -11,7 +11,10 @@ M7 by 10%. The ECO replaces every barred instance on the frozen routed
 databases of both levels, repairs timing at the new capacitance and writes
 each level's layout, netlist and views to build/ars_lane_eco and
 build/ars_top_eco. The frozen databases are those of the frozen build of
-06:52 (lane) and 07:07 (top), copied into the build folder unchanged.
+06:52 (lane) and 07:07 (top), copied into the build folder unchanged. Those builds preceded the frozen
+release (the lane's repair margin and grid, and the top's scan_en tree,
+changed after them), so this record gives the ECO's development, and the
+ECO of the frozen release itself is in the kit-update ECO report.
 
 1. Replacement data
 ===================

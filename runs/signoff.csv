@@ -13,6 +13,20 @@ ars_lane,setup_slack_ns,0.047469
 ars_lane,synth_cells,33573
 ars_lane,timed_endpoints,28430
 ars_lane,wire_length_um,248823
+ars_lane-eco,bench_cycles,29136
+ars_lane-eco,bench_pixels_per_cycle,4
+ars_lane-eco,cell_area_um2,6879.5
+ars_lane-eco,core_area_um2,15940.4
+ars_lane-eco,die_area_um2,16497.6
+ars_lane-eco,excepted_endpoints,0
+ars_lane-eco,exceptions,1
+ars_lane-eco,hold_slack_ns,0.007873
+ars_lane-eco,period_ns,0.689
+ars_lane-eco,power_mw,117.598
+ars_lane-eco,setup_slack_ns,0.009041
+ars_lane-eco,synth_cells,33573
+ars_lane-eco,timed_endpoints,28430
+ars_lane-eco,wire_length_um,281014
 ars_top,bench_cycles,29136
 ars_top,bench_pixels_per_cycle,4
 ars_top,cell_area_um2,2119.76
