@@ -224,3 +224,14 @@ checks-eco:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-eco: FAIL:$$failed"; exit 1; fi; \
 	echo "checks-eco: pass"
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO release
+# ----------------------------------------------------------------------------
+
+ECO_TOP_LEFS = $(filter-out $(LANE_LEF),$(ars_top_LEFS)) $(ECO_LANE_DIR)/views/ars_lane.lef
+
+doc/img/ars_top_eco_routed.png: $(ECO_TOP_DIR)/final.def flow/top/picture_routed.tcl
+	LEF_FILES="$(ECO_TOP_LEFS)" IN_DEF=$< OUT_PNG=$@ \
+	  $(call picture_run,flow/top/picture_routed.tcl,$(ECO_TOP_DIR)/logs/picture_routed.log)
+	$(call picture_shrink,$@)

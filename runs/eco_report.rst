@@ -41,9 +41,9 @@ The counts in the following table come from the ECO's log and from
 flow/eco/compare.py against the frozen DEF. The rows from cells added down
 are the sign-off command's ``frozen`` figures where it gives them.
 
-===============================================  ==========  ==========
+===============================================  ==========  ================
 Change                                           Lane        Top
-===============================================  ==========  ==========
+===============================================  ==========  ================
 Barred instances in the frozen layout            12,429      747
 SLVT cells put at their LVT twin                 4,409       51
 SLVT cells put at a larger SLVT drive            0           0
@@ -51,15 +51,15 @@ Three-input gates replaced by a gate pair        5,263       441
 Three-input gates replaced by three gates        2,581       255
 Three-input gates replaced by four gates         176         0
 Buffers and inverters added by the repair        581         418
-Hold buffers added at FF                         280         0
+Hold buffers added at FF alone                   280         in the row above
 Cells added (sign-off)                           11,814      1,369
 Cells removed (sign-off)                         365         314
-Cells resized (sign-off)                         16,824      TOP_RESIZED
-Cells moved (sign-off)                           7,209       TOP_MOVED
+Cells resized (sign-off)                         16,824      1,367
+Cells moved (sign-off)                           7,209       576
 Registers resized, moved                         2,001, 687  101, 38
-Nets rerouted (sign-off)                         39,920      TOP_NETS
+Nets rerouted (sign-off)                         39,920      5,622
 Barred instances after the ECO                   0           0
-===============================================  ==========  ==========
+===============================================  ==========  ================
 
 The gates that replaced the three-input gates are mostly AND3x1 and OR3x1
 ahead of an AO21, OA211, AO221 or AND3 of the same flavor (the lane's most
@@ -90,8 +90,8 @@ Level   Mode   Frozen release            Update, before       ECO release
 ======  =====  ========================  ===================  ==================
 lane    func   +47.5 ps / +8.4 ps        -114.7 ps / +12.7    +9.0 ps / +7.9 ps
 lane    shift  +759.3 ps / +8.4 ps       not timed            +746.8 / +7.9 ps
-top     func   +27.8 ps / +8.8 ps        -27.7 ps / +10.0     TOP_FUNC
-top     shift  +5646.3 ps / +8.8 ps      not timed            TOP_SHIFT
+top     func   +27.8 ps / +8.8 ps        -27.7 ps / +10.0     +27.2 ps / +13.2
+top     shift  +5646.3 ps / +8.8 ps      not timed            +5618.2 / +13.2
 ======  =====  ========================  ===================  ==================
 
 The worst paths before and after are the following.
@@ -115,6 +115,30 @@ The worst paths before and after are the following.
   ``scan_in[38]`` into lane 2; hold +13.6 ps between the pixel spine's stages
   (``u_pixel_spine.data_stage[15]`` to ``data_stage[16]``).
 
+Both ECO layouts passed their whole ``eco`` sign-off run, with the same
+limits as the frozen release::
+
+    SIGNOFF PASS ars_lane-eco: 29 passed; not applicable: antenna, rebuilt,
+    levels, faults, record
+    SIGNOFF PASS ars_top-eco: 30 passed; not applicable: antenna, rebuilt,
+    faults, record
+
+The following table gives their other main figures beside the frozen
+release's.
+
+==========================  ==================  ==================
+Figure                      Lane, frozen / ECO  Top, frozen / ECO
+==========================  ==================  ==================
+Hold at SS / TT             +19.8 / +11.9 ps,   +37.4 / +21.5 ps,
+                            +21.9 / +14.0 ps    +38.9 / +21.5 ps
+Static drop, VDD / VSS      0.84 / 0.77%,       1.19 / 1.50%,
+                            0.84 / 0.77%        1.21 / 1.52%
+Power, workload             116.2 / 117.6 mW    490.6 / 496.5 mW
+Placed cells                40,786 / 52,235     15,024 / 16,079
+Placed utilization          69.7% / 74.7%       62.9% / 63.0%
+DRC, LVS                    pass, pass          pass, pass
+==========================  ==================  ==================
+
 4. Project checks on the ECO release
 ====================================
 
@@ -126,7 +150,23 @@ scan flush through all 16 chains of the lane and the top's 4, flat timing
 with the update's extraction in both modes (setup +5.9 ps at SS, hold +8.0
 ps at FF), and equivalence of both ECO netlists with the RTL.
 
-5. What was not checked
+5. Release runs
+===============
+
+``signoff run --release`` ran on the lane in both variants, after the runs
+above, and passed::
+
+    SIGNOFF PASS ars_lane: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    SIGNOFF PASS ars_lane-eco: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+While the ECO variant's release run was under way, the ECO stages of both
+levels were rebuilt in the same build folder after the change of commit
+33581a4; their DEF and GDS files came out byte for byte as before. The
+top's release runs have not been made.
+
+6. What was not checked
 =======================
 
 Hold before repair and every figure of mode ``shift`` before repair were not

@@ -42,3 +42,18 @@ ars_top,setup_slack_ns,0.027841
 ars_top,synth_cells,7432
 ars_top,timed_endpoints,14061
 ars_top,wire_length_um,228738
+ars_top-eco,bench_cycles,29136
+ars_top-eco,bench_pixels_per_cycle,4
+ars_top-eco,cell_area_um2,2195.22
+ars_top-eco,core_area_um2,110792
+ars_top-eco,die_area_um2,114308
+ars_top-eco,excepted_endpoints,1640
+ars_top-eco,exceptions,7
+ars_top-eco,hold_slack_ns,0.013212
+ars_top-eco,max_delays_ns,10.689
+ars_top-eco,period_ns,0.689
+ars_top-eco,power_mw,496.467
+ars_top-eco,setup_slack_ns,0.027231
+ars_top-eco,synth_cells,7432
+ars_top-eco,timed_endpoints,14061
+ars_top-eco,wire_length_um,233122

@@ -42,3 +42,6 @@ lane_signoff_5,ars_lane,whole sign-off (SIGNOFF PASS; frozen release),47.5,0.0,8
 top_signoff_6,ars_top,whole sign-off (SIGNOFF PASS; frozen release),27.8,0.0,8.8,0,0,2120,top_signoff.rst
 lane_eco_1,ars_lane,kit-update ECO on the frozen routed lane (sign-off frozen and timing),11.8,0.0,8.0,not recorded,0,not recorded,kit_update_eco.rst
 top_eco_1,ars_top,kit-update ECO on the frozen routed top (sign-off frozen and timing),43.0,0.0,9.4,not recorded,0,not recorded,kit_update_eco.rst
+lane_eco_signoff_1,ars_lane,whole sign-off of the kit-update ECO on the frozen release (SIGNOFF PASS),9.0,0.0,7.9,0,0,6880,eco_report.rst
+top_eco_signoff_1,ars_top,whole sign-off of the kit-update ECO on the frozen release (SIGNOFF PASS),27.2,0.0,13.2,0,0,2195,eco_report.rst
+lane_release_frozen_1,ars_lane,signoff run --release on the frozen release's lane (SIGNOFF PASS),47.5,0.0,8.4,0,0,6081,eco_report.rst

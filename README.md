@@ -8,7 +8,7 @@ pixels per cycle at 1.45 GHz. It is built on ASAP7 as four hardened lane
 partitions (`ars_lane`, 12 `fakeram7_256x32` and 2 `fakeram7_128x64` each) under
 a top level (`ars_top`, 2 `fakeram_256x64`), 58 SRAMs in all.
 
-![Routed top level with its four lanes](doc/img/ars_top_routed.png)
+![Routed top level of the ECO release with its four lanes](doc/img/ars_top_eco_routed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers and
 resets in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -23,64 +23,74 @@ folder, one `make signoff SIGNOFF_ARGS=--record` rebuilt both levels on the
 installed kit, gave SIGNOFF PASS at the lane and at the top, and passed every
 project check (runs/lane_signoff.rst run 5, runs/top_signoff.rst run 6). The
 frozen flow loads nothing of the late kit update, which is seen only in the
-forecast report (runs/kit_forecast.rst) and will be taken by an ECO. The
-RTL is frozen as at commit edbb974, with one later change at the top, a
-register stage in each of the two four-lane gathers (commit 0c295c5,
-runs/rtl_fixes.rst section 3). The ECO release (release 1.0) is not yet
-signed off. Every figure below comes from the frozen release run unless its
-run says otherwise.
+forecast report (runs/kit_forecast.rst) and in the ECO. The RTL is frozen as
+at commit edbb974, with one later change at the top, a register stage in
+each of the two four-lane gathers (commit 0c295c5, runs/rtl_fixes.rst
+section 3).
+
+The kit-update ECO was applied to the frozen release's routed databases of
+both levels, and each ECO layout gave SIGNOFF PASS in its own whole run of
+the `eco` variant, with the same limits, the update's extraction rules and
+the `[frozen]` check (runs/eco_report.rst). Its project checks passed. These
+runs were made in the frozen release's build, not in one `make signoff` from
+a fresh clone, and the top's `--release` runs have not been made, so release
+1.0 is not yet released.
 
 | Release | Commit | Verdict |
 | --- | --- | --- |
-| Frozen release | 4247083 | SIGNOFF PASS at both levels, every project check passing (`make signoff`, 64 minutes) |
-| Release 1.0 (kit-update ECO) | -- | not released |
+| Frozen release | 4247083 | SIGNOFF PASS at both levels, every project check passing, one `make signoff` (64 minutes) |
+| Release 1.0 (kit-update ECO) | -- | not released; ECO stages of commit cc8e978: SIGNOFF PASS at both levels in separate runs |
 
 ## Targets and results
 
 "Sign-off" means the installed `signoff` command. Run names are those of
-[runs/table.csv](runs/table.csv): lane_signoff_5 and top_signoff_6 are the two
-levels of the frozen release run, and "checks" are the project checks of the
-same run.
+[runs/table.csv](runs/table.csv): lane_signoff_5 and top_signoff_6 are the
+two levels of the frozen release run, lane_eco_signoff_1 and
+top_eco_signoff_1 the ECO's, and "checks" the project checks of those runs
+(`make checks` and `make checks-eco`). Each cell gives lane / top.
 
-| Target | Required | Lane | Top | Run |
+| Target | Required | Frozen release | ECO release | Runs |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV, 20 ps | slack >= 0 at 0.689 ns | +47.5 ps | +27.8 ps | lane_signoff_5, top_signoff_6 |
-| Hold at SS / TT / FF, 8 ps | slack >= 0 | +19.8 / +11.9 / +8.4 ps | +37.4 / +21.5 / +8.8 ps | lane_signoff_5, top_signoff_6 |
-| Modes | func and shift | both pass | both pass | lane_signoff_5, top_signoff_6 |
-| Flat timing across the hierarchy | slack >= 0 | -- | setup +41.6 ps SS, hold +6.2 ps FF | checks (check-flat) |
-| Throughput | 4 pixels per cycle | -- | 4.0 (`test=workload`) | top_signoff_6 (bench) |
-| Latency, read slot to east edge | fixed, equal, <= 15 | -- | 15 cycles, every lane and row | checks (check-latency) |
-| SLVT share | <= 35% | 29.6% | 10.1% | checks (check-slvt) |
-| Utilization at floorplan | sized at 63% / 62% | 62.0% | 61.9% | checks (check_floorplan) |
-| Outline (die), fixed at RTL freeze | rectangle, area goal | 150.498 x 109.620 um (16,498 um2) | 639.522 x 178.740 um (114,308 um2) | lane_signoff_5, top_signoff_6 (goals) |
-| Channels between lanes | <= 12 um | -- | 11.07 um | checks (check_floorplan) |
-| Routing layers | lane M1-M6, top M1-M7 | M2-M6 | M2-M7, grid M7-M9 | lane_signoff_5, top_signoff_6 (routing) |
-| Static IR drop per rail | lane 1.0%, top 2.0% | 0.84% VDD, 0.77% VSS | 1.19% VDD, 1.50% VSS | lane_signoff_5, top_signoff_6 |
-| DRC / LVS | no error beyond a stock block's | pass (36 of 176 windows) / pass | pass (231 of 1,152 windows) / pass | lane_signoff_5, top_signoff_6 |
-| Power, sustained workload | -- | 116.2 mW | 490.6 mW, lanes included (4.29 W/mm2) | lane_signoff_5, top_signoff_6 |
-| Kit-update forecast, routed, at SS | a report | 12,429 barred instances; -24.0 ps at the next drive | 747 barred instances; +28.6 ps | checks (check-forecast) |
-| Synthesized cells | plan 70,000 / 20,000 | 33,573 | 7,432 | lane_signoff_5, top_signoff_6 (size) |
-| Placed cells, without fill and taps | about 300,000 in all | 40,786 | 15,024 own; 178,168 in all | lane_signoff_5, top_signoff_6 |
+| Core clock, setup at SS with 5% OCV, 20 ps | slack >= 0 at 0.689 ns | +47.5 / +27.8 ps | +9.0 / +27.2 ps | signoff runs |
+| Hold at SS, 8 ps | slack >= 0 | +19.8 / +37.4 ps | +21.9 / +38.9 ps | signoff runs |
+| Hold at TT | slack >= 0 | +11.9 / +21.5 ps | +14.0 / +21.5 ps | signoff runs |
+| Hold at FF | slack >= 0 | +8.4 / +8.8 ps | +7.9 / +13.2 ps | signoff runs |
+| Modes | func and shift | both pass | both pass | signoff runs |
+| Flat timing across the hierarchy | slack >= 0 | setup +41.6 ps SS, hold +6.2 ps FF | setup +5.9 ps SS, hold +8.0 ps FF | checks (check-flat) |
+| Barred cells of the kit update | none in the ECO release | 12,429 / 747 (a forecast) | 0 / 0 | checks (check-forecast, check-eco-banned) |
+| Throughput | 4 pixels per cycle | 4.0 (`test=workload`) | 4.0 | signoff runs (bench) |
+| Latency, read slot to east edge | fixed, equal, <= 15 | 15 cycles, every lane and row | RTL unchanged | checks (check-latency) |
+| SLVT share | <= 35% | 29.6% / 10.1% | 17.1% / 9.8% | checks (check-slvt) |
+| Utilization at floorplan | sized at 63% / 62% | 62.0% / 61.9% | outline kept | checks (check_floorplan) |
+| Outline (die), fixed at RTL freeze | rectangle, area goal | 150.498 x 109.620 um (16,498 um2) / 639.522 x 178.740 um (114,308 um2) | the same (frozen check) | signoff runs (goals, frozen) |
+| Channels between lanes | <= 12 um | 11.07 um | the same | checks (check_floorplan) |
+| Routing layers | lane M1-M6, top M1-M7 | M2-M6 / M2-M7, grid M7-M9 | the same | signoff runs (routing) |
+| Static IR drop per rail | lane 1.0%, top 2.0% | 0.84%, 0.77% / 1.19%, 1.50% | 0.84%, 0.77% / 1.21%, 1.52% | signoff runs |
+| DRC / LVS | no error beyond a stock block's | pass / pass (36 of 176 and 231 of 1,152 windows) | pass / pass | signoff runs |
+| Power, sustained workload | -- | 116.2 / 490.6 mW (4.29 W/mm2) | 117.6 / 496.5 mW | signoff runs |
+| Synthesized cells | plan 70,000 / 20,000 | 33,573 / 7,432 | the same netlist | signoff runs (size) |
+| Placed cells, without fill and taps | about 300,000 in all | 40,786 / 15,024; 178,168 in all | 52,235 / 16,079; 225,019 in all | signoff runs |
 
 The synthesized-cells row gives the sign-off command's count of the
 synthesized netlist (`synth_cells`), with each lane counted once at the lane
 and not at the top. In the frozen release run the synthesis summary gives the
 same counts (33,573 and 7,432). An earlier synthesis record (7,734 at the
 top) came from a build with the kit update loaded and an older lane view.
-The block's placed total is four lanes (163,144) and the top's own cells
-(15,024), about 60% of the requirements' estimate of 300,000. `TAPS` stays at
-6, the largest setting, because both levels synthesize to about half of their
-planned size, and no logic was added to reach a size.
+The frozen block's placed total is four lanes (163,144) and the top's own
+cells (15,024), about 60% of the requirements' estimate of 300,000. `TAPS`
+stays at 6, the largest setting, because both levels synthesize to about half
+of their planned size, and no logic was added to reach a size.
 
 ## Open items
 
-- The kit-update ECO (release 1.0): its stages, sign-off variants, checks and
-  record are in (runs/kit_update_eco.rst), but they were run on a frozen build
-  that preceded the frozen release, and no ECO release has been built from
-  the frozen release and signed off whole (DRC, LVS, IR and gate-level
-  simulation have not run on an ECO layout).
-- The routed lane's forecast misses by 24.0 ps on 5 endpoints once its SLVT
-  full adders go to LVT (runs/kit_forecast.rst); the ECO must repair them.
+- Release 1.0: one `make signoff` from a fresh clone that builds and judges
+  both releases (now in the Makefile), and `signoff run --release` on the
+  top in both variants. The lane's `--release` runs passed in both variants
+  (runs/eco_report.rst).
+- The ECO resizes and moves far more than the barred cells: 16,824 resized
+  and 7,209 moved in the lane, and 39,920 nets rerouted, because the repair
+  at the update's capacitance works on the whole lane. It frees the scan
+  flops for resizing (2,001 registers resized).
 - Mutants that no port can show are listed in [tb/README.rst](tb/README.rst).
 - The IR analysis draws each lane's current at the middle of its M6 straps,
   not over its area; current density is not checked (the kit has no limits).
@@ -88,41 +98,28 @@ planned size, and no logic was added to reach a size.
   choice); the SRAMs are black boxes in DRC and LVS and have typical-only
   timing views, so their figures are estimates.
 
-## Kit-update ECO
-
-The late kit update is applied to both routed levels as an ECO (`make
-eco-lane`, `make eco-top`, checked by `make checks-eco`, `make
-equiv-eco-lane` and `make equiv-eco-top`). It replaces every instance of a
-barred cell on the frozen databases and repairs timing at the update's wire
-capacitance, and each level's sign-off configuration judges it with `-D
-variant=eco`. The following table gives the first run, recorded in
-[runs/kit_update_eco.rst](runs/kit_update_eco.rst).
-
-| Figure | Lane | Top |
-| --- | --- | --- |
-| Barred instances in the frozen layout | 10,798 | 737 |
-| Setup at SS, sign-off (eco) | +11.8 ps | +43.0 ps |
-| Hold at FF, sign-off (eco) | +8.0 ps | +9.4 ps |
-| Cells added, resized, moved | 11,679, 14,900, 7,029 | 1,233, 1,190, 353 |
-| Sign-off groups run | frozen (clock tree kept), timing: pass | frozen (clock tree kept), timing: pass |
-
 ## Test command
 
     make ci
 
-`.ci/run` calls it; a clean run took 19.5 minutes here. It runs the reference model's tests, the sign-off
+`.ci/run` calls it. It runs the reference model's tests, the sign-off
 command's lock, design, testbench, coverage and mutant checks at both levels,
-the reset runs from a random start state in the four-state simulator,
-the layout flow at full size through detailed routing at both levels with the
+the reset runs from a random start state in the four-state simulator, the
+layout flow at full size through detailed routing at both levels with the
 early sign-off checks, the floorplan and route gates and the equivalence of
 each level's final netlist with its RTL, the check that the sign-off file's
-feed points are those of the top's grid, each level's hand-off views, and the
-project's own checks.
-`make signoff` rebuilds both levels and runs the whole sign-off of each,
-then the route gates, equivalence and project checks; `make handoff` collects
-the hand-off views of both levels (GDS, abstract LEF, Liberty at SS, TT and
-FF, netlist, SPEF and SDC). `make model` runs the Murphi models of the bank ownership
-protocol. These three run outside CI.
+feed points are those of the top's grid, each level's timing views, the
+project's own checks with the kit-update forecast, and the kit-update ECO of
+both levels with its equivalence and checks. A clean run of commit 857fae4,
+before the ECO steps were added, took 20.3 minutes here.
+
+`make signoff` rebuilds both levels, runs the whole sign-off of each, then
+takes the ECO of both levels and runs the `eco` variant's whole sign-off of
+each, then the route gates, equivalence and the project checks of both
+releases. `make handoff` collects the hand-off views of both releases (GDS,
+abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode).
+`make model` runs the Murphi models of the bank ownership protocol. These
+three run outside CI.
 
 ## Tools
 
