@@ -619,6 +619,16 @@ repair, at an SLVT share of 31%, so the lane repairs setup with 60 ps of
 margin. The top's spine wires lose 30 ps to the update's capacitance at
 placement, so the top repairs setup with 30 ps of margin.
 
+The ECO runs on each level's frozen routed database, lane first and the top
+on the lane's ECO views. Each barred SLVT cell takes its LVT twin or a larger
+SLVT drive, chosen by the slack at its pins. Each three-input gate becomes
+the pair of allowed gates, or where no pair exists the tree of three or four,
+that the update's script derives from the Liberty functions and that leaves
+the most slack. The changed cells are legalized with the others locked, the
+clock tree's cells held in place, and setup at SS and hold at SS, TT and FF
+are repaired at the update's capacitance before the layout is routed again
+and extracted with the update's rules.
+
 9. Verification
 ===============
 
