@@ -110,8 +110,8 @@ early sign-off checks, the floorplan and route gates and the equivalence of
 each level's final netlist with its RTL, the check that the sign-off file's
 feed points are those of the top's grid, each level's timing views, the
 project's own checks with the kit-update forecast, and the kit-update ECO of
-both levels with its equivalence and checks. A clean run of commit 857fae4,
-before the ECO steps were added, took 20.3 minutes here.
+both levels with its equivalence and checks. A clean run of commit 88fd5b4
+passed its 23 steps in 25.5 minutes here.
 
 `make signoff` rebuilds both levels, runs the whole sign-off of each, then
 takes the ECO of both levels and runs the `eco` variant's whole sign-off of
