@@ -33,8 +33,8 @@ both levels, and each ECO layout gave SIGNOFF PASS in its own whole run of
 the `eco` variant, with the same limits, the update's extraction rules and
 the `[frozen]` check (runs/eco_report.rst). Its project checks passed. These
 runs were made in the frozen release's build, not in one `make signoff` from
-a fresh clone, and the top's `--release` runs have not been made, so release
-1.0 is not yet released.
+a fresh clone, so release 1.0 is not yet released. `signoff run --release`
+passed on the lane in both variants and on the ECO top.
 
 | Release | Commit | Verdict |
 | --- | --- | --- |
@@ -85,8 +85,8 @@ of their planned size, and no logic was added to reach a size.
 
 - Release 1.0: one `make signoff` from a fresh clone that builds and judges
   both releases (now in the Makefile), and `signoff run --release` on the
-  top in both variants. The lane's `--release` runs passed in both variants
-  (runs/eco_report.rst).
+  frozen top. The `--release` runs of the lane in both variants and of the
+  ECO top passed (runs/eco_report.rst).
 - The ECO resizes and moves far more than the barred cells: 16,824 resized
   and 7,209 moved in the lane, and 39,920 nets rerouted, because the repair
   at the update's capacitance works on the whole lane. It frees the scan
