@@ -47,3 +47,4 @@ top_eco_signoff_1,ars_top,whole sign-off of the kit-update ECO on the frozen rel
 lane_release_frozen_1,ars_lane,signoff run --release on the frozen release's lane (SIGNOFF PASS),47.5,0.0,8.4,0,0,6081,eco_report.rst
 lane_release_eco_1,ars_lane,signoff run --release on the ECO lane (SIGNOFF PASS),9.0,0.0,7.9,0,0,6880,eco_report.rst
 top_release_eco_1,ars_top,signoff run --release on the ECO top (SIGNOFF PASS),27.2,0.0,13.2,0,0,2195,eco_report.rst
+top_release_frozen_1,ars_top,signoff run --release on the frozen top (SIGNOFF PASS),27.8,0.0,8.8,0,0,2120,eco_report.rst

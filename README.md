@@ -34,7 +34,7 @@ the `eco` variant, with the same limits, the update's extraction rules and
 the `[frozen]` check (runs/eco_report.rst). Its project checks passed. These
 runs were made in the frozen release's build, not in one `make signoff` from
 a fresh clone, so release 1.0 is not yet released. `signoff run --release`
-passed on the lane in both variants and on the ECO top.
+passed on both levels in both variants.
 
 | Release | Commit | Verdict |
 | --- | --- | --- |
@@ -84,9 +84,8 @@ of their planned size, and no logic was added to reach a size.
 ## Open items
 
 - Release 1.0: one `make signoff` from a fresh clone that builds and judges
-  both releases (now in the Makefile), and `signoff run --release` on the
-  frozen top. The `--release` runs of the lane in both variants and of the
-  ECO top passed (runs/eco_report.rst).
+  both releases (now in the Makefile). The `--release` runs of both levels
+  in both variants passed (runs/eco_report.rst).
 - The ECO resizes and moves far more than the barred cells: 16,824 resized
   and 7,209 moved in the lane, and 39,920 nets rerouted, because the repair
   at the update's capacitance works on the whole lane. It frees the scan
