@@ -42,10 +42,13 @@ eco_run = echo "eco $(1): $(4)"; \
 $(ECO_LANE_DIR)/1_eco.odb: $(ECO_LANE_DIR)/start.sha256 flow/eco/lane.tcl $(ECO_INPUTS) $(LANE_TIMING) flow/lane/eco.tcl
 	mkdir -p $(ECO_LANE_DIR)/logs $(ECO_LANE_DIR)/reports
 	@$(call eco_run,ars_lane,lane,flow/eco/lane.tcl,1_eco,$(ECO_LANE_DIR),IN_DB=$(ECO_LANE_START) OUT_DB=$@ \
+	  REPLACED_DB=$(ECO_LANE_DIR)/1_replaced.odb \
 	  $(LANE_CORNERS) ECO_HOOKS=$(ECO_HOOKS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) KIT_UPDATE=$(KIT_UPDATE) \
 	  DRC_REPORT=$(ECO_LANE_DIR)/reports/route_drc.rpt)
 	cp $(ECO_LANE_DIR)/logs/1_eco.log $(ECO_LANE_DIR)/reports/eco.log
 	grep -E '^eco (frozen|replaced|first repair|repaired|repair):' $(ECO_LANE_DIR)/reports/eco.log
+
+$(ECO_LANE_DIR)/1_replaced.odb: $(ECO_LANE_DIR)/1_eco.odb ;
 
 # hold at the fast and typical corners, each in a session of its own
 define eco_lane_hold
@@ -136,10 +139,13 @@ $(ECO_TOP_DIR)/1_eco.odb: $(ECO_TOP_DIR)/start.sha256 flow/eco/top.tcl $(ECO_INP
 	  || { echo "eco top: the lane's ECO abstract differs from the frozen one"; exit 1; }
 	mkdir -p $(ECO_TOP_DIR)/logs $(ECO_TOP_DIR)/reports
 	@$(call eco_run,ars_top,top,flow/eco/top.tcl,1_eco,$(ECO_TOP_DIR),IN_DB=$(ECO_TOP_START) OUT_DB=$@ \
+	  REPLACED_DB=$(ECO_TOP_DIR)/1_replaced.odb \
 	  $(ECO_TOP_LIBS) ECO_HOOKS=$(ECO_HOOKS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) KIT_UPDATE=$(KIT_UPDATE) \
 	  DRC_REPORT=$(ECO_TOP_DIR)/reports/route_drc.rpt)
 	cp $(ECO_TOP_DIR)/logs/1_eco.log $(ECO_TOP_DIR)/reports/eco.log
 	grep -E '^eco (frozen|replaced|first repair|repaired|repair):' $(ECO_TOP_DIR)/reports/eco.log
+
+$(ECO_TOP_DIR)/1_replaced.odb: $(ECO_TOP_DIR)/1_eco.odb ;
 
 # fill, layout files and routed timing, by the frozen top's own final stage
 $(ECO_TOP_DIR)/10_final.odb: $(ECO_TOP_DIR)/1_eco.odb flow/top/final.tcl flow/top/settings.tcl flow/top/corners.tcl
@@ -224,6 +230,51 @@ checks-eco:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-eco: FAIL:$$failed"; exit 1; fi; \
 	echo "checks-eco: pass"
+
+# ----------------------------------------------------------------------------
+# Timing before repair, for the ECO report
+# ----------------------------------------------------------------------------
+
+# Each level is timed with the update's extraction in both modes, setup at
+# SS and hold at FF, one corner a session: the frozen database as it is, and
+# the database with its barred cells replaced and not yet repaired. The top
+# reads the lanes' ECO views in both. The figures are a report; the target
+# fails only where one could not be written.
+ECO_TIMING_DIR := $(BUILD)/eco-timing
+ECO_TIMING_CASES := func_SS func_FF shift_SS shift_FF
+
+eco_timing_libs_ars_lane = $(call corner_libs,$(1)) $(ars_lane_MACRO_LIBS)
+eco_timing_libs_ars_top  = $(call eco_top_libs,$(1))
+
+# $(1) level, $(2) script folder, $(3) state, $(4) database, $(5) mode_corner,
+# $(6) the file that make follows for the database
+define eco_timing_case
+$(ECO_TIMING_DIR)/$(1)/$(3)_$(5).log: $(6) flow/eco/timing.tcl flow/constraints/$(1).sdc $(if $(filter ars_top,$(1)),$(ECO_TOP_VIEWS))
+	@mkdir -p $(ECO_TIMING_DIR)/$(1)/logs
+	@$$(call eco_run,$(1),$(2),flow/eco/timing.tcl,$(3)_$(5),$(ECO_TIMING_DIR)/$(1),IN_DB=$(4) STATE=$(3) \
+	  ARS_MODE=$(word 1,$(subst _, ,$(5))) CORNER=$(word 2,$(subst _, ,$(5))) \
+	  LIB_FILES="$$(call eco_timing_libs_$(1),$(word 2,$(subst _, ,$(5))))" LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+	@cp $(ECO_TIMING_DIR)/$(1)/logs/$(3)_$(5).log $$@
+endef
+
+$(foreach case,$(ECO_TIMING_CASES),\
+  $(eval $(call eco_timing_case,ars_lane,lane,frozen,$(ECO_LANE_START),$(case),$(ECO_LANE_DIR)/start.sha256)) \
+  $(eval $(call eco_timing_case,ars_lane,lane,replaced,$(ECO_LANE_DIR)/1_replaced.odb,$(case),$(ECO_LANE_DIR)/1_replaced.odb)) \
+  $(eval $(call eco_timing_case,ars_top,top,frozen,$(ECO_TOP_START),$(case),$(ECO_TOP_DIR)/start.sha256)) \
+  $(eval $(call eco_timing_case,ars_top,top,replaced,$(ECO_TOP_DIR)/1_replaced.odb,$(case),$(ECO_TOP_DIR)/1_replaced.odb)))
+
+ECO_TIMING_LOGS = $(foreach level,ars_lane ars_top,$(foreach state,frozen replaced,\
+                    $(foreach case,$(ECO_TIMING_CASES),$(ECO_TIMING_DIR)/$(level)/$(state)_$(case).log)))
+
+.PHONY: eco-timing
+
+eco-timing: $(ECO_TIMING_LOGS)
+	@failed=0; \
+	for log in $(ECO_TIMING_LOGS); do \
+	  grep -h '^eco timing' $$log || { echo "eco timing: FAIL, no summary in $$log"; failed=1; }; \
+	done > $(ECO_TIMING_DIR)/summary.txt; \
+	cat $(ECO_TIMING_DIR)/summary.txt; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Picture of the ECO release

@@ -9,7 +9,8 @@ HANDOFF := $(BUILD)/handoff
 # Each level is rebuilt from its committed scripts, then judged whole. The
 # lane runs first, because the top's run reads the lane's verdict on the
 # same layout. SIGNOFF_ARGS takes --record for a run whose figures become
-# the record. The project's own checks follow, each run even when one
+# the record, and --release for the release bars. The project's own checks
+# and the ECO report's timing before repair follow, each run even when one
 # before it fails.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
@@ -33,7 +34,7 @@ signoff-eco-top: signoff-eco-lane
 signoff: signoff-eco-top
 	@failed=""; \
 	for target in gate-lane gate-top equiv-lane-final equiv-top-final feed-points checks \
-	              equiv-eco-lane equiv-eco-top checks-eco; do \
+	              equiv-eco-lane equiv-eco-top checks-eco eco-timing; do \
 	  $(MAKE) -s --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: project checks failed:$$failed"; exit 1; fi; \

@@ -58,6 +58,9 @@ report_stage_timing "eco replaced"
 report_checks -path_delay max -group_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
 
+# replaced and not yet repaired, for the report's before-repair timing
+write_db $::env(REPLACED_DB)
+
 # ----------------------------------------------------------------------------
 # Repair at the update's capacitance
 # ----------------------------------------------------------------------------
