@@ -22,10 +22,11 @@ ars_lane_BLACKBOXES :=
 ars_lane_DONT_TOUCH :=
 ars_lane_CLOCKS     := clk
 
-# The lanes are hardened blocks at the top: their slow view once the lane
-# layout has written it, else their ports alone.
+# The lanes are hardened blocks at the top, synthesized against the routed
+# lane's slow view. The view is a prerequisite, so that the top's netlist
+# does not depend on the order of a parallel build.
 ars_top_RTL         := $(ars_lane_RTL) $(wildcard rtl/top/*.sv)
-ars_top_MACRO_LIBS   = $(LIB_DIR)/fakeram_256x64.lib $(wildcard $(BUILD)/ars_lane/views/ars_lane_SS.lib)
+ars_top_MACRO_LIBS   = $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/ars_lane/views/ars_lane_SS.lib
 ars_top_BLACKBOXES  := ars_lane
 ars_top_DONT_TOUCH  := u_core_reset u_fabric_reset u_core_reset_fabric
 ars_top_CLOCKS      := clk hclk

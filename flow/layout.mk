@@ -179,12 +179,12 @@ doc/img/ars_lane_routed.png: $(LANE_DIR)/final.def flow/lane/picture.tcl
 # Top clock tree, routing and layout
 # ----------------------------------------------------------------------------
 
-# Hold is repaired at the fast corner too, with the lane's fast view once
-# the routed lane has written it. Both of the lane's views are prerequisites,
-# so that neither lags behind the lane's layout.
+# Hold is repaired at the fast corner too, with the routed lane's fast
+# view. Both of the lane's views are prerequisites, so that neither lags
+# behind the lane's layout.
 TOP_DIR        = $(BUILD)/ars_top
 TOP_FAST_LIBS  = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
-                 $(LIB_DIR)/fakeram_256x64.lib $(wildcard $(BUILD)/ars_lane/views/ars_lane_FF.lib)
+                 $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/ars_lane/views/ars_lane_FF.lib
 TOP_CORNERS    = FAST_LIB_FILES="$(TOP_FAST_LIBS)" REPORT_DIR=$(TOP_DIR)/reports LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 TOP_TIMING     = flow/top/corners.tcl flow/top/settings.tcl flow/constraints/ars_top.sdc $(ars_top_MACRO_LIBS) $(TOP_FAST_LIBS) $(LAYOUT_HOOKS)
 TOP_GDS_CELLS  = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
