@@ -9,7 +9,8 @@ HANDOFF := $(BUILD)/handoff
 # Each level is rebuilt from its committed scripts, then judged whole. The
 # lane runs first, because the top's run reads the lane's verdict on the
 # same layout. SIGNOFF_ARGS takes --record for a run whose figures become
-# the record, and --release for the release bars. The project's own checks
+# the record, or --release for the release bars, which compare the figures
+# with the record and so never run with it. The project's own checks
 # and the ECO report's timing before repair follow, each run even when one
 # before it fails.
 SIGNOFF_JOBS ?= 6
