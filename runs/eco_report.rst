@@ -7,16 +7,17 @@ Kit-update ECO report
 ==========================
 
 The late kit update was applied by ECO to the frozen release's routed
-databases (commit 4247083, ``make signoff`` of that commit). The ECO stages
-as merged (commit cc8e978) ran in the build of the frozen release layouts, whose DEFs
-are byte for byte those of the release run, lane first (``make eco-lane``),
-then the top on the lane's ECO views and GDS (``make eco-top``). Each ECO
-layout was then judged whole by the sign-off command in its ``eco`` variant
-(runs ``lane_eco_signoff_1`` and ``top_eco_signoff_1``), with the update's
-extraction rules at every corner and the ``[frozen]`` check against the
-frozen DEF. A rerun of both ECO stages with the change of commit 33581a4, which only
-adds the worst paths to the log, gave the same DEFs; the paths named below come from
-it.
+databases in the release 1.0 run: ``make -j3 signoff SIGNOFF_ARGS=--release``
+on a fresh clone of commit c9162dd with an empty build folder. That run
+rebuilt both frozen levels, whose DEFs came out byte for byte as in the
+frozen release (commit 4247083), and judged them. It then took the ECO of the
+lane (``make eco-lane``) and of the top on the lane's ECO views and GDS
+(``make eco-top``), and judged each ECO layout whole in its ``eco``
+variant (runs ``lane_release10_eco`` and ``top_release10_eco``), with the
+update's extraction rules at every corner and the ``[frozen]`` check
+against the frozen DEF. Every figure below comes from that run. Its ECO DEFs
+are byte for byte those of the ECO's first sign-off runs in the frozen
+release's build (``lane_eco_signoff_1``, ``top_eco_signoff_1``).
 
 1. The update
 =============
@@ -24,8 +25,8 @@ it.
 ``make kit-update`` derives the update from the installed kit's slow-corner
 Liberty files, router RC and extraction rules. It bars 218 cells: 92 SLVT
 cells at their function's smallest drive and 156 AND-OR and OR-AND gates
-with a three-input group (39 in each flavor, SRAM included), some cells
-counting under both rules. Each SLVT cell gets its larger SLVT drives and
+with a three-input group (39 in each of the kit's threshold flavors L, R,
+SL and SRAM), some cells counting under both rules. Each SLVT cell gets its larger SLVT drives and
 its LVT and RVT twins as replacements. Each three-input gate gets every
 allowed gate pair (60 cells) or, where no pair exists, the smallest trees of
 three or four allowed gates (96 cells), each tree checked against the cell's
@@ -78,50 +79,62 @@ those that the replacement touched.
 3. Worst slack
 ==============
 
-The following table gives the worst setup slack at SS and hold slack at FF
-three ways: the frozen release on the installed kit (its sign-off runs), the
-frozen database under the update with the barred cells replaced and before
-any repair (the ECO's own timing, mode ``func``), and the ECO release (the
-``eco`` sign-off runs).
+The following table gives the worst setup slack at SS and hold slack at FF,
+as setup / hold in ps, four ways: the frozen release on the installed kit,
+the frozen database under the update's capacitance, the same database with
+its barred cells replaced and before any repair, and the ECO release. The
+first and last columns are the sign-off command's figures, which time both
+modes in one run and give one hold figure for both. The middle two come from
+``make eco-timing`` (flow/eco/timing.tcl), which times each level with the
+update's extraction at one corner and one mode a session. It reads the
+lanes' ECO views at the top in both of them.
 
-======  =====  ========================  ===================  ==================
-Level   Mode   Frozen release            Update, before       ECO release
-                                         repair
-======  =====  ========================  ===================  ==================
-lane    func   +47.5 ps / +8.4 ps        -114.7 ps / +12.7    +9.0 ps / +7.9 ps
-lane    shift  +759.3 ps / +8.4 ps       not timed            +746.8 / +7.9 ps
-top     func   +27.8 ps / +8.8 ps        -27.7 ps / +10.0     +27.2 ps / +13.2
-top     shift  +5646.3 ps / +8.8 ps      not timed            +5618.2 / +13.2
-======  =====  ========================  ===================  ==================
+======  =====  =================  =================  =================  =================
+Level   Mode   Frozen release     Frozen, update's   Replaced, not      ECO release
+                                  capacitance        repaired
+======  =====  =================  =================  =================  =================
+lane    func   +47.5 / +8.4       +40.4 / +9.1       -114.7 / +9.0      +9.0 / +7.9
+lane    shift  +759.3 / +8.4      +719.8 / +9.1      +712.5 / +9.0      +746.8 / +7.9
+top     func   +27.8 / +8.8       +28.6 / +6.2       -27.7 / +10.0      +27.2 / +13.2
+top     shift  +5646.3 / +8.8     +5626.1 / +6.2     +5626.2 / +10.0    +5618.2 / +13.2
+======  =====  =================  =================  =================  =================
 
-The worst paths before and after are the following.
+The replaced lane fails setup at 407 endpoints (total -9,547 ps) and the
+replaced top at 5 (total -72.9 ps). Hold holds at every stage. The worst
+paths before and after are the following.
 
-* Lane, frozen under the update's capacitance alone: setup +38.4 ps from
-  ``src_valid`` into ``u_skid.main_full``, a port path whose hold buffers set
-  it.
+* Lane, frozen under the update's capacitance: setup +40.4 ps from
+  ``cfg_rdata[51]`` to its output port, and hold +9.1 ps at FF from the
+  port ``cfg_wdata[60]`` into ``cfg_wdata_q[60]``, in both modes.
 * Lane, replaced and not repaired: setup -114.7 ps from
   ``u_ctrl.release_lo[1]`` to ``u_bank_map.busy_tag[1]``, through the gate
-  trees of the bank map's release logic.
+  trees of the bank map's release logic. Hold is the same port path at
+  +9.0 ps. In shift the worst setup is the path from ``rst_n`` to
+  ``src_ready`` at +712.5 ps.
 * Lane, after repair: setup +5.7 ps in the ECO's own timing from
   ``u_pixel_path.u_coef_table.taps_far[81]`` to
   ``u_pixel_path.u_interpolator.vprod[2][2][15]``, the multiplier whose SLVT
   full adders went to LVT; hold +6.0 ps from ``taps_far[46]`` to
   ``u_interpolator.hprod[2][13]``. Flat timing of the ECO release reads the
   same setup path at +5.9 ps in lane 2.
+* Top, frozen under the update's capacitance: setup +28.6 ps from
+  ``src_data[29]`` into the first skid stage of slice 1, and hold +6.2 ps at
+  FF from ``ahb_hwdata[31]`` into ``u_bridge_fabric.req_wdata[31]``.
 * Top, replaced and not repaired: setup -27.7 ps from ``src_data[4]`` into
   the first skid stage of slice 0, where the update's capacitance and the
-  replaced gates on the input's path meet.
+  replaced gates on the input's path meet. Hold +10.0 ps at FF from
+  ``u_corr_seq.port_count[3]`` to ``u_row_sched.phase[0]``.
 * Top, after repair: setup +34.9 ps in the ECO's own timing from
   ``scan_in[38]`` into lane 2; hold +13.6 ps between the pixel spine's stages
   (``u_pixel_spine.data_stage[15]`` to ``data_stage[16]``).
 
-Both ECO layouts passed their whole ``eco`` sign-off run, with the same
-limits as the frozen release::
+Both ECO layouts passed their whole ``eco`` sign-off run under the release
+bars, with the same limits as the frozen release::
 
-    SIGNOFF PASS ars_lane-eco: 29 passed; not applicable: antenna, rebuilt,
-    levels, faults, record
-    SIGNOFF PASS ars_top-eco: 30 passed; not applicable: antenna, rebuilt,
-    faults, record
+    SIGNOFF PASS ars_lane-eco: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+    SIGNOFF PASS ars_top-eco: 31 passed; not applicable: antenna, rebuilt,
+    faults
 
 The following table gives their other main figures beside the frozen
 release's.
@@ -142,39 +155,58 @@ DRC, LVS                    pass, pass          pass, pass
 4. Project checks on the ECO release
 ====================================
 
-``make checks-eco``, ``make equiv-eco-lane`` and ``make equiv-eco-top`` ran on
-the ECO layouts and passed: no barred instance at either level (the same
-check, pointed at the frozen release's lane DEF, fails with 12,429 instances
-of 55 barred cells), SLVT 17.1% in the lane and 9.8% at the top,
-scan flush through all 16 chains of the lane and the top's 4, flat timing
-with the update's extraction in both modes (setup +5.9 ps at SS, hold +8.0
-ps at FF), and equivalence of both ECO netlists with the RTL.
+``make checks-eco``, ``make equiv-eco-lane``, ``make equiv-eco-top`` and
+``make eco-timing`` ran on the ECO layouts in the same run and passed. No
+barred instance remains at either level. The same check, pointed at the
+frozen release's lane DEF in a separate run, failed with 12,429 instances of
+55 barred cells.
+The SLVT share is 17.1% in the lane and 9.8% at the top. Scan flush passed
+through all 16 chains of the lane and the top's 4. Flat timing with the
+update's extraction passed in both modes (setup +5.9 ps at SS, hold +8.0 ps
+at FF), and both ECO netlists are equivalent to the RTL.
+
+``make eco-timing`` is a report and fails only where one of its sixteen
+timing runs writes no summary. Pointed at a top database cut short after
+100,000 bytes, the timer stopped while reading it and the target failed.
 
 5. Release runs
 ===============
 
-``signoff run --release`` ran on both levels in both variants, after the runs above, and passed::
+The four sign-off runs of the release 1.0 run applied the release bars, in
+which an open item fails and the main figures are compared with the record
+in runs/signoff.csv. All four passed::
 
     SIGNOFF PASS ars_lane: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
+    SIGNOFF PASS ars_top: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
     SIGNOFF PASS ars_lane-eco: 30 passed; not applicable: antenna, rebuilt,
     levels, faults
     SIGNOFF PASS ars_top-eco: 31 passed; not applicable: antenna, rebuilt,
     faults
-    SIGNOFF PASS ars_top: 30 passed; not applicable: frozen, antenna,
-    rebuilt, faults
 
-While the ECO variant's release run was under way, the ECO stages of both
-levels were rebuilt in the same build folder after the change of commit
-33581a4; their DEF and GDS files came out byte for byte as before. The
-frozen top's release run read the lane's report of the frozen release run.
+A first start of the release run with both ``--record`` and ``--release``
+was refused by the sign-off command, and a second one, at ``-j3`` on commit
+7a1367f, failed the frozen top's record check because the top was
+synthesized before the lane's timing view existed (top sign-off record,
+run 7). The build then named the view as a prerequisite (commit c9162dd),
+and the run above followed.
+
+``make handoff`` then ran in the same build and collected ten views per
+level and release under build/handoff: GDS, abstract LEF, Liberty at SS, TT
+and FF, netlist, SPEF at SS and FF, and the SDC of modes ``func`` and
+``shift``.
 
 6. What was not checked
 =======================
 
-Hold before repair and every figure of mode ``shift`` before repair were not
-timed. The ECO ran in the frozen release's build, not in one ``make
-signoff`` with the frozen release, and release 1.0 has not had its own
-``make signoff`` run from a fresh clone. The DRC deck sampled windows as in
-the frozen release, and the SRAMs stay black boxes in DRC and LVS with
-typical-only timing views.
+The worst paths after repair are named from the ECO's own timing of the
+same layouts, not from the sign-off command's reports. The DRC deck sampled
+windows as in the frozen release (36 of 176 in the lane, 231 of 1,152 at the
+top), and the SRAMs stay black boxes in DRC and LVS with typical-only timing
+views, so their timing figures are estimates. The top's timing before
+repair reads the lanes' ECO views, not the frozen lanes under the update.
+The ECO resizes and moves far more than the barred cells, because its repair
+at the update's capacitance works over the whole level, and it frees the
+scan flops for resizing. Current density is not checked, because the kit
+gives no limits.

@@ -145,3 +145,22 @@ Line / branch coverage      99.6% / 97.6%
 
 Not shown by this run: the DRC deck sampled 36 of 176 windows, and the SRAMs
 are black boxes in DRC and LVS with typical-only timing views.
+
+Run 6, release 1.0
+==================
+
+The release 1.0 run (``make -j3 signoff SIGNOFF_ARGS=--release`` on a fresh
+clone of commit c9162dd, empty build folder) rebuilt the lane, whose DEF came
+out byte for byte as in run 5, and judged it under the release bars, which
+add the comparison with the record::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ars_lane: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its figures are those of run 5 to the last digit: setup +47.5 ps at SS, hold
++19.8 / +11.9 / +8.4 ps at SS / TT / FF, drop 0.84% VDD, 116.2 mW, 40,786
+placed cells. The same run's ECO of this lane passed its own sign-off
+(kit-update ECO report). An earlier start of the release run at commit
+7a1367f passed the lane in the same way and stopped at the top (top
+sign-off record, run 7).

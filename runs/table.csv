@@ -48,3 +48,8 @@ lane_release_frozen_1,ars_lane,signoff run --release on the frozen release's lan
 lane_release_eco_1,ars_lane,signoff run --release on the ECO lane (SIGNOFF PASS),9.0,0.0,7.9,0,0,6880,eco_report.rst
 top_release_eco_1,ars_top,signoff run --release on the ECO top (SIGNOFF PASS),27.2,0.0,13.2,0,0,2195,eco_report.rst
 top_release_frozen_1,ars_top,signoff run --release on the frozen top (SIGNOFF PASS),27.8,0.0,8.8,0,0,2120,eco_report.rst
+top_release10_r1,ars_top,whole sign-off with the release bars in the first release 1.0 run (SIGNOFF FAIL on record; top synthesized without the lane's view),41.9,0.0,10.2,0,0,2073,top_signoff.rst
+lane_release10_frozen,ars_lane,whole sign-off with the release bars; release 1.0 run (SIGNOFF PASS; frozen release),47.5,0.0,8.4,0,0,6081,lane_signoff.rst
+top_release10_frozen,ars_top,whole sign-off with the release bars; release 1.0 run (SIGNOFF PASS; frozen release),27.8,0.0,8.8,0,0,2120,top_signoff.rst
+lane_release10_eco,ars_lane,whole sign-off with the release bars; release 1.0 run (SIGNOFF PASS; ECO release),9.0,0.0,7.9,0,0,6880,eco_report.rst
+top_release10_eco,ars_top,whole sign-off with the release bars; release 1.0 run (SIGNOFF PASS; ECO release),27.2,0.0,13.2,0,0,2195,eco_report.rst

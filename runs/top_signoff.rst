@@ -192,3 +192,58 @@ forecast report, all passing.
 Not shown by this run: the DRC deck sampled 231 of 1,152 windows, the SRAMs
 are black boxes in DRC and LVS with typical-only timing views, and each
 lane's current is drawn at the middle of its M6 straps in the IR analysis.
+
+Run 7, first release 1.0 run
+============================
+
+The first ``make -j3 signoff SIGNOFF_ARGS=--release`` started at 15:21 on a
+fresh clone of commit 7a1367f with an empty build folder. A first start with
+both ``--record`` and ``--release`` was refused by the sign-off command,
+which compares a release's figures with the record and writes the record
+only in a run of its own. The lane passed whole under the release bars (29
+checks, the record among them). The top failed one check::
+
+    FAIL  record       15 of 17 items passed, 0 s
+            fail cell_area_um2: 2073.3, recorded as 2119.8 (within 42.4)
+            fail setup_slack_ns: 0.041924, recorded as 0.027841 (within 0.0138)
+    SIGNOFF FAIL ars_top (not signed off): 29 passed; failed: record;
+    not applicable: frozen, antenna, rebuilt, faults
+
+The top's netlist was not that of the frozen release. Its synthesis counted
+7,585 cells against 7,438, because it ran beside the lane's layout and
+found no lane timing view. The Makefile named the lane's slow view through
+a wildcard, which a serial build (the frozen release run) expands after the
+lane has written it, and a parallel build before. The top then sized its
+paths into the lanes without their timing. Every other check of the top
+passed on that netlist.
+
+The top's synthesis and its fast corner now name the routed lane's views as
+prerequisites (commit c9162dd), so the order of a parallel build no longer
+changes the top. The run was stopped there and started again on that commit.
+
+==========================  ================  ================
+Figure                      Run 6 (frozen)    Run 7
+==========================  ================  ================
+Synthesized cells           7,432             7,579
+Cell area                   2,119.8 um2       2,073.3 um2
+Setup slack, SS             +27.8 ps          +41.9 ps
+Hold slack, FF              +8.8 ps           +10.2 ps
+Power, workload             490.6 mW          490.4 mW
+==========================  ================  ================
+
+Run 8, release 1.0
+==================
+
+The release 1.0 run (``make -j3 signoff SIGNOFF_ARGS=--release`` on a fresh
+clone of commit c9162dd, empty build folder) synthesized the top against
+the lane's slow view, 7,438 cells as in the frozen release, and its DEF came
+out byte for byte as in run 6. Under the release bars it passed whole::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ars_top: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+Its figures are those of run 6: setup +27.8 ps, hold +37.4 / +21.5 / +8.8 ps
+at SS / TT / FF, drop 1.19% VDD and 1.50% VSS, 490.6 mW, 15,024 placed
+cells, 7,432 synthesized cells in the sign-off command's count. The same
+run's ECO of the top passed its own sign-off (kit-update ECO report).

@@ -18,36 +18,39 @@ resets in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The frozen release is commit 4247083. From a fresh clone with an empty build
-folder, one `make signoff SIGNOFF_ARGS=--record` rebuilt both levels on the
-installed kit, gave SIGNOFF PASS at the lane and at the top, and passed every
-project check (runs/lane_signoff.rst run 5, runs/top_signoff.rst run 6). The
-frozen flow loads nothing of the late kit update, which is seen only in the
+Release 1.0 is commit c9162dd, the frozen release after the late kit
+update's ECO. From a fresh clone with an empty build folder, one `make -j3
+signoff SIGNOFF_ARGS=--release` rebuilt both levels on the installed kit,
+took the ECO of both levels on those databases, and ran the whole sign-off
+command under its release bars on each level in both variants. All four
+runs gave SIGNOFF PASS under the same locked limits, and every project check
+of both releases passed (runs/eco_report.rst). No barred cell of the update
+remains at either level. The frozen layouts of that run are byte for byte
+those of the frozen release, commit 4247083.
+
+The frozen flow loads nothing of the update, which is seen only in the
 forecast report (runs/kit_forecast.rst) and in the ECO. The RTL is frozen as
 at commit edbb974, with one later change at the top, a register stage in
 each of the two four-lane gathers (commit 0c295c5, runs/rtl_fixes.rst
 section 3).
 
-The kit-update ECO was applied to the frozen release's routed databases of
-both levels, and each ECO layout gave SIGNOFF PASS in its own whole run of
-the `eco` variant, with the same limits, the update's extraction rules and
-the `[frozen]` check (runs/eco_report.rst). Its project checks passed. These
-runs were made in the frozen release's build, not in one `make signoff` from
-a fresh clone, so release 1.0 is not yet released. `signoff run --release`
-passed on both levels in both variants.
+The following table gives the releases.
 
 | Release | Commit | Verdict |
 | --- | --- | --- |
-| Frozen release | 4247083 | SIGNOFF PASS at both levels, every project check passing, one `make signoff` (64 minutes) |
-| Release 1.0 (kit-update ECO) | -- | not released; ECO stages of commit cc8e978: SIGNOFF PASS at both levels in separate runs |
+| Frozen release | 4247083 | SIGNOFF PASS at both levels, every project check passing, one `make signoff SIGNOFF_ARGS=--record` (64 minutes) |
+| Release 1.0 (kit-update ECO) | c9162dd | SIGNOFF PASS with the release bars at both levels in the frozen and the `eco` variant, every project check of both releases passing, one `make -j3 signoff SIGNOFF_ARGS=--release` (133 minutes) |
 
 ## Targets and results
 
-"Sign-off" means the installed `signoff` command. Run names are those of
-[runs/table.csv](runs/table.csv): lane_signoff_5 and top_signoff_6 are the
-two levels of the frozen release run, lane_eco_signoff_1 and
-top_eco_signoff_1 the ECO's, and "checks" the project checks of those runs
-(`make checks` and `make checks-eco`). Each cell gives lane / top.
+"Sign-off" means the installed `signoff` command. Every figure below comes
+from the release 1.0 run of commit c9162dd, whose runs are named in
+[runs/table.csv](runs/table.csv) as lane_release10_frozen and
+top_release10_frozen for the frozen release and lane_release10_eco and
+top_release10_eco for the ECO release. "checks" are the project checks of
+that run (`make checks`, `make checks-eco` and `make eco-timing`). The frozen
+release's layouts and figures in that run are the same as in the frozen
+release run (lane_signoff_5, top_signoff_6). Each cell gives lane / top.
 
 | Target | Required | Frozen release | ECO release | Runs |
 | --- | --- | --- | --- | --- |
@@ -75,7 +78,10 @@ The synthesized-cells row gives the sign-off command's count of the
 synthesized netlist (`synth_cells`), with each lane counted once at the lane
 and not at the top. In the frozen release run the synthesis summary gives the
 same counts (33,573 and 7,432). An earlier synthesis record (7,734 at the
-top) came from a build with the kit update loaded and an older lane view.
+top) came from a build with the kit update loaded and an older lane view. A
+parallel build that synthesized the top before the lane's timing view
+existed gave 7,579 (runs/top_signoff.rst run 7), and the top's synthesis now
+waits for that view.
 The frozen block's placed total is four lanes (163,144) and the top's own
 cells (15,024), about 60% of the requirements' estimate of 300,000. `TAPS`
 stays at 6, the largest setting, because both levels synthesize to about half
@@ -83,9 +89,9 @@ of their planned size, and no logic was added to reach a size.
 
 ## Open items
 
-- Release 1.0: one `make signoff` from a fresh clone that builds and judges
-  both releases (now in the Makefile). The `--release` runs of both levels
-  in both variants passed (runs/eco_report.rst).
+No target of the requirements is open, and signoff/pending is empty. The
+following weaknesses are known and stay listed.
+
 - The ECO resizes and moves far more than the barred cells: 16,824 resized
   and 7,209 moved in the lane, and 39,920 nets rerouted, because the repair
   at the update's capacitance works on the whole lane. It frees the scan
@@ -109,13 +115,15 @@ early sign-off checks, the floorplan and route gates and the equivalence of
 each level's final netlist with its RTL, the check that the sign-off file's
 feed points are those of the top's grid, each level's timing views, the
 project's own checks with the kit-update forecast, and the kit-update ECO of
-both levels with its equivalence and checks. A clean run of commit 88fd5b4
-passed its 23 steps in 25.5 minutes here.
+both levels with its equivalence and checks. A clean run of commit c9162dd
+passed its 23 steps in 26 minutes here.
 
 `make signoff` rebuilds both levels, runs the whole sign-off of each, then
 takes the ECO of both levels and runs the `eco` variant's whole sign-off of
 each, then the route gates, equivalence and the project checks of both
-releases. `make handoff` collects the hand-off views of both releases (GDS,
+releases, and times both levels before the ECO's repair for the ECO report
+(`make eco-timing`). `SIGNOFF_ARGS` takes `--record` or `--release`, in
+separate runs. `make handoff` collects the hand-off views of both releases (GDS,
 abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode).
 `make model` runs the Murphi models of the bank ownership protocol. These
 three run outside CI.
