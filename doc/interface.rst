@@ -145,7 +145,8 @@ Address           Name                        Access  Fields
                                                       commit, reads 0), [5:4] ``READ_LANE``
 ``0x0008``        ``STATUS``                  RO/W1C  [0] ``BUSY``, [1] ``COMMIT_PENDING``,
                                                       [2] ``LANE_MISMATCH`` (W1C), [3] ``GEOM_ERR``
-                                                      (W1C)
+                                                      (W1C), [4] ``LIVE_TABLE``, [15:8] ``STRIPS``
+                                                      (release 1.1)
 ``0x000C``        ``GEOM``                    RW      [9:0] ``COLS``, [27:16] ``ROWS`` (shadow)
 lane + ``0x00``   ``U_P0_LO``, ``U_P0_HI``    RW      bits 31:0 and 39:32 of ``P0`` of ``u``
 lane + ``0x08``   ``U_DP_LO``, ``U_DP_HI``    RW      ``DP`` of ``u``
@@ -167,6 +168,19 @@ lane + ``0x54``   ``LANE_STATUS``             W1C     [0] ``CFG_ERR``, [1] ``ROW
 differ, one edge after the pixels concerned leave the east edge. A read of a
 lane register or a coefficient table completes on the third core edge after the
 lane returns its data, and ``ahb_hreadyout`` stays low until then.
+
+``LIVE_TABLE`` names the correction macro that the running strip reads (0 or
+1), and ``STRIPS`` counts the strips started since the core reset, modulo 256.
+A strip starts at the event that swaps the correction tables, so every strip
+start toggles ``LIVE_TABLE`` and adds one to ``STRIPS``, and ``LIVE_TABLE``
+always equals bit 0 of ``STRIPS``. Both fields change at edge ``g - 1``, where
+``g`` is the edge at which the scheduler's ``row_go`` register is set for the
+strip's first row (specification, section 5.3). ``COMMIT_PENDING`` falls at
+the same edge, and the first correction read of the strip, at edge ``g``, is
+from the new table. The first pixel of the strip leaves the east edge later,
+by the latency of section 4 above. Both fields are 0 after the core reset, read only
+and ignore writes. They were added in release 1.1; earlier releases read 0 in
+bits 4 and 15:8.
 
 The ``_HI`` registers hold 8 bits, and their upper bits read 0. In every
 register, bits outside the listed fields read 0 and ignore writes. The lane
@@ -206,6 +220,12 @@ coefficient access while ``BUSY``                   ERROR, no effect
 write to a shadow register or ``CORR_NEXT`` after   ERROR until the strip's first row is issued
 ``COMMIT``
 ``COMMIT`` while ``COMMIT_PENDING``                 no further effect
+AHB read of ``STATUS`` and a strip start            every field is taken at the core edge that
+                                                    decodes the read: decoded at ``g - 1`` it
+                                                    returns the old ``LIVE_TABLE`` and ``STRIPS``
+                                                    with ``COMMIT_PENDING`` = 1, decoded at ``g``
+                                                    or later the new ones with ``COMMIT_PENDING``
+                                                    = 0, never a mix
 writes meeting reads in the line buffer             cannot occur: the writer's bank is never read
 two AHB accesses                                    one at a time through the bridge
 ==================================================  ===============================================
@@ -222,7 +242,8 @@ following table.
 Reset           Effect
 ==============  ====================================================================================
 ``rst_n``       Clears every core-domain register: lanes, bank maps, spine stages, scheduler,
-                registers (``ENABLE`` = 0) and the table selection. SRAM contents are kept but
+                registers (``ENABLE`` = 0, ``STRIPS`` = 0) and the table selection
+                (``LIVE_TABLE`` = 0). SRAM contents are kept but
                 are undefined for use, so the lanes must be configured again. ``src_ready`` falls
                 in the cycle in which the internal reset asserts and stays 0 until software sets
                 ``ENABLE``. The fabric side answers every access with ERROR while the core is in

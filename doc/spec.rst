@@ -35,6 +35,12 @@ change was made at the top, a register stage in each of the two gathers of
 sections 5.1 and 5.4 (commit 0c295c5), for the kit update's forecast and the
 review finding E2. The lane's RTL is unchanged since the freeze.
 
+Release 1.1 adds two read-only fields to ``STATUS`` at the top, ``LIVE_TABLE``
+and ``STRIPS`` (interface specification, section 5.2). It is taken as a
+functional ECO on release 1.0's routed top (section 8.4). The RTL in the tree
+stays release 1.0's, so that its databases still rebuild, and the change is a
+patch that the build applies to a copy of the RTL.
+
 2. Clocks, resets and modes
 ===========================
 
@@ -628,6 +634,39 @@ the most slack. The changed cells are legalized with the others locked, the
 clock tree's cells held in place, and setup at SS and hold at SS, TT and FF
 are repaired at the update's capacitance before the layout is routed again
 and extracted with the update's rules.
+
+8.4 Late register change
+------------------------
+
+Release 1.1 counts the strips started since the core reset in an 8-bit
+register ``u_regs.strips``, which takes one more at every strip switch of the
+scheduler. ``LIVE_TABLE`` is the correction sequencer's table selection
+``u_corr_seq.live``, which already toggles at the same edge, brought out to
+the register block. Both are read through the ``STATUS`` word of the register
+block's small-register multiplexer. The lane and every port are unchanged.
+
+The change is an ECO on release 1.0's routed top, the kit-update ECO's
+database, under the update's cell list and wire capacitance. The patched RTL
+is synthesized with the update's cell list as the reference netlist. The ECO
+script compares the reference with the release database register by register.
+A register that is new in the reference, or whose next-state logic reads
+registers or ports that the database's copy does not read, is an end point of
+the change. Each net of the reference is simulated on random values at the
+registers, ports and macro outputs that both netlists share, and a net whose
+values equal those of a database net is taken from the database. Only the
+reference cells whose output has no such twin are added, with their inputs
+connected to the twins or to other added cells. A cell of the database that
+then drives nothing is removed and named in the ECO's log. The new registers
+take their scan twins, join the top's ``clk`` chains so that the chains of one
+clock still differ by at most one flop, and their clock gate hangs on the
+nearest leaf of the core clock's tree.
+
+New cells are placed in free sites next to the cells that they connect to,
+with every cell of the release database locked in place. Only the nets that
+the change touched are routed again. The layout is then filled, extracted with
+the update's rules and timed at SS and FF in both modes. Timing is repaired
+only on an end point that the change made fail, and only on the change's own
+cells.
 
 9. Verification
 ===============
