@@ -94,3 +94,4 @@ include tools/tools.mk
 -include flow/release.mk
 -include flow/checks.mk
 -include flow/eco.mk
+-include flow/status.mk
