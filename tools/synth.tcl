@@ -42,6 +42,12 @@ set_dont_use -quiet {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASR
 
 # The one clock gate, tied to scan_en by the scan swap.
 unset_dont_use ICGx1_ASAP7_75t_R
+
+# A reference netlist for an ECO takes the kit update's bars as well.
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+  source $::env(SYNTH_DONT_USE)
+  set_dont_use -quiet $kit_dont_use
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # ----------------------------------------------------------------------------

@@ -124,3 +124,58 @@ $(eval $(call equiv_eco,ars_lane,lane,$(BUILD)/ars_lane_eco))
 $(eval $(call equiv_eco,ars_top,top,$(BUILD)/ars_top_eco))
 
 .PHONY: equiv-eco-lane equiv-eco-top
+
+# ----------------------------------------------------------------------------
+# Release 1.1: reference synthesis and equivalence of the patched top
+# ----------------------------------------------------------------------------
+
+# The patched copy of the RTL is synthesized as the top, against the lane's
+# ECO view and with the kit update's bars, so that the ECO can take cells
+# from it as they are.
+STATUS_REF_DIR = $(STATUS_DIR)/ref
+STATUS_LIBS    = $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/ars_lane_eco/views/ars_lane_SS.lib
+
+$(STATUS_REF_DIR)/synth.v: tools/synth.tcl flow/constraints/ars_top.sdc $(STATUS_SRC)/rtl.ok $(STATUS_LIBS) $(KIT_UPDATE)/dont_use.txt
+	rm -rf $(@D)/stages
+	mkdir -p $(@D)
+	printf '%s\n' $(ars_top_status_RTL) > $(@D)/sources.txt
+	SYNTH_TOP=ars_top \
+	SYNTH_OUT=$(@D) \
+	SYNTH_FILES=$(@D)/sources.txt \
+	SYNTH_SDC=flow/constraints/ars_top.sdc \
+	SYNTH_MACRO_LIBS="$(STATUS_LIBS)" \
+	SYNTH_BLACKBOXES="$(ars_top_BLACKBOXES)" \
+	SYNTH_DONT_TOUCH="$(ars_top_DONT_TOUCH)" \
+	SYNTH_DONT_USE=$(KIT_UPDATE)/dont_use.tcl \
+	LAYER_RC=$(LAYER_RC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) \
+	ARS_MODE=func \
+	TMPDIR=/tmp \
+	$(SYNTH) --run-record $(@D)/synth.run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	python3 tools/synth_summary.py ars_top $(@D) > $(@D)/summary.txt
+	cat $(@D)/summary.txt
+
+# the release's final netlist against the patched RTL, with the reference's
+# synthesis stages as hints
+equiv-status:
+	@test -f $(STATUS_DIR)/final.v || { echo "equiv release 1.1: not run, $(STATUS_DIR)/final.v is missing"; exit 1; }
+	@test -d $(STATUS_REF_DIR)/stages || { echo "equiv release 1.1: not run, $(STATUS_REF_DIR)/stages is missing"; exit 1; }
+	@rm -rf $(STATUS_DIR)/stages $(STATUS_DIR)/equiv_final.log $(STATUS_DIR)/equiv_final.log.fail
+	@cp -r $(STATUS_REF_DIR)/stages $(STATUS_DIR)/stages
+	@started=$$(date +%s); \
+	PLATFORM_DIR=$(PLATFORM_DIR) tools/equiv.sh ars_top $$(realpath $(STATUS_DIR)) "$(ars_top_status_RTL)" "$(STATUS_LIBS)" \
+	  "$(ars_top_BLACKBOXES)" "$(ars_top_CLOCKS)" $(THREADS) final.v > $(STATUS_DIR)/equiv_final.log.tmp 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - started )); \
+	grep 'Verdict' $(STATUS_DIR)/equiv_final.log.tmp || tail -20 $(STATUS_DIR)/equiv_final.log.tmp; \
+	if [ $$status -eq 0 ]; then \
+	  mv $(STATUS_DIR)/equiv_final.log.tmp $(STATUS_DIR)/equiv_final.log; \
+	  echo "equiv release 1.1: pass, $$seconds s"; \
+	else \
+	  mv $(STATUS_DIR)/equiv_final.log.tmp $(STATUS_DIR)/equiv_final.log.fail; \
+	  echo "equiv release 1.1: FAIL, exit $$status, $$seconds s"; exit 1; \
+	fi
+
+.PHONY: equiv-status
