@@ -8,6 +8,8 @@ KIT_UPDATE   := $(BUILD)/kit_update
 LAYER_RC     := $(PLATFORM_DIR)/setRC.tcl
 RC_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+STATUS_SRC   := $(BUILD)/status
+STATUS_DIR   := $(BUILD)/ars_top_status
 
 # ----------------------------------------------------------------------------
 # Levels

@@ -4,13 +4,11 @@
 
 # The tree's RTL and bench stay release 1.0's. Release 1.1 applies its
 # patches to copies under $(STATUS_SRC), and every step of the release reads
-# those copies.
-STATUS_SRC    := $(BUILD)/status
-STATUS_DIR    := $(BUILD)/ars_top_status
+# those copies. STATUS_SRC and STATUS_DIR are set in the Makefile, ahead of
+# the tools include.
 STATUS_DESIGN := designs/ars_top-status.json
 
-ars_top_status_RTL = $(STATUS_SRC)/rtl/ars_pkg.sv $(sort $(wildcard $(STATUS_SRC)/rtl/common/*.sv)) \
-                     $(sort $(wildcard $(STATUS_SRC)/rtl/lane/*.sv)) $(sort $(wildcard $(STATUS_SRC)/rtl/top/*.sv))
+ars_top_status_RTL = $(patsubst rtl/%,$(STATUS_SRC)/rtl/%,$(ars_top_RTL))
 
 .PHONY: status-src
 
