@@ -38,29 +38,23 @@ SLVT`` and exit 1 (ECO development record, section 1).
 2. Instances changed
 ====================
 
-The counts in the following table come from the ECO's log and from
-flow/eco/compare.py against the frozen DEF. The rows from cells added down
-are the sign-off command's ``frozen`` figures where it gives them.
+The replacement works on the barred instances alone. Its counts in the
+following table come from the lines ``eco barred:``, ``eco resized:`` and
+``eco replaced:`` of the ECO stage's log of each level
+(build/ars_lane_eco/reports/eco.log and build/ars_top_eco/reports/eco.log).
 
-===============================================  ==========  ================
+===============================================  ==========  ==========
 Change                                           Lane        Top
-===============================================  ==========  ================
+===============================================  ==========  ==========
 Barred instances in the frozen layout            12,429      747
 SLVT cells put at their LVT twin                 4,409       51
 SLVT cells put at a larger SLVT drive            0           0
 Three-input gates replaced by a gate pair        5,263       441
 Three-input gates replaced by three gates        2,581       255
 Three-input gates replaced by four gates         176         0
-Buffers and inverters added by the repair        581         418
-Hold buffers added at FF alone                   280         in the row above
-Cells added (sign-off)                           11,814      1,369
-Cells removed (sign-off)                         365         314
-Cells resized (sign-off)                         16,824      1,367
-Cells moved (sign-off)                           7,209       576
-Registers resized, moved                         2,001, 687  101, 38
-Nets rerouted (sign-off)                         39,920      5,622
+Gates added by the replacement trees             10,953      951
 Barred instances after the ECO                   0           0
-===============================================  ==========  ================
+===============================================  ==========  ==========
 
 The gates that replaced the three-input gates are mostly AND3x1 and OR3x1
 ahead of an AO21, OA211, AO221 or AND3 of the same flavor (the lane's most
@@ -70,11 +64,74 @@ twin, because the choice went by the slack at its pins and each had enough
 for it. The full adder has no larger drive than x1, so its 1,598 SLVT
 instances in the lane all went to LVT.
 
+The sign-off command's ``frozen`` figures compare the ECO DEF with the
+frozen DEF by instance name, so they count the replacement and the repair
+together. A barred SLVT cell keeps its name at its twin, and the last gate of
+each tree takes the name of the gate it replaces, so every barred instance
+counts as resized, not as removed and added. The repair removed buffers only,
+and a comparison of the two DEFs by name finds all 12,429 barred instances of
+the lane and all 747 of the top among the resized.
+
+The following table splits each sign-off figure as far as the logs allow.
+The repair's counts come from the line ``eco repair:`` of eco.log, which
+compares with the replaced layout before repair, and from the resizer's own
+messages in the lane's later rounds (build/ars_lane_eco/logs/2_hold_FF.log
+and 4_setup_SS.log). The round at TT alone (3_hold_TT.log) found hold met at
++14.3 ps and changed nothing. The top has no later rounds. The register rows
+come from flow/eco/compare.py (reports/compare.txt of each ECO build).
+
+==========================================  =======  =====  ===========================
+Figure                                      Lane     Top    Source
+==========================================  =======  =====  ===========================
+Cells added (sign-off)                      11,814   1,369  ``cells_added``
+Added, replacement trees                    10,953   951    ``eco replaced:``
+Added, repair in the ECO stage              581      418    ``eco repair:``
+Added, hold round at FF alone               280      none   2_hold_FF.log (RSZ-0032)
+Cells removed (sign-off)                    365      314    ``cells_removed``
+Removed, buffers taken out by the repair    365      314    eco.log (RSZ-0059)
+Cells resized (sign-off)                    16,824   1,367  ``cells_resized``
+Resized, barred instances (replacement)     12,429   747    ``eco barred:`` total
+Resized, other cells (repair)               4,395    620    difference of rows above
+Resized by the repair in the ECO stage      7,429    944    ``eco repair:``
+Resized, hold round at FF alone             53       none   2_hold_FF.log (RSZ-0132)
+Resized, setup round at SS alone            13       none   4_setup_SS.log (RSZ-0051)
+Cells moved (sign-off)                      7,209    576    ``cells_moved``
+Moved by the repair in the ECO stage        2,788    293    ``eco repair:``
+Moved in the later rounds                   0        none   displacement 0.0 um
+Registers resized                           2,001    101    compare.txt
+Registers resized, barred flops at twin     181      1      ``eco resized: twin``
+Registers moved                             687      38     compare.txt
+Nets rerouted (sign-off)                    39,920   5,622  ``nets_rerouted``
+==========================================  =======  =====  ===========================
+
+The added cells add up exactly (10,953 + 581 + 280 in the lane, 951 + 418 at
+the top). The top's resizer reports 327 buffers removed and 431 inserted in
+the ECO stage. Thirteen of the removed buffers were ones the same repair had
+inserted, since ``eco repair:`` counts 418 new cells, which leaves the 314
+frozen buffers of the sign-off figure. The lane's 2,001 resized registers
+hold 181 barred flops at their LVT twin (180 ``SDFHx1``, 1 ``DFFHQNx1``), so
+the repair resized 1,820 registers of its own, and 100 at the top.
+
+Only the replacement's share of the resized cells is given by the logs. The
+repair's share (4,395 in the lane, 620 at the top) is the difference, and the
+repair's own counts can't be matched to it. ``eco repair:`` compares with the
+replaced layout, so its 7,429 (944 at the top) also hold resizes of the new
+tree gates, which sign-off counts as added, and second resizes of barred
+instances, which sign-off counts once. A cell resized again in a later round
+counts in both rounds. The logs do not say how many of each there are.
+
+The moved cells, the moved registers and the rerouted nets cannot be split
+from the logs. The replacement's legalization reports only its displacement
+(11,392.4 um in all and at most 11.9 um in the lane, 1,422.2 um and 9.0 um at
+the top), not how many cells it moved. The repair's 2,788 (293) moves count
+against the replaced layout, so they include moves of the new tree gates,
+which sign-off counts as added. The later rounds moved nothing.
+
 The clock tree's 985 cells in the lane and 747 at the top were held in place
 through the ECO, and the ``frozen`` check passed its five items (ports, pins,
-pin order, outline, clock tree) at both levels. The repair sized and moved
-many cells beyond the replaced ones, so most nets were rerouted, not only
-those that the replacement touched.
+pin order, outline, clock tree) at both levels. The repair also resized and
+moved cells that were not barred, so the nets rerouted are not only those
+that the replacement touched.
 
 3. Worst slack
 ==============
@@ -206,7 +263,9 @@ windows as in the frozen release (36 of 176 in the lane, 231 of 1,152 at the
 top), and the SRAMs stay black boxes in DRC and LVS with typical-only timing
 views, so their timing figures are estimates. The top's timing before
 repair reads the lanes' ECO views, not the frozen lanes under the update.
-The ECO resizes and moves far more than the barred cells, because its repair
-at the update's capacitance works over the whole level, and it frees the
-scan flops for resizing. Current density is not checked, because the kit
+The repair at the update's capacitance works over the whole level and may
+resize the scan flops, so it changes cells that were not barred (4,395
+resized in the lane, 1,820 of them registers, and 620 at the top). How many
+of the moved cells and rerouted nets are the repair's cannot be told from the
+ECO's logs (section 2). Current density is not checked, because the kit
 gives no limits.

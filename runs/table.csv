@@ -1,25 +1,25 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
-lane_place_1,ars_lane,global route after placement,-12.0,-60.7,-6.8,0,not run,11094,lane_place.rst
-lane_place_2,ars_lane,global route after placement,20.0,0.0,-6.7,0,not run,11160,lane_place.rst
-top_place_1,ars_top,global route after placement,-147.4,-2069.3,-6.5,0,not run,71288,top_place.rst
-top_place_2,ars_top,global route after placement,-143.4,-1010.6,-8.2,0,not run,71311,top_place.rst
-top_place_3,ars_top,global route after placement,-38.6,-237.8,-8.3,0,not run,71325,top_place.rst
-top_place_4,ars_top,global route after placement,-32.5,-32.5,-7.8,0,not run,71276,top_place.rst
-synth_lane_trial,ars_lane,synthesis estimate,-17.0,not estimated,not timed,not placed,not run,10239,synthesis.rst
-synth_lane,ars_lane,synthesis estimate,-16.0,not estimated,not timed,not placed,not run,10035,synthesis.rst
-synth_top,ars_top,synthesis estimate,0.0,not estimated,not timed,not placed,not run,2642,synthesis.rst
-lane_place_3,ars_lane,global route after placement,6.5,0.0,-8.1,0,not run,10943,lane_place.rst
-top_place_5,ars_top,global route after placement,-44.7,-75.9,-8.3,0,not run,69962,top_place.rst
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
+lane_place_1,ars_lane,global route after placement,-12.0,-60.7,-6.8,0,not run,6063,lane_place.rst
+lane_place_2,ars_lane,global route after placement,20.0,0.0,-6.7,0,not run,6129,lane_place.rst
+top_place_1,ars_top,global route after placement,-147.4,-2069.3,-6.5,0,not run,,top_place.rst
+top_place_2,ars_top,global route after placement,-143.4,-1010.6,-8.2,0,not run,,top_place.rst
+top_place_3,ars_top,global route after placement,-38.6,-237.8,-8.3,0,not run,,top_place.rst
+top_place_4,ars_top,global route after placement,-32.5,-32.5,-7.8,0,not run,,top_place.rst
+synth_lane_trial,ars_lane,synthesis estimate,-17.0,not estimated,not timed,not placed,not run,5423,synthesis.rst
+synth_lane,ars_lane,synthesis estimate,-16.0,not estimated,not timed,not placed,not run,5219,synthesis.rst
+synth_top,ars_top,synthesis estimate,0.0,not estimated,not timed,not placed,not run,1266,synthesis.rst
+lane_place_3,ars_lane,global route after placement,6.5,0.0,-8.1,0,not run,5914,lane_place.rst
+top_place_5,ars_top,global route after placement,-44.7,-75.9,-8.3,0,not run,1568,top_place.rst
 lane_route_1,ars_lane,routed and extracted,16.5,0.0,-6.1,0,0,not recorded,lane_route.rst
-lane_route_2,ars_lane,routed and extracted,17.3,0.0,10.3,0,0,11171,lane_route.rst
-lane_route_3,ars_lane,routed and extracted,13.2,0.0,10.0,0,0,11152,lane_route.rst
-lane_route_3_signoff,ars_lane,sign-off reading of the routed lane,20.8,0.0,9.6,0,0,11152,lane_route.rst
+lane_route_2,ars_lane,routed and extracted,17.3,0.0,10.3,0,0,6141.5,lane_route.rst
+lane_route_3,ars_lane,routed and extracted,13.2,0.0,10.0,0,0,6122,lane_route.rst
+lane_route_3_signoff,ars_lane,sign-off reading of the routed lane,20.8,0.0,9.6,0,0,6122,lane_route.rst
 top_route_5,ars_top,routed and extracted,11.2,0.0,6.7,1,0,not recorded,top_route.rst
 top_route_5_signoff,ars_top,sign-off reading of the routed top,11.8,0.0,6.4,1,0,not recorded,top_route.rst
 top_route_6,ars_top,routed and extracted,7.4,0.0,6.1,0,0,not recorded,top_route.rst
 top_route_6_kit_update,ars_top,routed and extracted with the kit update,9.7,0.0,6.3,0,0,not recorded,top_route.rst
 top_route_6_signoff,ars_top,sign-off reading of the routed top,41.5,0.0,5.4,0,0,not recorded,top_route.rst
-lane_signoff_2,ars_lane,whole sign-off,20.8,0.0,9.6,0,0,11152,lane_signoff.rst
+lane_signoff_2,ars_lane,whole sign-off,20.8,0.0,9.6,0,0,6122,lane_signoff.rst
 top_signoff_2,ars_top,whole sign-off,41.5,0.0,5.4,0,0,not recorded,top_signoff.rst
 top_route_7,ars_top,routed and extracted with the dense grid,41.4,0.0,6.4,3,0,not recorded,top_ir.rst
 top_ir_1,ars_top,sign-off IR check alone on top_route_7 (VDD 1.19% / VSS 1.50%),not run,not run,not run,3,0,not recorded,top_ir.rst
@@ -32,8 +32,8 @@ top_signoff_3,ars_top,whole sign-off (levels failed),not recorded,not recorded,n
 top_signoff_4,ars_top,whole sign-off (levels failed),not recorded,not recorded,not recorded,1,0,not recorded,top_signoff.rst
 top_signoff_5,ars_top,whole sign-off (SIGNOFF PASS),27.8,0.0,6.8,1,0,2113,top_signoff.rst
 lane_route_m5,ars_lane,routed and extracted (frozen flow on the installed kit; setup margin 5 ps),13.2,0.0,10.0,0,0,not recorded,kit_forecast.rst
-lane_route_m30,ars_lane,routed and extracted (setup margin 30 ps),39.9,0.0,5.9,0,0,11041,kit_forecast.rst
-lane_route_m60,ars_lane,routed and extracted (setup margin 60 ps),39.7,0.0,5.9,0,0,11128,kit_forecast.rst
+lane_route_m30,ars_lane,routed and extracted (setup margin 30 ps),39.9,0.0,5.9,0,0,6012,kit_forecast.rst
+lane_route_m60,ars_lane,routed and extracted (setup margin 60 ps),39.7,0.0,5.9,0,0,,kit_forecast.rst
 top_place_e2_1,ars_top,global route after placement (gather stages; forecast -47.7 ps with the update),-12.2,-24.4,not recorded,0,not run,not recorded,rtl_fixes.rst
 top_place_e2_2,ars_top,global route after placement (return registers held; forecast +14.4 ps with the update),44.8,0.0,not recorded,0,not run,not recorded,rtl_fixes.rst
 top_route_m30,ars_top,routed and extracted (setup margin 30 ps; shift slew 0.336 ns at sign-off),37.9,0.0,9.8,0,0,not recorded,kit_forecast.rst

@@ -14,7 +14,9 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers and
 resets in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst) and the review table in
 [doc/design_review.rst](doc/design_review.rst). Run records are in
-[runs/](runs/), with the run table in [runs/table.csv](runs/table.csv).
+[runs/](runs/), with the run table in [runs/table.csv](runs/table.csv). The
+table's `cell_area_um2` is the standard-cell area as the sign-off command
+counts it, without macros, well taps, end caps and fillers.
 
 ## Status
 
@@ -92,10 +94,19 @@ of their planned size, and no logic was added to reach a size.
 No target of the requirements is open, and signoff/pending is empty. The
 following weaknesses are known and stay listed.
 
-- The ECO resizes and moves far more than the barred cells: 16,824 resized
-  and 7,209 moved in the lane, and 39,920 nets rerouted, because the repair
-  at the update's capacitance works on the whole lane. It frees the scan
-  flops for resizing (2,001 registers resized).
+- The ECO's repair at the update's capacitance works on the whole level, so
+  it also changes cells that were not barred. Sign-off counts 16,824 cells
+  resized in the lane (`cells_resized`), and 12,429 of them are the barred
+  instances themselves (`eco barred:` in build/ars_lane_eco/reports/eco.log),
+  which keep their names at their twin or on the last gate of their tree. The
+  other 4,395 were resized by the repair, 1,820 of them registers, because
+  the ECO frees the scan flops for resizing. At the top 747 of the 1,367 are
+  barred instances and 620 the repair's. The repair's own line in the same
+  log (`eco repair:`) reads 581 cells added, 7,429 resized and 2,788 moved in
+  the lane, counted against the replaced layout, so it takes in the new tree
+  gates and can't be matched to the 4,395. The lane's 7,209 moved cells and
+  39,920 rerouted nets cannot be split between the replacement and the repair
+  from the ECO's logs (runs/eco_report.rst, section 2).
 - Mutants that no port can show are listed in [tb/README.rst](tb/README.rst).
 - The IR analysis draws each lane's current at the middle of its M6 straps,
   not over its area; current density is not checked (the kit has no limits).
