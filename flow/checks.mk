@@ -99,9 +99,10 @@ define scan_check
 SCAN_DB_$(1)      ?= $(call level_db,$(1))
 SCAN_NETLIST_$(1) ?= $(CHECKS_DIR)/$(1)/scan_netlist.v
 SCAN_DIR_$(1)     ?= $(CHECKS_DIR)/$(1)/scan
+SCAN_CHAINS_$(1)  ?= $(BUILD)/$(1)/scan_chains.txt
 
 check-scan-$(1): $(SCAN_CELLS)
-	@$$(call need_input,scan $(1),$(BUILD)/$(1)/scan_chains.txt)
+	@$$(call need_input,scan $(1),$$(SCAN_CHAINS_$(1)))
 	@$$(call need_input,scan $(1),$$(SCAN_DB_$(1)))
 	@mkdir -p $(CHECKS_DIR)/$(1) $$(SCAN_DIR_$(1))
 	@if [ "$$(SCAN_NETLIST_$(1))" = "$(CHECKS_DIR)/$(1)/scan_netlist.v" ]; then \
@@ -109,7 +110,7 @@ check-scan-$(1): $(SCAN_CELLS)
 	  IN_DB=$$(SCAN_DB_$(1)) OUT_NETLIST=$$(SCAN_NETLIST_$(1)) \
 	    $$(call router_run,flow/checks/write_netlist.tcl,$(CHECKS_DIR)/$(1)/write_netlist.log) > /dev/null \
 	  || { echo "scan $(1): not run, no netlist from the stitched database"; exit 1; }; fi
-	@python3 flow/checks/scan_bench.py --level $(1) --chains $(BUILD)/$(1)/scan_chains.txt \
+	@python3 flow/checks/scan_bench.py --level $(1) --chains $$(SCAN_CHAINS_$(1)) \
 	  --netlist $$(SCAN_NETLIST_$(1)) --models $(SCAN_CELLS) $$($(1)_SCAN_MODELS) --out $$(SCAN_DIR_$(1)) > /dev/null \
 	  || { echo "scan $(1): not run, no bench"; exit 1; }
 	@rm -rf $$(SCAN_DIR_$(1))/obj

@@ -4,16 +4,18 @@
 
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: signoff signoff-lane signoff-top signoff-eco-lane signoff-eco-top handoff feed-points
+.PHONY: signoff signoff-lane signoff-top signoff-eco-lane signoff-eco-top signoff-status project-checks handoff feed-points
 
-# Each level is rebuilt from its committed scripts, then judged whole. The
-# lane runs first, because the top's run reads the lane's verdict on the
-# same layout. SIGNOFF_ARGS takes --record for a run whose figures become
+# Each level and release is rebuilt from its committed scripts, then judged
+# whole. A top's run reads its lane's verdict on the same layout, so it
+# waits for that lane's run. Otherwise the runs are independent, and a
+# parallel make (-j4) judges the frozen top, the ECO top and release 1.1
+# side by side. SIGNOFF_ARGS takes --record for a run whose figures become
 # the record, or --release for the release bars, which compare the figures
-# with the record and so never run with it. The project's own checks
-# and the ECO report's timing before repair follow, each run even when one
-# before it fails.
-SIGNOFF_JOBS ?= 6
+# with the record and so never run with it. The project's own checks and
+# the timing reports of the ECO follow, each run even when one before it
+# fails.
+SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 
 signoff-lane: lane-final lane-views lane-report check-lane
@@ -22,30 +24,36 @@ signoff-lane: lane-final lane-views lane-report check-lane
 signoff-top: signoff-lane top-final check-top
 	signoff run signoff/ars_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# The ECO release starts from the frozen release's databases once both
-# are judged, lane first, and is judged under its own name.
-signoff-eco-lane: signoff-top
-	$(MAKE) -s eco-lane
+# The ECO release starts from the frozen release's databases and is judged
+# under its own name.
+signoff-eco-lane: eco-lane
 	signoff run signoff/ars_lane.toml -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-eco-top: signoff-eco-lane
-	$(MAKE) -s eco-top
+signoff-eco-top: signoff-eco-lane eco-top
 	signoff run signoff/ars_top.toml -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff: signoff-eco-top
+# Release 1.1 starts from the ECO release's top and reads the patched RTL
+# and bench.
+signoff-status: signoff-eco-lane status status-src check-status-except
+	signoff run signoff/ars_top.toml -D variant=status -D design=$(STATUS_DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+project-checks: signoff-top signoff-eco-top signoff-status
 	@failed=""; \
 	for target in gate-lane gate-top equiv-lane-final equiv-top-final feed-points checks \
-	              equiv-eco-lane equiv-eco-top checks-eco eco-timing; do \
+	              equiv-eco-lane equiv-eco-top checks-eco eco-timing \
+	              equiv-status checks-status status-timing; do \
 	  $(MAKE) -s --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: project checks failed:$$failed"; exit 1; fi; \
-	echo "signoff: both releases at both levels and every project check passed"
+	if [ -n "$$failed" ]; then echo "signoff: project checks failed:$$failed"; exit 1; fi
+
+signoff: signoff-top signoff-eco-top signoff-status project-checks
+	@echo "signoff: releases 1.0 (frozen and ECO) and 1.1 at every level and every project check passed"
 
 # feed points of the top's sign-off file against its power grid
 feed-points:
 	python3 flow/feed_points.py --check --points $(BUILD)/ars_top/feed_points.csv --config signoff/ars_top.toml
 
-# Hand-off views of both releases: GDS, abstract LEF, Liberty at SS, TT and
+# Hand-off views of every release: GDS, abstract LEF, Liberty at SS, TT and
 # FF, netlist, parasitics at SS and FF, and constraints by mode. The
 # parasitics are the extraction that each release's flat timing check
 # writes, the ECO's with the update's rules. Each mode's constraints are the
@@ -58,10 +66,13 @@ handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
     { echo "set ::env(ARS_MODE) $$mode"; cat flow/constraints/$(2).sdc; } > $(HANDOFF)/$(1)/$(2)/$(2)_$$mode.sdc; \
   done
 
-handoff: lane-final lane-views top-final top-views check-flat eco-lane eco-top check-eco-flat
+# Release 1.1 changes only the top, so its hand-off holds the top's views,
+# and its lanes are release 1.0's ECO lanes.
+handoff: lane-final lane-views top-final top-views check-flat eco-lane eco-top check-eco-flat status status-views check-status-flat
 	rm -rf $(HANDOFF)
 	$(call handoff_level,frozen,ars_lane,$(BUILD)/ars_lane,$(BUILD)/flat)
 	$(call handoff_level,frozen,ars_top,$(BUILD)/ars_top,$(BUILD)/flat)
 	$(call handoff_level,eco,ars_lane,$(ECO_LANE_DIR),$(BUILD)/flat-eco)
 	$(call handoff_level,eco,ars_top,$(ECO_TOP_DIR),$(BUILD)/flat-eco)
+	$(call handoff_level,release11,ars_top,$(STATUS_DIR),$(BUILD)/flat-status)
 	ls -l $(HANDOFF)/*/*

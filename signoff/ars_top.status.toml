@@ -33,8 +33,67 @@ rcx  = "build/kit_update/rcx_patterns.rules"
 name = "FF"
 rcx  = "build/kit_update/rcx_patterns.rules"
 
-# The change adds cells in free sites and moves none of release 1.0's.
+# The change adds cells in free sites and moves none of release 1.0's. The
+# exceptions are the eight STRIPS registers, new sinks of the core clock's
+# tree, and the cells that computed the old next state of access_rdata bits
+# 4 and 15:8, which the reference's logic replaces. The list is the one that
+# flow/eco/logic_patch.py writes, and make check-status-except compares them.
 [frozen]
 start  = "build/ars_top_eco/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "register change of release 1.1: new cells in free sites, no cell of release 1.0 moved"
+reason = "register change of release 1.1: eight new registers on the core clock's tree, and the old next-state logic of access_rdata bits 4 and 15:8 replaced; no cell of release 1.0 moved"
+except = [
+  "u_regs.strips[0]$_DFFE_PP_",
+  "u_regs.strips[1]$_DFFE_PP_",
+  "u_regs.strips[2]$_DFFE_PP_",
+  "u_regs.strips[3]$_DFFE_PP_",
+  "u_regs.strips[4]$_DFFE_PP_",
+  "u_regs.strips[5]$_DFFE_PP_",
+  "u_regs.strips[6]$_DFFE_PP_",
+  "u_regs.strips[7]$_DFFE_PP_",
+  "_10998_",
+  "_10997_",
+  "_10997__eco1",
+  "_10997__eco0",
+  "_10996_",
+  "_10996__eco1",
+  "_10996__eco0",
+  "_10995_",
+  "_10994_",
+  "_10994__eco1",
+  "_10994__eco0",
+  "_10993_",
+  "_10993__eco1",
+  "_10993__eco0",
+  "_10984_",
+  "_10965_",
+  "_10965__eco1",
+  "_10965__eco0",
+  "_10964_",
+  "_10964__eco1",
+  "_10964__eco0",
+  "_11009_",
+  "_11008_",
+  "_11008__eco1",
+  "_11008__eco0",
+  "_11007_",
+  "_11006_",
+  "_11006__eco1",
+  "_11006__eco0",
+  "_11005_",
+  "_11004_",
+  "_11004__eco1",
+  "_11004__eco0",
+  "_11003_",
+  "_11002_",
+  "_11002__eco1",
+  "_11002__eco0",
+  "_11001_",
+  "_10972_",
+  "_10972__eco1",
+  "_10972__eco0",
+  "_11000_",
+  "_10999_",
+  "_10999__eco1",
+  "_10999__eco0"
+]
