@@ -60,16 +60,21 @@ Table words are written low word first and read low word first.
 6. Views
 ========
 
-The block comes in two releases. The frozen release is built and signed off
-on the installed kit. Release 1.0 is the frozen release after the late kit
-update's ECO, on the update's cell list and wire capacitance, and is the one
-to integrate with the updated kit. Its ports, pins, outline, grid and clock
-tree are those of the frozen release, so the two are interchangeable in a
-floorplan; their timing views differ.
+The block comes in three releases. The frozen release is built and signed
+off on the installed kit. Release 1.0 is the frozen release after the late
+kit update's ECO, on the update's cell list and wire capacitance. Release 1.1
+is release 1.0 with the ``STATUS`` fields ``LIVE_TABLE`` and ``STRIPS``
+(interface specification, section 5.2) added by a functional ECO at the top,
+and is the one to integrate with the updated kit. The ports, pins, outline,
+grid and clock tree of all three are those of the frozen release, so they are
+interchangeable in a floorplan. Their timing views differ, and release 1.1's
+top differs from release 1.0's only inside the register block.
 
-``make handoff`` collects the views of both releases in ``build/handoff``,
-under ``frozen`` and ``eco``, one folder a level, as the following table
-gives. The timing views are written one
+``make handoff`` collects the views in ``build/handoff``, under ``frozen``,
+``eco`` (release 1.0) and ``release11``, one folder a level, as the following
+table gives. Release 1.1 changes only the top, so ``release11`` holds the
+top's views alone. Its lanes are release 1.0's, and their views are those
+under ``eco/ars_lane``. The timing views are written one
 corner a session from the routed database and its extraction, with the
 constraints' port drivers left out, so that a view's clock-to-output arcs are
 those of its own corner.
@@ -83,7 +88,7 @@ View                       Contents
 ``LEVEL_SS.lib`` ... FF    timing view at SS, TT and FF, mode ``func``
 ``final.v``                routed netlist with scan
 ``LEVEL_SS.spef``, FF      parasitics of the routed database at SS and FF,
-                           with the update's rules in release 1.0
+                           with the update's rules in releases 1.0 and 1.1
 ``LEVEL_func.sdc``,        constraints of modes ``func`` and ``shift``
 ``LEVEL_shift.sdc``
 =========================  ====================================================

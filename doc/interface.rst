@@ -220,7 +220,8 @@ coefficient access while ``BUSY``                   ERROR, no effect
 write to a shadow register or ``CORR_NEXT`` after   ERROR until the strip's first row is issued
 ``COMMIT``
 ``COMMIT`` while ``COMMIT_PENDING``                 no further effect
-AHB read of ``STATUS`` and a strip start            every field is taken at the core edge that
+AHB read of ``STATUS`` and a strip start            every field but ``BUSY``, which lags by one
+                                                    edge, is taken at the core edge that
                                                     decodes the read: decoded at ``g - 1`` it
                                                     returns the old ``LIVE_TABLE`` and ``STRIPS``
                                                     with ``COMMIT_PENDING`` = 1, decoded at ``g``

@@ -653,13 +653,19 @@ A register that is new in the reference, or whose next-state logic reads
 registers or ports that the database's copy does not read, is an end point of
 the change. Each net of the reference is simulated on random values at the
 registers, ports and macro outputs that both netlists share, and a net whose
-values equal those of a database net is taken from the database. Only the
+values equal those of a database net is taken from the database. A net that
+reads a new register, or that is 1 or 0 on fewer than 256 of the 4,096 random
+values, is never matched, because such a net can equal an unrelated one (an
+address decode is 1 on one value in 65,536). The script then compares every
+end point of the patched database with the reference on the same values, and
+the equivalence check proves the final netlist against the patched RTL. Only the
 reference cells whose output has no such twin are added, with their inputs
 connected to the twins or to other added cells. A cell of the database that
 then drives nothing is removed and named in the ECO's log. The new registers
 take their scan twins, join the top's ``clk`` chains so that the chains of one
-clock still differ by at most one flop, and their clock gate hangs on the
-nearest leaf of the core clock's tree.
+clock still differ by at most one flop, and their clock pins join the
+nearest leaf net of the core clock's tree that no clock gate drives. The
+reference gives the counter no clock gate of its own.
 
 New cells are placed in free sites next to the cells that they connect to,
 with every cell of the release database locked in place. Only the nets that

@@ -57,3 +57,18 @@ ars_top-eco,setup_slack_ns,0.027231
 ars_top-eco,synth_cells,7432
 ars_top-eco,timed_endpoints,14061
 ars_top-eco,wire_length_um,233122
+ars_top-status,bench_cycles,29136
+ars_top-status,bench_pixels_per_cycle,4
+ars_top-status,cell_area_um2,2200.95
+ars_top-status,core_area_um2,110792
+ars_top-status,die_area_um2,114308
+ars_top-status,excepted_endpoints,1656
+ars_top-status,exceptions,7
+ars_top-status,hold_slack_ns,0.011958
+ars_top-status,max_delays_ns,10.689
+ars_top-status,period_ns,0.689
+ars_top-status,power_mw,496.485
+ars_top-status,setup_slack_ns,0.027089
+ars_top-status,synth_cells,7482
+ars_top-status,timed_endpoints,14093
+ars_top-status,wire_length_um,234158
