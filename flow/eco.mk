@@ -24,6 +24,10 @@ ECO_TOP_START  ?= $(TOP_DIR)/10_final.odb
 $(ECO_LANE_DIR)/start.sha256: ECO_START = $(ECO_LANE_START)
 $(ECO_TOP_DIR)/start.sha256: ECO_START = $(ECO_TOP_START)
 
+# In a parallel build the stamp waits for its database.
+$(ECO_LANE_DIR)/start.sha256: $(ECO_LANE_START)
+$(ECO_TOP_DIR)/start.sha256: $(ECO_TOP_START)
+
 .PHONY: FORCE
 FORCE:
 

@@ -43,6 +43,7 @@ STATUS_START ?= $(ECO_TOP_DIR)/10_final.odb
 STATUS_BASE  ?= $(ECO_TOP_DIR)/final.def
 
 $(STATUS_DIR)/start.sha256: ECO_START = $(STATUS_START)
+$(STATUS_DIR)/start.sha256: $(STATUS_START)
 
 $(STATUS_DIR)/patch.txt: $(STATUS_REF_DIR)/synth.v $(STATUS_BASE) flow/eco/logic_patch.py $(STATUS_LIBS)
 	mkdir -p $(STATUS_DIR)/reports
