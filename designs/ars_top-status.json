@@ -14,9 +14,9 @@
     "inc": [],
     "data": ["build/status/tb/vectors"],
     "timescale": "1ns/1ps",
-    "seconds": 5,
+    "seconds": 12,
     "plusargs": ["+test=workload", "+test=strips", "+test=slow_slice", "+test=extremes", "+test=errors",
-                 "+test=ahb", "+test=reset_core", "+test=reset_fabric", "+test=reset_min"]
+                 "+test=ahb", "+test=reset_core", "+test=reset_fabric", "+test=reset_min", "+test=wrap"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ars_model.py",
