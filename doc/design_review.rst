@@ -200,3 +200,107 @@ top-level testbench.
      - A register stage in each gather, with the status flag's and the
        read-back's timing restated (specification 5.1 and 5.4).
      - the top's placed forecast; ``errors`` and ``ahb``
+
+3. Review of the register change
+================================
+
+The specification of release 1.1 (interface 5.2, 5.4 and 6, specification
+8.4) and its ECO plan were read by a reviewer who had no part in them, working
+cases through the RTL patch, the scheduler and the bridge. The testbench's
+author, who wrote the checks from the specification alone, found the last
+five. The findings, their fixes and the test or run that covers each are
+listed in the following table. The RTL patch held in every timing case
+worked, and no finding changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S1
+     - A clock gate for the counter left with its test enable low breaks the
+       chain in shift, and a register hung on a gated leaf (such as the
+       gated clock of ``access_rdata``) counts almost never.
+     - high
+     - The reference gives the counter no clock gate. The new registers take
+       the nearest leaf net that no clock gate drives (``clknet_leaf_*_clk``)
+       and join the ``clk`` chains (specification 8.4).
+     - ``status clock`` lines of the ECO log; scan flush of release 1.1
+       (check-status-top); ``wrap``
+   * - S2
+     - The frozen check keeps placement and clock tree, so the removed cells
+       and the new registers fail it with no ``except`` list.
+     - medium
+     - The patch script writes the 53 names (8 registers, 45 removed cells),
+       the sign-off file lists them with one reason, and
+       ``make check-status-except`` fails when the two differ.
+     - sign-off ``frozen``; check-status-except, shown failing on a list one
+       name short
+   * - S3
+     - Matching nets on random values can take a wrong net: the carry into
+       ``strips[7]`` is 1 on one value in 256 and can read all zero, equal to
+       an unrelated decode, so ``STRIPS`` would never reach 128.
+     - medium
+     - A net that reads a new register, or that is 1 or 0 on fewer than 256
+       of 4,096 values, is never matched. Every end point of the patched
+       database is compared with the reference before the layout, and the
+       final netlist is proved equal to the patched RTL.
+     - logic patch's own comparison, shown failing on a patch with one cell
+       left out; sign-off ``equiv``; equiv-status; ``wrap``
+   * - S4
+     - The bench's patch was still empty, so the release 1.1 bench would not
+       see a counter that never counts.
+     - medium
+     - The bench checks every ``STATUS`` read against the strips sent, a
+       sweep of reads around the strip start and the wrap at 256.
+     - ``strips``, ``ahb``, ``errors``, ``reset_core``, ``reset_fabric``,
+       ``reset_min``, ``wrap``
+   * - S5
+     - Software cannot tell release 1.0 from 1.1 by a register: ``ID`` stays
+       ``0x41525301``, and both read 0 in the new bits before the first strip.
+     - medium
+     - None. The change is limited to the two ``STATUS`` fields, and a new
+       ``ID`` would be a further change of function. The release is told by
+       the hand-off (integration notes, section 6). It stays listed as open.
+     - none
+   * - S6
+     - The row on a ``STATUS`` read that meets a strip start said that every
+       field is taken at the decode edge, but ``BUSY`` lags by one edge.
+     - low
+     - The row names ``BUSY`` as the exception (interface 5.4).
+     - ``ahb``
+   * - S7
+     - "The first pixel leaves later, by the latency of section 4" reads as
+       15 edges, but the pixel leaves at ``g + 38``.
+     - low
+     - The edge is given (interface 5.2).
+     - ``strips`` (the sweep takes ``g`` from the first pixel)
+   * - S8
+     - Specification 5.2 said the table swap and the fall of
+       ``COMMIT_PENDING`` come with ``row_go_strip``, which reads as edge
+       ``g``, against ``g - 1`` in the interface.
+     - low
+     - Specification 5.2 gives edge ``g - 1``.
+     - ``strips``
+   * - S9
+     - "A read decoded at ``g`` or later returns ``COMMIT_PENDING`` = 0" is
+       false after the next commit.
+     - low
+     - The row says "up to the next commit".
+     - ``strips``
+   * - S10
+     - ``LIVE_TABLE`` is undefined when no strip runs.
+     - low
+     - Before the first strip it reads 0 and the first strip reads macro 1
+       (interface 5.2).
+     - ``ahb``, ``reset_core``
+   * - S11
+     - The lane timing table pointed to section 6.3 for the correction
+       capture, which is in section 5.3 (also in release 1.0).
+     - low
+     - Reference corrected.
+     - none

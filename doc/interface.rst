@@ -177,10 +177,12 @@ always equals bit 0 of ``STRIPS``. Both fields change at edge ``g - 1``, where
 ``g`` is the edge at which the scheduler's ``row_go`` register is set for the
 strip's first row (specification, section 5.3). ``COMMIT_PENDING`` falls at
 the same edge, and the first correction read of the strip, at edge ``g``, is
-from the new table. The first pixel of the strip leaves the east edge later,
-by the latency of section 4 above. Both fields are 0 after the core reset, read only
-and ignore writes. They were added in release 1.1; earlier releases read 0 in
-bits 4 and 15:8.
+from the new table. The strip's first pixel leaves the east edge at edge
+``g + 38`` (3 stages to the lanes, its read slot 20 edges later and the
+latency of section 4). Both fields are 0 after the core reset, read only and
+ignore writes. Before the first strip after a core reset no strip runs,
+``LIVE_TABLE`` reads 0 and the first strip reads macro 1. The fields were
+added in release 1.1, and earlier releases read 0 in bits 4 and 15:8.
 
 The ``_HI`` registers hold 8 bits, and their upper bits read 0. In every
 register, bits outside the listed fields read 0 and ignore writes. The lane
@@ -225,8 +227,8 @@ AHB read of ``STATUS`` and a strip start            every field but ``BUSY``, wh
                                                     decodes the read: decoded at ``g - 1`` it
                                                     returns the old ``LIVE_TABLE`` and ``STRIPS``
                                                     with ``COMMIT_PENDING`` = 1, decoded at ``g``
-                                                    or later the new ones with ``COMMIT_PENDING``
-                                                    = 0, never a mix
+                                                    or later, up to the next commit, the new ones
+                                                    with ``COMMIT_PENDING`` = 0, never a mix
 writes meeting reads in the line buffer             cannot occur: the writer's bank is never read
 two AHB accesses                                    one at a time through the bridge
 ==================================================  ===============================================

@@ -170,7 +170,7 @@ position register holds pixel ``n``                   ``E + 16 + n``
 line-buffer read slot of pixel ``n``                  ``E + 20 + n``
 lane output register holds pixel ``n``                ``E + 32 + n``
 correction delta of segment ``k`` captured            ``E + 16k + 4l + 1``
-(lane ``l``, section 6.3)
+(lane ``l``, section 5.3)
 ====================================================  ====================
 
 The read slot of a pixel is the edge at which the banks sample the read address
@@ -395,9 +395,11 @@ following hold:
 row of a strip has left the position registers and released its banks before
 the next strip's first row starts.
 
-``row_go_strip`` marks a row that starts a strip. With it the top makes the
-committed geometry and correction table active and clears ``COMMIT_PENDING``,
-and each lane copies its shadow set into its active set. The ``row_go`` and
+``row_go_strip`` marks a row that starts a strip, and each lane then copies
+its shadow set into its active set. The top switches strips one edge earlier,
+at edge ``g - 1`` for a first row whose ``row_go`` register is set at edge
+``g`` (section 5.3). At that edge it makes the committed geometry and
+correction table active and clears ``COMMIT_PENDING``. The ``row_go`` and
 ``row_ready`` paths have the same number of register stages for every lane: 3
 from the scheduler register to the lane's input register. The scheduler reads
 ``row_ready`` only at the grid point after the one at which it issued
