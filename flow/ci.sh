@@ -55,10 +55,11 @@ step equiv_eco       make -s equiv-eco-lane equiv-eco-top
 step checks_eco      make -s checks-eco
 
 # release 1.1: patched copies, their bench, the register change by ECO and
-# its checks
+# its checks. The mutants of the patched copy take ten minutes here and run
+# in make signoff instead.
 step status_src      make -s status-src
 step bench_status    signoff run signoff/ars_top.toml -D variant=status -D design=designs/ars_top-status.json \
-                       --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci/ars_top-status
+                       --only lock,design,bench,coverage -j 4 --out build/signoff-ci/ars_top-status
 step eco_status      make -s status check-status-except
 step equiv_status    make -s equiv-status
 step checks_status   make -s checks-status

@@ -185,3 +185,12 @@ status-timing: $(STATUS_TIMING_LOGS)
 	done > $(ECO_TIMING_DIR)/status_summary.txt; \
 	cat $(ECO_TIMING_DIR)/status_summary.txt; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Picture of release 1.1
+# ----------------------------------------------------------------------------
+
+doc/img/ars_top_status_routed.png: $(STATUS_DIR)/final.def flow/top/picture_routed.tcl
+	LEF_FILES="$(ECO_TOP_LEFS)" IN_DEF=$< OUT_PNG=$@ \
+	  $(call picture_run,flow/top/picture_routed.tcl,$(STATUS_DIR)/logs/picture_routed.log)
+	$(call picture_shrink,$@)
