@@ -129,7 +129,7 @@ status-views: $(STATUS_DIR)/views/ars_top.lef $(foreach corner,SS TT FF,$(STATUS
 STATUS_CHECKS_DIR := $(BUILD)/checks-status
 STATUS_BENCH_SOURCES = $(patsubst rtl/%,$(STATUS_SRC)/rtl/%,$(patsubst tb/%,$(STATUS_SRC)/tb/%,$(BENCH_SOURCES)))
 STATUS_RESET_SOURCES = $(patsubst rtl/%,$(STATUS_SRC)/rtl/%,$(patsubst tb/%,$(STATUS_SRC)/tb/%,$(ars_top_RESET_SOURCES)))
-STATUS_CHECK_VARS = CHECKS_DIR=$(STATUS_CHECKS_DIR) \
+STATUS_CHECK_VARS = CHECKS_DIR=$(STATUS_CHECKS_DIR) ECO_CHECKS_DIR=$(STATUS_CHECKS_DIR) \
                     ECO_BANNED_DEF_ars_top=$(STATUS_DIR)/final.def SLVT_DEF_ars_top=$(STATUS_DIR)/final.def \
                     SCAN_DB_ars_top=$(STATUS_DIR)/10_final.odb SCAN_CHAINS_ars_top=$(STATUS_DIR)/scan_chains.txt \
                     FLAT_DIR=$(BUILD)/flat-status FLAT_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
