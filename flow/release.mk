@@ -9,8 +9,8 @@ HANDOFF := $(BUILD)/handoff
 # Each level and release is rebuilt from its committed scripts, then judged
 # whole. A top's run reads its lane's verdict on the same layout, so it
 # waits for that lane's run. Otherwise the runs are independent, and a
-# parallel make (-j4) judges the frozen top, the ECO top and release 1.1
-# side by side. SIGNOFF_ARGS takes --record for a run whose figures become
+# parallel make (-j4) judges the lane and its ECO side by side, then two
+# tops at a time. SIGNOFF_ARGS takes --record for a run whose figures become
 # the record, or --release for the release bars, which compare the figures
 # with the record and so never run with it. The project's own checks and
 # the timing reports of the ECO follow, each run even when one before it
@@ -33,8 +33,9 @@ signoff-eco-top: signoff-eco-lane eco-top
 	signoff run signoff/ars_top.toml -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Release 1.1 starts from the ECO release's top and reads the patched RTL
-# and bench.
-signoff-status: signoff-eco-lane status status-src check-status-except
+# and bench. A top's run holds about 13 GB, and three at once ran out of
+# memory here, so release 1.1 waits for the frozen top's run.
+signoff-status: signoff-eco-lane signoff-top status status-src check-status-except
 	signoff run signoff/ars_top.toml -D variant=status -D design=$(STATUS_DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 project-checks: signoff-top signoff-eco-top signoff-status
