@@ -53,3 +53,10 @@ lane_release10_frozen,ars_lane,whole sign-off with the release bars; release 1.0
 top_release10_frozen,ars_top,whole sign-off with the release bars; release 1.0 run (SIGNOFF PASS; frozen release),27.8,0.0,8.8,0,0,2120,top_signoff.rst
 lane_release10_eco,ars_lane,whole sign-off with the release bars; release 1.0 run (SIGNOFF PASS; ECO release),9.0,0.0,7.9,0,0,6880,eco_report.rst
 top_release10_eco,ars_top,whole sign-off with the release bars; release 1.0 run (SIGNOFF PASS; ECO release),27.2,0.0,13.2,0,0,2195,eco_report.rst
+top_status_record,ars_top,whole sign-off with --record of the release 1.1 ECO in a development build on release 1.0's databases (SIGNOFF PASS),27.1,0.0,12.0,0,0,2201,status_eco.rst
+top_status_release_oom,ars_top,whole sign-off with the release bars; first release 1.1 run of cac4dc2 (stopped by the out-of-memory killer with three top runs and a CI trial at once; the other four runs passed),,,,,,,status_eco.rst
+lane_release11_frozen,ars_lane,whole sign-off with the release bars; release 1.1 run (SIGNOFF PASS; frozen release),47.5,0.0,8.4,0,0,6081,status_eco.rst
+top_release11_frozen,ars_top,whole sign-off with the release bars; release 1.1 run (SIGNOFF PASS; frozen release),27.8,0.0,8.8,0,0,2120,status_eco.rst
+lane_release11_eco,ars_lane,whole sign-off with the release bars; release 1.1 run (SIGNOFF PASS; release 1.0),9.0,0.0,7.9,0,0,6880,status_eco.rst
+top_release11_eco,ars_top,whole sign-off with the release bars; release 1.1 run (SIGNOFF PASS; release 1.0),27.2,0.0,13.2,0,0,2195,status_eco.rst
+top_release11,ars_top,whole sign-off with the release bars; release 1.1 run (SIGNOFF PASS; release 1.1),27.1,0.0,12.0,0,0,2201,status_eco.rst

@@ -8,7 +8,7 @@ pixels per cycle at 1.45 GHz. It is built on ASAP7 as four hardened lane
 partitions (`ars_lane`, 12 `fakeram7_256x32` and 2 `fakeram7_128x64` each) under
 a top level (`ars_top`, 2 `fakeram_256x64`), 58 SRAMs in all.
 
-![Routed top level of the ECO release with its four lanes](doc/img/ars_top_eco_routed.png)
+![Routed top level of release 1.1 with its four lanes](doc/img/ars_top_status_routed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers and
 resets in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -19,6 +19,24 @@ table's `cell_area_um2` is the standard-cell area as the sign-off command
 counts it, without macros, well taps, end caps and fillers.
 
 ## Status
+
+Release 1.1 is commit 254b801. It adds the read-only fields `LIVE_TABLE`
+and `STRIPS` to `STATUS` at the top (doc/interface.rst, section 5.2) as a
+functional ECO on release 1.0's routed top, under the kit update's cell list
+and capacitance (doc/spec.rst, section 8.4). The RTL and testbench in the
+tree are release 1.0's, and the change is the patches in [eco/](eco/), which
+the build applies to copies. From a fresh clone with an empty build folder,
+one `make -j4 signoff SIGNOFF_ARGS=--release` rebuilt the frozen release and
+release 1.0 at both levels and release 1.1, and ran the whole sign-off
+command under its release bars on all five: `ars_lane`, `ars_top`,
+`ars_lane-eco`, `ars_top-eco` and `ars_top-status`. All five gave SIGNOFF
+PASS under the same locked limits, and every project check of the three
+releases passed (runs/status_eco.rst). The ECO added 68 cells and removed
+45, moved none of release 1.0's and rerouted only the nets that it touched.
+`rtl/` and `tb/` are unchanged since release 1.0. A first release 1.1 run, of
+commit cac4dc2, judged three top levels at once beside a CI trial and ran out
+of memory in release 1.1's run, while its other four runs passed; `make
+signoff` now runs two top levels at a time (runs/status_eco.rst, section 5).
 
 Release 1.0 is commit c9162dd, the frozen release after the late kit
 update's ECO. From a fresh clone with an empty build folder, one `make -j3
@@ -39,42 +57,46 @@ section 3).
 The following table gives the releases.
 
 | Release | Commit | Verdict |
-| --- | --- | --- |
+| --- | --- | --- | --- |
 | Frozen release | 4247083 | SIGNOFF PASS at both levels, every project check passing, one `make signoff SIGNOFF_ARGS=--record` (64 minutes) |
 | Release 1.0 (kit-update ECO) | c9162dd | SIGNOFF PASS with the release bars at both levels in the frozen and the `eco` variant, every project check of both releases passing, one `make -j3 signoff SIGNOFF_ARGS=--release` (133 minutes) |
+| Release 1.1 (STATUS fields by ECO) | 254b801 | SIGNOFF PASS with the release bars for all five level and variant runs, every project check of the three releases passing, one `make -j4 signoff SIGNOFF_ARGS=--release` (125 minutes) |
 
 ## Targets and results
 
 "Sign-off" means the installed `signoff` command. Every figure below comes
-from the release 1.0 run of commit c9162dd, whose runs are named in
-[runs/table.csv](runs/table.csv) as lane_release10_frozen and
-top_release10_frozen for the frozen release and lane_release10_eco and
-top_release10_eco for the ECO release. "checks" are the project checks of
-that run (`make checks`, `make checks-eco` and `make eco-timing`). The frozen
-release's layouts and figures in that run are the same as in the frozen
-release run (lane_signoff_5, top_signoff_6). Each cell gives lane / top.
+from the release 1.1 run of commit 254b801, whose runs are named in
+[runs/table.csv](runs/table.csv) as lane_release11_frozen, top_release11_frozen,
+lane_release11_eco, top_release11_eco and top_release11. That run rebuilt the
+frozen release and release 1.0 byte for byte as in the release 1.0 run of
+commit c9162dd (every final DEF compared), so their figures are those of
+that run too. "checks" are the project checks of the run (`make checks`,
+`make checks-eco`, `make checks-status`, `make eco-timing` and `make
+status-timing`). Each cell of the first two result columns gives lane / top.
+Release 1.1 changes only the top, so its column gives the top, on release
+1.0's ECO lanes.
 
-| Target | Required | Frozen release | ECO release | Runs |
-| --- | --- | --- | --- | --- |
-| Core clock, setup at SS with 5% OCV, 20 ps | slack >= 0 at 0.689 ns | +47.5 / +27.8 ps | +9.0 / +27.2 ps | signoff runs |
-| Hold at SS, 8 ps | slack >= 0 | +19.8 / +37.4 ps | +21.9 / +38.9 ps | signoff runs |
-| Hold at TT | slack >= 0 | +11.9 / +21.5 ps | +14.0 / +21.5 ps | signoff runs |
-| Hold at FF | slack >= 0 | +8.4 / +8.8 ps | +7.9 / +13.2 ps | signoff runs |
-| Modes | func and shift | both pass | both pass | signoff runs |
-| Flat timing across the hierarchy | slack >= 0 | setup +41.6 ps SS, hold +6.2 ps FF | setup +5.9 ps SS, hold +8.0 ps FF | checks (check-flat) |
-| Barred cells of the kit update | none in the ECO release | 12,429 / 747 (a forecast) | 0 / 0 | checks (check-forecast, check-eco-banned) |
-| Throughput | 4 pixels per cycle | 4.0 (`test=workload`) | 4.0 | signoff runs (bench) |
-| Latency, read slot to east edge | fixed, equal, <= 15 | 15 cycles, every lane and row | RTL unchanged | checks (check-latency) |
-| SLVT share | <= 35% | 29.6% / 10.1% | 17.1% / 9.8% | checks (check-slvt) |
-| Utilization at floorplan | sized at 63% / 62% | 62.0% / 61.9% | outline kept | checks (check_floorplan) |
-| Outline (die), fixed at RTL freeze | rectangle, area goal | 150.498 x 109.620 um (16,498 um2) / 639.522 x 178.740 um (114,308 um2) | the same (frozen check) | signoff runs (goals, frozen) |
-| Channels between lanes | <= 12 um | 11.07 um | the same | checks (check_floorplan) |
-| Routing layers | lane M1-M6, top M1-M7 | M2-M6 / M2-M7, grid M7-M9 | the same | signoff runs (routing) |
-| Static IR drop per rail | lane 1.0%, top 2.0% | 0.84%, 0.77% / 1.19%, 1.50% | 0.84%, 0.77% / 1.21%, 1.52% | signoff runs |
-| DRC / LVS | no error beyond a stock block's | pass / pass (36 of 176 and 231 of 1,152 windows) | pass / pass | signoff runs |
-| Power, sustained workload | -- | 116.2 / 490.6 mW (4.29 W/mm2) | 117.6 / 496.5 mW | signoff runs |
-| Synthesized cells | plan 70,000 / 20,000 | 33,573 / 7,432 | the same netlist | signoff runs (size) |
-| Placed cells, without fill and taps | about 300,000 in all | 40,786 / 15,024; 178,168 in all | 52,235 / 16,079; 225,019 in all | signoff runs |
+| Target | Required | Frozen release | ECO release | Release 1.1 (top) | Runs |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, setup at SS with 5% OCV, 20 ps | slack >= 0 at 0.689 ns | +47.5 / +27.8 ps | +9.0 / +27.2 ps | +27.1 ps | signoff runs |
+| Hold at SS, 8 ps | slack >= 0 | +19.8 / +37.4 ps | +21.9 / +38.9 ps | +38.9 ps | signoff runs |
+| Hold at TT | slack >= 0 | +11.9 / +21.5 ps | +14.0 / +21.5 ps | +21.5 ps | signoff runs |
+| Hold at FF | slack >= 0 | +8.4 / +8.8 ps | +7.9 / +13.2 ps | +12.0 ps | signoff runs |
+| Modes | func and shift | both pass | both pass | both pass | signoff runs |
+| Flat timing across the hierarchy | slack >= 0 | setup +41.6 ps SS, hold +6.2 ps FF | setup +5.9 ps SS, hold +8.0 ps FF | setup +5.9 ps SS, hold +8.0 ps FF | checks (check-flat) |
+| Barred cells of the kit update | none in the ECO release | 12,429 / 747 (a forecast) | 0 / 0 | 0 | checks (check-forecast, check-eco-banned) |
+| Throughput | 4 pixels per cycle | 4.0 (`test=workload`) | 4.0 | 4.0 | signoff runs (bench) |
+| Latency, read slot to east edge | fixed, equal, <= 15 | 15 cycles, every lane and row | RTL unchanged | 15 cycles, patched bench | checks (check-latency) |
+| SLVT share | <= 35% | 29.6% / 10.1% | 17.1% / 9.8% | 9.8% | checks (check-slvt) |
+| Utilization at floorplan | sized at 63% / 62% | 62.0% / 61.9% | outline kept | outline kept | checks (check_floorplan) |
+| Outline (die), fixed at RTL freeze | rectangle, area goal | 150.498 x 109.620 um (16,498 um2) / 639.522 x 178.740 um (114,308 um2) | the same (frozen check) | the same (frozen check) | signoff runs (goals, frozen) |
+| Channels between lanes | <= 12 um | 11.07 um | the same | the same | checks (check_floorplan) |
+| Routing layers | lane M1-M6, top M1-M7 | M2-M6 / M2-M7, grid M7-M9 | the same | the same | signoff runs (routing) |
+| Static IR drop per rail | lane 1.0%, top 2.0% | 0.84%, 0.77% / 1.19%, 1.50% | 0.84%, 0.77% / 1.21%, 1.52% | 1.21%, 1.52% | signoff runs |
+| DRC / LVS | no error beyond a stock block's | pass / pass (36 of 176 and 231 of 1,152 windows) | pass / pass | pass / pass | signoff runs |
+| Power, sustained workload | -- | 116.2 / 490.6 mW (4.29 W/mm2) | 117.6 / 496.5 mW | 496.5 mW | signoff runs |
+| Synthesized cells | plan 70,000 / 20,000 | 33,573 / 7,432 | the same netlist | 7,482 (the patched reference) | signoff runs (size) |
+| Placed cells, without fill and taps | about 300,000 in all | 40,786 / 15,024; 178,168 in all | 52,235 / 16,079; 225,019 in all | 16,102; 225,042 in all | signoff runs |
 
 The synthesized-cells row gives the sign-off command's count of the
 synthesized netlist (`synth_cells`), with each lane counted once at the lane
@@ -107,6 +129,19 @@ following weaknesses are known and stay listed.
   gates and can't be matched to the 4,395. The lane's 7,209 moved cells and
   39,920 rerouted nets cannot be split between the replacement and the repair
   from the ECO's logs (runs/eco_report.rst, section 2).
+- Release 1.1 has no register that names it: `ID` stays `0x41525301`, and
+  release 1.0 and 1.1 both read 0 in the new bits before the first strip
+  (review finding S5 in doc/design_review.rst). The change was limited to the
+  two fields asked for.
+- The release 1.1 patch matches nets of the reference and the database by
+  their values on random inputs, which is not a proof. The final netlist is
+  proved equal to the patched RTL by the sign-off command's `equiv` check and
+  by `make equiv-status`.
+- The release 1.1 bench's `wrap` run (257 strips) runs in the sign-off
+  command's bench, mutants and `make signoff`, but CI runs the variant's
+  bench and coverage without its mutants. Only the `strips` sweep decodes
+  `STATUS` reads exactly at the strip switch, and only the `wrap` run reaches
+  bit 7 of `STRIPS`.
 - Mutants that no port can show are listed in [tb/README.rst](tb/README.rst).
 - The IR analysis draws each lane's current at the middle of its M6 straps,
   not over its area; current density is not checked (the kit has no limits).
@@ -125,18 +160,24 @@ layout flow at full size through detailed routing at both levels with the
 early sign-off checks, the floorplan and route gates and the equivalence of
 each level's final netlist with its RTL, the check that the sign-off file's
 feed points are those of the top's grid, each level's timing views, the
-project's own checks with the kit-update forecast, and the kit-update ECO of
-both levels with its equivalence and checks. A clean run of commit c9162dd
-passed its 23 steps in 26 minutes here.
+project's own checks with the kit-update forecast, the kit-update ECO of
+both levels with its equivalence and checks, and release 1.1: the patched
+copies, their bench and coverage, the register change ECO, its equivalence
+with the patched RTL and its checks. A clean run of commit 254b801 passed its
+28 steps in 30 minutes here, beside a release run.
 
-`make signoff` rebuilds both levels, runs the whole sign-off of each, then
-takes the ECO of both levels and runs the `eco` variant's whole sign-off of
-each, then the route gates, equivalence and the project checks of both
-releases, and times both levels before the ECO's repair for the ECO report
-(`make eco-timing`). `SIGNOFF_ARGS` takes `--record` or `--release`, in
-separate runs. `make handoff` collects the hand-off views of both releases (GDS,
-abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode).
-`make model` runs the Murphi models of the bank ownership protocol. These
+`make signoff` rebuilds both levels and runs the whole sign-off of each,
+takes the kit-update ECO of both levels and runs the `eco` variant's whole
+sign-off of each, takes the release 1.1 ECO on the ECO top and runs the
+`status` variant's whole sign-off, then the route gates, equivalence and the
+project checks of the three releases, and the timing reports of the ECO
+report and of release 1.1 (`make eco-timing`, `make status-timing`). Under
+`make -j4` the lane's two runs go side by side, then two top-level runs at a
+time, since three at once ran out of memory.
+`SIGNOFF_ARGS` takes `--record` or `--release`, in separate runs. `make
+handoff` collects the hand-off views of the three releases (GDS, abstract
+LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode), release 1.1's
+for the top alone. `make model` runs the Murphi models of the bank ownership protocol. These
 three run outside CI.
 
 ## Tools
