@@ -18,7 +18,8 @@ STATUS_DIR   := $(BUILD)/ars_top_status
 # DONT_TOUCH holds the reset bypass muxes apart from the logic they feed,
 # so that case analysis on test_mode cuts the bypass.
 
-ars_lane_RTL        := rtl/ars_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv)
+RTL_DIR             ?= rtl
+ars_lane_RTL        := $(RTL_DIR)/ars_pkg.sv $(wildcard $(RTL_DIR)/common/*.sv) $(wildcard $(RTL_DIR)/lane/*.sv)
 ars_lane_MACRO_LIBS  = $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram7_128x64.lib
 ars_lane_BLACKBOXES :=
 ars_lane_DONT_TOUCH :=
@@ -27,7 +28,7 @@ ars_lane_CLOCKS     := clk
 # The lanes are hardened blocks at the top, synthesized against the routed
 # lane's slow view. The view is a prerequisite, so that the top's netlist
 # does not depend on the order of a parallel build.
-ars_top_RTL         := $(ars_lane_RTL) $(wildcard rtl/top/*.sv)
+ars_top_RTL         := $(ars_lane_RTL) $(wildcard $(RTL_DIR)/top/*.sv)
 ars_top_MACRO_LIBS   = $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/ars_lane/views/ars_lane_SS.lib
 ars_top_BLACKBOXES  := ars_lane
 ars_top_DONT_TOUCH  := u_core_reset u_fabric_reset u_core_reset_fabric
@@ -97,3 +98,4 @@ include tools/tools.mk
 -include flow/checks.mk
 -include flow/eco.mk
 -include flow/status.mk
+-include flow/grade.mk

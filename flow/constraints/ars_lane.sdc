@@ -17,8 +17,11 @@ if {$mode ni {func shift}} {
 # Clock
 # ----------------------------------------------------------------------------
 
+# The 1.6 GHz grade sets its period in ARS_CLK_PERIOD.
 if {$mode eq "shift"} {
   set period 10000
+} elseif {[info exists ::env(ARS_CLK_PERIOD)]} {
+  set period $::env(ARS_CLK_PERIOD)
 } else {
   set period 689
 }
@@ -79,8 +82,11 @@ set_load 4 $data_outputs
 # for its pin buffer, the short wire to the port register and its setup (or
 # clock-to-output and buffer). In shift the top takes 4.5 ns each way,
 # which leaves 1 ns for the reset bypass from rst_n to src_ready.
+# The 1.6 GHz grade gives the top's share in ARS_LANE_OUTSIDE.
 if {$mode eq "shift"} {
   set outside 4500
+} elseif {[info exists ::env(ARS_LANE_OUTSIDE)]} {
+  set outside $::env(ARS_LANE_OUTSIDE)
 } else {
   set outside 400
 }

@@ -17,9 +17,13 @@ if {$mode ni {func shift}} {
 # Clocks
 # ----------------------------------------------------------------------------
 
+# The 1.6 GHz grade sets its core period in ARS_CLK_PERIOD.
 if {$mode eq "shift"} {
   set core_period   10000
   set fabric_period 10000
+} elseif {[info exists ::env(ARS_CLK_PERIOD)]} {
+  set core_period   $::env(ARS_CLK_PERIOD)
+  set fabric_period 2500
 } else {
   set core_period   689
   set fabric_period 2500
@@ -127,11 +131,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[67]}]
 # Resets
 # ----------------------------------------------------------------------------
 
-if {$mode eq "shift"} {
-  set reset_bound 10000
-} else {
-  set reset_bound 689
-}
+set reset_bound $core_period
 
 # The resets carry an input delay only so that their paths start from a
 # clock; the bound below replaces that clock's requirement.

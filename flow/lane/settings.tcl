@@ -81,3 +81,9 @@ set hold_margin          6
 set filler_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                           FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# speed grade
+# A grade's build names itself in ARS_GRADE, and its own settings follow.
+if {[info exists ::env(ARS_GRADE)]} {
+  source [file join [file dirname [info script]] grade_$::env(ARS_GRADE).tcl]
+}

@@ -98,3 +98,9 @@ set route_threads     4
 set route_layer_min   M2
 set route_layer_max   M7
 set filler_masters    {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# speed grade
+# A grade's build names itself in ARS_GRADE, and its own settings follow.
+if {[info exists ::env(ARS_GRADE)]} {
+  source [file join [file dirname [info script]] grade_$::env(ARS_GRADE).tcl]
+}

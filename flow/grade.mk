@@ -1,0 +1,71 @@
+# ============================================================================
+# grade.mk : release 1.2, the 1.6 GHz speed grade of both levels
+# ============================================================================
+
+# The grade is a build of its own under $(GRADE_BUILD), made by the same
+# rules as the frozen release through a second make with the grade's
+# sources, period, settings and kit. Its RTL is release 1.1's patched copy
+# with the grade's own patch on top.
+GRADE_BUILD := $(BUILD)/grade
+GRADE_SRC   := $(GRADE_BUILD)/src
+GRADE_PATCH := eco/grade_rtl.patch
+
+# port paths of the lane: the spine's share of the cycle, in ps
+GRADE_LANE_OUTSIDE := 360
+
+GRADE_MAKE = ARS_GRADE=1600 ARS_CLK_PERIOD=625 ARS_LANE_OUTSIDE=$(GRADE_LANE_OUTSIDE) \
+             KIT_DONT_USE=$(KIT_UPDATE)/dont_use.tcl SYNTH_DONT_USE=$(KIT_UPDATE)/dont_use.tcl \
+             $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_SRC)/rtl KIT_UPDATE=$(KIT_UPDATE) \
+             LAYER_RC=$(KIT_UPDATE)/layer_rc.tcl RC_RULES=$(KIT_UPDATE)/rcx_patterns.rules
+
+.PHONY: grade-src
+
+grade-src: $(GRADE_SRC)/rtl.ok
+
+$(GRADE_SRC)/rtl.ok: $(STATUS_SRC)/rtl.ok $(wildcard $(GRADE_PATCH))
+	rm -rf $(GRADE_SRC)/rtl $@
+	mkdir -p $(GRADE_SRC)
+	cp -r $(STATUS_SRC)/rtl $(GRADE_SRC)/rtl
+	$(if $(wildcard $(GRADE_PATCH)),patch -p1 -s -d $(GRADE_SRC) --no-backup-if-mismatch < $(GRADE_PATCH))
+	touch $@
+
+# Any target of the grade's build, such as grade-lane-place or
+# grade-top-final.
+grade-%: $(GRADE_SRC)/rtl.ok $(KIT_UPDATE)/dont_use.txt
+	+@$(GRADE_MAKE) $*
+
+# ----------------------------------------------------------------------------
+# Checks of release 1.2
+# ----------------------------------------------------------------------------
+
+# The project's checks run in the grade's build on its own files. The
+# latency and four-state reset runs read the grade's RTL and release 1.1's
+# patched bench, flat timing extracts with the update's rules, and the
+# barred-cell check reads the grade's final layouts.
+GRADE_BENCH_SOURCES = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(patsubst tb/%,$(STATUS_SRC)/tb/%,$(BENCH_SOURCES)))
+
+# The latency runs go at 0.627 ns. At 0.625 ns the fabric clock is exactly
+# four core periods, and the strips run's STATUS sweep, which needs the
+# fabric edges to walk across the core cycle, fails whatever the design;
+# the latency counts core edges and does not follow the period.
+GRADE_CHECK_VARS = BENCH_SOURCES="$(GRADE_BENCH_SOURCES)" BENCH_PERIOD=0.627 \
+                   FLAT_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+                   ECO_BANNED_DEF_ars_lane=$(GRADE_BUILD)/ars_lane/final.def \
+                   ECO_BANNED_DEF_ars_top=$(GRADE_BUILD)/ars_top/final.def
+
+GRADE_CHECKS := check-slvt-ars_lane check-slvt-ars_top check-eco-banned-ars_lane check-eco-banned-ars_top \
+                check-scan-ars_lane check-scan-ars_top check-reset-ars_lane check-reset-ars_top \
+                check-latency check-flat check-lane check-top gate-lane gate-top feed-points \
+                equiv-lane-final equiv-top-final stage-slack
+
+.PHONY: checks-grade
+
+checks-grade: $(GRADE_SRC)/rtl.ok $(STATUS_SRC)/tb.ok
+	@failed=""; \
+	for name in $(GRADE_CHECKS); do \
+	  started=$$(date +%s.%N); \
+	  $(GRADE_MAKE) -s $(GRADE_CHECK_VARS) $$name || failed="$$failed $$name"; \
+	  printf '  %-26s %6.1f s\n' $$name $$(echo "$$(date +%s.%N) - $$started" | bc); \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-grade: FAIL:$$failed"; exit 1; fi; \
+	echo "checks-grade: pass"
