@@ -67,12 +67,56 @@ from its buffer. The registers joined the three ``clk`` chains, each to the
 shortest chain at the time after its flop nearest to them, which took the
 chains from 911, 911 and 912 flops to 914 each, so the chain rule of
 specification section 2.3 still holds. ``strips[0]`` follows a flop 102 um
-away, because the chain that had room runs west of the register block. Only
-the 147 touched nets lost their wires and were routed again, with no router
-violation. The sign-off command's ``frozen`` figures were: cells added 68,
-removed 45, resized 0, moved 0, nets rerouted 224. The command counts 224
-nets whose wires differ from the start against the 147 whose wires the script
-dropped. The difference was not traced net by net.
+away, because the chain that had room runs west of the register block. The
+script named 147 touched nets, 68 of them new and without wires, dropped the
+wires of the other 79 (``status nets rerouted: 147, wires dropped: 79``) and
+routed them again, with no router violation. The sign-off command's
+``frozen`` figures were: cells added 68, removed 45, resized 0, moved 0, nets
+rerouted 224. A comparison of the NETS sections of the two final DEFs of the
+release 1.1 run (``build/ars_top_eco/final.def`` and
+``build/ars_top_status/final.def``) found the same number of nets whose wires
+differ: 111 with other wires, 68 added and 45 removed, as in
+``reports/compare.txt``. They fall into the classes of the following table.
+
+===============================================================  ====
+Nets with other wires than at the start                          Nets
+===============================================================  ====
+Named by the script, wires dropped and routed again              79
+Named by the script, new nets of the patch                       68
+Removed, the output nets of the 45 removed cells                 45
+Pin taken off by the scan insertion, not named (``net4370``)     1
+Moved by the detailed router, over or next to new cells          24
+Moved by the detailed router, 66 to 71 um from any new cell      7
+Total                                                            224
+===============================================================  ====
+
+The 45 removed nets (for example ``_06684_`` and ``_10964__eco0_y``) lost
+every pin, and the script destroys such nets and takes them off its list
+before it counts. ``net4370`` runs from buffer ``load_slew4414``, which
+``u_row_sched.segments[5]`` drives, to the scan input of
+``u_regs.geom_cols[8]`` and seven logic pins. ``strips[3]`` went in between
+these two flops, so the script took the scan input of ``geom_cols[8]`` off
+``net4370`` but named only the flop's own output net, ``_00983_``. The
+incremental global route found the net open, removed its wires and routed 148
+nets, the 147 and this one, and the detailed route wired it again. The
+script's list therefore misses a net whose scan input is taken off behind a
+buffer; the router repairs it, but the list undercounts. No net in the DEF comparison was renamed,
+none is a supply net (the SPECIALNETS sections are equal) and none differs
+only in the order of its wires.
+
+The last 31 nets kept their pins and their wires were not dropped. The
+detailed router moved pieces of them while it cleared the 34 violations of its
+first iteration in five more. Its log names no net that it ripped up, so this
+cause rests on where the changes lie: each of the 31 has a changed piece
+within 0.13 um, on the same layer, of a new wire of a rerouted net. Twenty-four
+(for example ``_06750_``, ``scan_en_tree_0_69_net`` and ``net8342``) lie over
+or within 0.25 um of a new cell. The other seven (``_02201_``,
+``clknet_0__03521_``, ``net1593``, ``net1674``, ``net2003``, ``net5968`` and
+``net6084``) lie near x = 247 um, y = 117 um, beside the new wires of the
+scan enable net ``net8469``, which now also reaches three ``strips`` flops,
+and of ``status_00069``, the scan path from ``strips[2]`` to
+``u_cfg_bus.cfg_wdata[75]``. ``clknet_0__03521_`` is a clock net; its pins
+are unchanged and only its wire to one clock pin moved.
 
 3. Timing
 =========
