@@ -134,10 +134,10 @@ check-scan: $(foreach level,$(CHECK_LEVELS),check-scan-$(level))
 # Reset from an all-unknown start, RTL in four states
 # ----------------------------------------------------------------------------
 
-ars_lane_RESET_SOURCES = rtl/ars_pkg.sv $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv)) \
+ars_lane_RESET_SOURCES = $(RTL_DIR)/ars_pkg.sv $(sort $(wildcard $(RTL_DIR)/common/*.sv) $(wildcard $(RTL_DIR)/lane/*.sv)) \
                          tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_128x64.sv \
                          tests/reset/tb_reset_lane.sv
-ars_top_RESET_SOURCES  = rtl/ars_pkg.sv $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)) \
+ars_top_RESET_SOURCES  = $(RTL_DIR)/ars_pkg.sv $(sort $(wildcard $(RTL_DIR)/common/*.sv) $(wildcard $(RTL_DIR)/lane/*.sv) $(wildcard $(RTL_DIR)/top/*.sv)) \
                          $(sort $(wildcard tb/models/*.sv)) tests/reset/tb_reset_top.sv
 ars_lane_RESET_BENCH  := tb_reset_lane
 ars_top_RESET_BENCH   := tb_reset_top
@@ -297,3 +297,30 @@ checks:
 	if [ -n "$$open" ]; then echo "checks: open, listed in signoff/pending:$$open"; fi; \
 	if [ -n "$$missed" ]; then echo "checks: FAIL:$$missed"; exit 1; fi; \
 	echo "checks: pass"
+
+# ----------------------------------------------------------------------------
+# Setup slack of each lane stage from the line-buffer read to the output
+# ----------------------------------------------------------------------------
+
+# A report for the run records, at placement and after routing, at SS. It
+# fails only where a stage's line is missing.
+STAGE_SLACK_STAGES := placed:6_detail_place routed:10_final
+
+stage-slack:
+	@mkdir -p $(CHECKS_DIR)/ars_lane
+	@failed=0; \
+	for entry in $(STAGE_SLACK_STAGES); do \
+	  stage=$${entry%%:*}; db=$(BUILD)/ars_lane/$${entry#*:}.odb; \
+	  log=$(CHECKS_DIR)/ars_lane/stage_slack_$$stage.log; \
+	  rm -f $$log; \
+	  if [ ! -f $$db ]; then echo "stage slack $$stage: not run, $$db is missing"; failed=1; continue; fi; \
+	  $(call layout_env,ars_lane,lane) IN_DB=$$db STAGE=$$stage \
+	    $(call router_run,flow/checks/stage_slack.tcl,$$log) > /dev/null \
+	  || echo "stage slack $$stage: the script stopped"; \
+	  echo "stage slack, $$stage:"; grep -E '^stage slack: edge' $$log | sed 's/^stage slack: /  /'; \
+	  test $$(grep -cE '^stage slack: edge +[0-9]+, +[0-9]+ registers, worst' $$log) -eq 12 \
+	  || { echo "stage slack $$stage: FAIL, the report is incomplete"; failed=1; }; \
+	done; \
+	exit $$failed
+
+.PHONY: stage-slack
