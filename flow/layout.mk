@@ -20,6 +20,9 @@ ars_top_LEFS  = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef 
 # Stages
 # ----------------------------------------------------------------------------
 
+# A level's settings, and a speed grade's own where ARS_GRADE names one
+settings_files = flow/$(1)/settings.tcl $(if $(ARS_GRADE),flow/$(1)/grade_$(ARS_GRADE).tcl)
+
 # Every stage starts from the previous stage's database in a fresh session:
 # floorplan, power grid, scan swap, global placement, scan stitch, detailed
 # placement. $(1) is the level, $(2) its script folder under flow/.
@@ -39,7 +42,7 @@ layout_run = echo "layout $(1): $(4)"; \
              || { tail -30 $(BUILD)/$(1)/logs/$(4).log; exit 1; }
 
 define layout_level
-$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth.v flow/$(2)/floorplan.tcl flow/$(2)/settings.tcl $($(1)_LEFS)
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth.v flow/$(2)/floorplan.tcl $(call settings_files,$(2)) $($(1)_LEFS)
 	mkdir -p $(BUILD)/$(1)/logs
 	@$$(call layout_run,$(1),$(2),flow/$(2)/floorplan.tcl,1_floorplan,NETLIST=$$< OUT_DB=$$@)
 
@@ -113,7 +116,7 @@ LANE_HOOKS   = tools/lane_hooks.tcl
 LANE_CORNERS = TYPICAL_LIB_FILES="$(call corner_libs,TT) $(ars_lane_MACRO_LIBS)" \
                FAST_LIB_FILES="$(call corner_libs,FF) $(ars_lane_MACRO_LIBS)" \
                LANE_HOOKS=$(LANE_HOOKS)
-LANE_TIMING  = flow/lane/corners.tcl flow/lane/settings.tcl flow/constraints/ars_lane.sdc $(LANE_HOOKS)
+LANE_TIMING  = flow/lane/corners.tcl $(call settings_files,lane) flow/constraints/ars_lane.sdc $(LANE_HOOKS)
 
 $(LANE_DIR)/7_cts.odb: $(LANE_DIR)/6_detail_place.odb flow/lane/cts.tcl $(LANE_TIMING)
 	@$(call layout_run,ars_lane,lane,flow/lane/cts.tcl,7_cts,IN_DB=$< OUT_DB=$@ $(LANE_CORNERS))
@@ -134,7 +137,7 @@ endef
 $(eval $(call lane_hold,FF,$(LANE_DIR)/9_detail_route.odb))
 $(eval $(call lane_hold,TT,$(LANE_DIR)/9_hold_FF.odb))
 
-$(LANE_DIR)/10_final.odb: $(LANE_DIR)/9_hold_TT.odb flow/lane/final.tcl flow/lane/settings.tcl
+$(LANE_DIR)/10_final.odb: $(LANE_DIR)/9_hold_TT.odb flow/lane/final.tcl $(call settings_files,lane)
 	@$(call layout_run,ars_lane,lane,flow/lane/final.tcl,10_final,IN_DB=$< OUT_DB=$@ OUT_DEF=$(LANE_DIR)/final.def OUT_NETLIST=$(LANE_DIR)/final.v)
 
 $(LANE_DIR)/final.def $(LANE_DIR)/final.v: $(LANE_DIR)/10_final.odb ;
@@ -186,7 +189,7 @@ TOP_DIR        = $(BUILD)/ars_top
 TOP_FAST_LIBS  = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
                  $(LIB_DIR)/fakeram_256x64.lib $(BUILD)/ars_lane/views/ars_lane_FF.lib
 TOP_CORNERS    = FAST_LIB_FILES="$(TOP_FAST_LIBS)" REPORT_DIR=$(TOP_DIR)/reports LAYOUT_HOOKS=$(LAYOUT_HOOKS)
-TOP_TIMING     = flow/top/corners.tcl flow/top/settings.tcl flow/constraints/ars_top.sdc $(ars_top_MACRO_LIBS) $(TOP_FAST_LIBS) $(LAYOUT_HOOKS)
+TOP_TIMING     = flow/top/corners.tcl $(call settings_files,top) flow/constraints/ars_top.sdc $(ars_top_MACRO_LIBS) $(TOP_FAST_LIBS) $(LAYOUT_HOOKS)
 TOP_GDS_CELLS  = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
                  $(BUILD)/ars_lane/final.gds
 
@@ -234,7 +237,7 @@ $(TOP_DIR)/views/ars_top.lef: $(TOP_DIR)/10_final.odb flow/abstract.tcl
 	mkdir -p $(@D)
 	@$(call layout_run,ars_top,top,flow/abstract.tcl,abstract,IN_DB=$< OUT_LEF=$@)
 
-$(TOP_DIR)/views/ars_top_%.lib: $(TOP_DIR)/10_final.odb $(LANE_DIR)/views/ars_lane_%.lib flow/top/views.tcl flow/top/settings.tcl flow/constraints/ars_top.sdc $(LAYOUT_HOOKS)
+$(TOP_DIR)/views/ars_top_%.lib: $(TOP_DIR)/10_final.odb $(LANE_DIR)/views/ars_lane_%.lib flow/top/views.tcl $(call settings_files,top) flow/constraints/ars_top.sdc $(LAYOUT_HOOKS)
 	mkdir -p $(@D)
 	@$(call layout_run,ars_top,top,flow/top/views.tcl,views_$*,IN_DB=$< OUT_LIB=$@ CORNER=$* LIB_FILES="$(call corner_libs,$*) $(LIB_DIR)/fakeram_256x64.lib $(LANE_DIR)/views/ars_lane_$*.lib" LAYOUT_HOOKS=$(LAYOUT_HOOKS))
 

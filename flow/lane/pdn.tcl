@@ -34,6 +34,22 @@ set strap_m5_offset [expr {fmod($channel_first, $strap_m5_pitch)}]
 puts [format "M5 straps: pitch %.3f um, offset %.3f um" $strap_m5_pitch $strap_m5_offset]
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch \
   -offset $strap_m5_offset -extend_to_boundary
+# channel ends
+# Where the settings ask for them, each channel's rows get one more strap of
+# either net, at the end that the straps above leave farthest from it. Of
+# the two straps in a channel, VSS lies nearer the left end and VDD nearer
+# the right.
+if {$channel_end_straps} {
+  set end_inset [expr {$strap_m5_width / 2 + 0.24}]
+  set channel_left [expr {$bank_width + $macro_halo + $end_inset}]
+  set channel_right [expr {$bank_width + $macro_halo + $channel_rows - $end_inset}]
+  puts [format "M5 channel end straps: VDD at %.3f um, VSS at %.3f um in the pair pitch" $channel_left $channel_right]
+  add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $pair_pitch \
+    -offset $channel_left -nets VDD -extend_to_boundary
+  add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $pair_pitch \
+    -offset $channel_right -nets VSS -extend_to_boundary
+}
+
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch \
   -offset [expr {$strap_m6_pitch / 2}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}

@@ -41,6 +41,7 @@ set strap_m5_width    0.12
 set strap_m5_per_pair 5
 set strap_m6_width    0.288
 set strap_m6_pitch    5.4
+set channel_end_straps 0
 
 # scan
 set reset_ports       {rst_n}
