@@ -23,6 +23,26 @@ step() {
   fi
 }
 
+# Release 1.2, the 1.6 GHz grade, goes beside the releases above in a
+# second group of its own build, with its tally in a file. The patched
+# copies and the kit update come first, since both groups read them.
+make -s kit-update status-src > /dev/null || { echo "ci: the kit update or the patched copies failed"; exit 1; }
+mkdir -p build/signoff-ci
+grade_group() {
+  step grade_bench_lane  signoff run signoff/ars_lane_1600.toml --only lock,design,bench,coverage -j 2 --out build/signoff-ci/ars_lane_1600
+  step grade_bench_top   signoff run signoff/ars_top_1600.toml --only lock,design,bench,coverage -j 2 --out build/signoff-ci/ars_top_1600
+  step grade_layout_lane make -s grade-lane-place
+  step grade_early_lane  signoff run signoff/ars_lane_1600.toml --early build/grade/ars_lane/6_detail_place.def --out build/signoff-ci/ars_lane_1600.early
+  step grade_route_lane  make -s grade-lane-final grade-lane-views grade-lane-report
+  step grade_layout_top  make -s grade-top-place
+  step grade_early_top   signoff run signoff/ars_top_1600.toml --early build/grade/ars_top/6_detail_place.def --out build/signoff-ci/ars_top_1600.early
+  step grade_route_top   make -s grade-top-final grade-top-views
+  step grade_checks      make -s checks-grade
+  echo "${passed} ${failed} ${failures[*]}" > build/signoff-ci/grade.tally
+}
+grade_group > build/signoff-ci/grade.log 2>&1 &
+grade_pid=$!
+
 # function
 step model_tests     python3 -m pytest -q model/tests
 step lock            signoff lock
@@ -63,6 +83,19 @@ step bench_status    signoff run signoff/ars_top.toml -D variant=status -D desig
 step eco_status      make -s status check-status-except
 step equiv_status    make -s equiv-status
 step checks_status   make -s checks-status
+
+# the grade's group
+wait "${grade_pid}"
+cat build/signoff-ci/grade.log
+if [ -f build/signoff-ci/grade.tally ]; then
+  read -r grade_passed grade_failed grade_failures < build/signoff-ci/grade.tally
+  passed=$((passed + grade_passed))
+  failed=$((failed + grade_failed))
+  [ -n "${grade_failures}" ] && failures+=(${grade_failures})
+else
+  failed=$((failed + 1))
+  failures+=("grade_group")
+fi
 
 echo
 if [ "${failed}" -gt 0 ]; then

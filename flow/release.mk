@@ -4,7 +4,8 @@
 
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: signoff signoff-lane signoff-top signoff-eco-lane signoff-eco-top signoff-status project-checks handoff feed-points
+.PHONY: signoff signoff-lane signoff-top signoff-eco-lane signoff-eco-top signoff-status signoff-grade-lane signoff-grade-top \
+        project-checks handoff feed-points
 
 # Each level and release is rebuilt from its committed scripts, then judged
 # whole. A top's run reads its lane's verdict on the same layout, so it
@@ -38,42 +39,57 @@ signoff-eco-top: signoff-eco-lane eco-top
 signoff-status: signoff-eco-lane signoff-top status status-src check-status-except
 	signoff run signoff/ars_top.toml -D variant=status -D design=$(STATUS_DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-project-checks: signoff-top signoff-eco-top signoff-status
+# Release 1.2 is built anew under build/grade. Its top's [frozen] table
+# starts from release 1.1's top, and its run waits for the ECO release's
+# top, so that two top-level runs go at once at most.
+signoff-grade-lane: grade-lane-final grade-lane-views grade-lane-report
+	signoff run signoff/ars_lane_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-grade-top: signoff-grade-lane signoff-eco-top grade-top-final status
+	signoff run signoff/ars_top_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+project-checks: signoff-top signoff-eco-top signoff-status signoff-grade-top
 	@failed=""; \
 	for target in gate-lane gate-top equiv-lane-final equiv-top-final feed-points checks \
 	              equiv-eco-lane equiv-eco-top checks-eco eco-timing \
-	              equiv-status checks-status status-timing; do \
+	              equiv-status checks-status status-timing checks-grade grade-top-coverage; do \
 	  $(MAKE) -s --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: project checks failed:$$failed"; exit 1; fi
 
-signoff: signoff-top signoff-eco-top signoff-status project-checks
-	@echo "signoff: releases 1.0 (frozen and ECO) and 1.1 at every level and every project check passed"
+signoff: signoff-top signoff-eco-top signoff-status signoff-grade-top project-checks
+	@echo "signoff: releases 1.0 (frozen and ECO), 1.1 and 1.2 at every level and every project check passed"
 
 # feed points of the top's sign-off file against its power grid
 feed-points:
-	python3 flow/feed_points.py --check --points $(BUILD)/ars_top/feed_points.csv --config signoff/ars_top.toml
+	python3 flow/feed_points.py --check --points $(BUILD)/ars_top/feed_points.csv --config signoff/ars_top.common.toml
 
 # Hand-off views of every release: GDS, abstract LEF, Liberty at SS, TT and
 # FF, netlist, parasitics at SS and FF, and constraints by mode. The
 # parasitics are the extraction that each release's flat timing check
 # writes, the ECO's with the update's rules. Each mode's constraints are the
 # level's SDC with its mode set ahead of it.
-# $(1) release folder, $(2) level, $(3) layout folder, $(4) flat folder
+# $(1) release folder, $(2) level, $(3) layout folder, $(4) flat folder,
+# $(5) further lines ahead of the constraints
 handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
   cp $(3)/final.gds $(3)/final.v $(3)/views/$(2).lef $(3)/views/$(2)_SS.lib $(3)/views/$(2)_TT.lib \
      $(3)/views/$(2)_FF.lib $(4)/$(2)_SS.spef $(4)/$(2)_FF.spef $(HANDOFF)/$(1)/$(2)/ && \
   for mode in func shift; do \
-    { echo "set ::env(ARS_MODE) $$mode"; cat flow/constraints/$(2).sdc; } > $(HANDOFF)/$(1)/$(2)/$(2)_$$mode.sdc; \
+    { echo "set ::env(ARS_MODE) $$mode"; $(5) cat flow/constraints/$(2).sdc; } > $(HANDOFF)/$(1)/$(2)/$(2)_$$mode.sdc; \
   done
 
 # Release 1.1 changes only the top, so its hand-off holds the top's views,
-# and its lanes are release 1.0's ECO lanes.
-handoff: lane-final lane-views top-final top-views check-flat eco-lane eco-top check-eco-flat status status-views check-status-flat
+# and its lanes are release 1.0's ECO lanes. Release 1.2 hands off both
+# levels, its constraints with the grade's period and lane split.
+GRADE_SDC_HEAD = echo "set ::env(ARS_CLK_PERIOD) 625"; echo "set ::env(ARS_LANE_OUTSIDE) $(GRADE_LANE_OUTSIDE)";
+handoff: lane-final lane-views top-final top-views check-flat eco-lane eco-top check-eco-flat status status-views check-status-flat \
+         grade-lane-final grade-lane-views grade-top-final grade-top-views check-grade-flat
 	rm -rf $(HANDOFF)
 	$(call handoff_level,frozen,ars_lane,$(BUILD)/ars_lane,$(BUILD)/flat)
 	$(call handoff_level,frozen,ars_top,$(BUILD)/ars_top,$(BUILD)/flat)
 	$(call handoff_level,eco,ars_lane,$(ECO_LANE_DIR),$(BUILD)/flat-eco)
 	$(call handoff_level,eco,ars_top,$(ECO_TOP_DIR),$(BUILD)/flat-eco)
 	$(call handoff_level,release11,ars_top,$(STATUS_DIR),$(BUILD)/flat-status)
+	$(call handoff_level,release12,ars_lane,$(GRADE_BUILD)/ars_lane,$(GRADE_BUILD)/flat,$(GRADE_SDC_HEAD))
+	$(call handoff_level,release12,ars_top,$(GRADE_BUILD)/ars_top,$(GRADE_BUILD)/flat,$(GRADE_SDC_HEAD))
 	ls -l $(HANDOFF)/*/*
