@@ -75,3 +75,9 @@ grade-top-coverage: $(STATUS_SRC)/rtl.ok $(STATUS_SRC)/tb.ok
 	signoff run signoff/ars_top_1600_coverage.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
 .PHONY: grade-top-coverage
+
+# picture of the grade's routed top, with its own lanes
+doc/img/ars_top_1600_routed.png: $(GRADE_BUILD)/ars_top/final.def flow/top/picture_routed.tcl
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(GRADE_BUILD)/ars_lane/views/ars_lane.lef" \
+	  IN_DEF=$< OUT_PNG=$@ $(call picture_run,flow/top/picture_routed.tcl,$(GRADE_BUILD)/ars_top/logs/picture_routed.log)
+	$(call picture_shrink,$@)

@@ -41,12 +41,19 @@ signoff-status: signoff-eco-lane signoff-top status status-src check-status-exce
 
 # Release 1.2 is built anew under build/grade. Its top's [frozen] table
 # starts from release 1.1's top, and its run waits for the ECO release's
-# top, so that two top-level runs go at once at most.
+# top, so that two top-level runs go at once at most. Its top stays open on
+# a testbench run that fails at 0.625 ns whatever the design, so each grade
+# run writes its exit status and make signoff judges them at the end, after
+# every project check has run.
+GRADE_EXIT = $(BUILD)/signoff/grade-exit
+
 signoff-grade-lane: grade-lane-final grade-lane-views grade-lane-report
-	signoff run signoff/ars_lane_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	mkdir -p $(GRADE_EXIT)
+	signoff run signoff/ars_lane_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(GRADE_EXIT)/ars_lane_1600
 
 signoff-grade-top: signoff-grade-lane signoff-eco-top grade-top-final status
-	signoff run signoff/ars_top_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	mkdir -p $(GRADE_EXIT)
+	signoff run signoff/ars_top_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(GRADE_EXIT)/ars_top_1600
 
 project-checks: signoff-top signoff-eco-top signoff-status signoff-grade-top
 	@failed=""; \
@@ -58,6 +65,12 @@ project-checks: signoff-top signoff-eco-top signoff-status signoff-grade-top
 	if [ -n "$$failed" ]; then echo "signoff: project checks failed:$$failed"; exit 1; fi
 
 signoff: signoff-top signoff-eco-top signoff-status signoff-grade-top project-checks
+	@failed=""; \
+	for name in ars_lane_1600 ars_top_1600; do \
+	  status=$$(cat $(GRADE_EXIT)/$$name 2>/dev/null || echo "not run"); \
+	  [ "$$status" = 0 ] || failed="$$failed $$name (exit $$status)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: release 1.2 not signed off:$$failed"; exit 1; fi
 	@echo "signoff: releases 1.0 (frozen and ECO), 1.1 and 1.2 at every level and every project check passed"
 
 # feed points of the top's sign-off file against its power grid
