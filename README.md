@@ -57,7 +57,7 @@ section 3).
 The following table gives the releases.
 
 | Release | Commit | Verdict |
-| --- | --- | --- | --- |
+| --- | --- | --- |
 | Frozen release | 4247083 | SIGNOFF PASS at both levels, every project check passing, one `make signoff SIGNOFF_ARGS=--record` (64 minutes) |
 | Release 1.0 (kit-update ECO) | c9162dd | SIGNOFF PASS with the release bars at both levels in the frozen and the `eco` variant, every project check of both releases passing, one `make -j3 signoff SIGNOFF_ARGS=--release` (133 minutes) |
 | Release 1.1 (STATUS fields by ECO) | 254b801 | SIGNOFF PASS with the release bars for all five level and variant runs, every project check of the three releases passing, one `make -j4 signoff SIGNOFF_ARGS=--release` (125 minutes) |
