@@ -41,6 +41,9 @@ functional ECO on release 1.0's routed top (section 8.4). The RTL in the tree
 stays release 1.0's, so that its databases still rebuild, and the change is a
 patch that the build applies to a copy of the RTL.
 
+Release 1.2 is a speed grade of release 1.1 at 1.6 GHz, implemented anew at
+both levels from release 1.1's RTL (section 8.5).
+
 2. Clocks, resets and modes
 ===========================
 
@@ -57,6 +60,9 @@ Clock         Port        Period                      Domain
 ``hclk``      ``hclk``    2.5 ns (400 MHz)            AHB-Lite slave, fabric half of the bridge
 shift         both        10 ns                       every scan chain, in mode ``shift``
 ============  ==========  ==========================  =============================================
+
+The speed grade of release 1.2 runs ``clk`` at 0.625 ns (1.6 GHz), as
+section 8.5 gives.
 
 ``clk`` and ``hclk`` are asynchronous. The register bridge of section 6.4 is the
 only data crossing. The reset synchronizers of section 2.2 are the only other
@@ -675,6 +681,141 @@ the change touched are routed again. The layout is then filled, extracted with
 the update's rules and timed at SS and FF in both modes. Timing is repaired
 only on an end point that the change made fail, and only on the change's own
 cells.
+
+8.5 Speed grade of 1.6 GHz (release 1.2)
+----------------------------------------
+
+Release 1.2 is a faster speed grade of release 1.1. Its function (with
+``LIVE_TABLE`` and ``STRIPS``), ports, outlines, pins, bump sites and feed
+points are release 1.1's. ``clk`` runs at 0.625 ns (1.6 GHz) under the
+corner, derate and uncertainties of section 8.1, and hold is closed at SS, TT
+and FF. ``hclk`` stays at 2.5 ns and scan shift at 100 MHz. The block
+produces 6.4 Gpixel/s, against 5.8 Gpixel/s in release 1.1.
+
+Both levels are implemented anew, not by an ECO, on the updated kit of
+section 8.3 from synthesis on. The update's cell list bars its cells in
+synthesis and in every layout stage, and its 10% higher wire capacitance on
+M1 to M7 is in the router's RC values and in the extraction at every corner,
+so no barred cell is placed. The RTL is release 1.1's patched copy. The
+grade closed without an RTL change, so it has no patch of its own. The same
+scripts run with the grade's settings. The core period and the lane's port
+split come from the environment of the grade's build, and the grade's
+settings files set the repair margins. The modules keep the names
+``ars_lane`` and ``ars_top``, so the grade takes release 1.1's place and
+release 1.1's testbench runs on it unchanged. Only the build and the
+sign-off use the names ``ars_lane_1600`` and ``ars_top_1600``, the top with
+four ``ars_lane_1600`` lanes.
+
+The latency of section 4.2 is kept at 15 cycles. The worst setup slack of
+every lane stage from the line-buffer read to the lane's output register is
+given in the following table for the released lane, on the placement
+estimate with ideal clocks and after routing (make grade-stage-slack). Edge
+1 is the window word that takes the banks' read data. The products and sums
+at edges 4 to 7 are the tightest, and edges 8 to 11, the clipping and three
+plain delay registers, keep 190 ps or more, so the 15 cycles hold.
+
+====  ===================================  =========  =========
+Edge  Registers                            Placed     Routed
+====  ===================================  =========  =========
+1     window words (SRAM read data)        +312.0 ps  +296.8 ps
+2     column-shifted bank pixels           +72.3 ps   +145.2 ps
+3     tap rows, coefficients at products   +86.2 ps   +258.1 ps
+4     vertical products                    +6.6 ps    +44.7 ps
+5     vertical sums and rounding           +15.6 ps   +66.0 ps
+6     horizontal products                  +8.1 ps    +51.3 ps
+7     horizontal sum and rounding          +9.6 ps    +61.6 ps
+8     clipped pixel                        +194.9 ps  +304.5 ps
+9     delay                                +321.9 ps  +453.1 ps
+10    delay                                +370.3 ps  +452.8 ps
+11    delay                                +397.5 ps  +439.7 ps
+12    lane output register                 +239.3 ps  +353.1 ps
+====  ===================================  =========  =========
+
+The top's ports keep the absolute budgets of the interface specification,
+section 2, which leave 325 ps inside the block on ``src_*`` and 295 ps on
+``dst_*`` after the setup uncertainty. A lane port path shares the period,
+less the setup uncertainty, between the top's spine and the lane, as the
+following table gives for both grades.
+
+====================================  ==========  ==========
+Share of the period                   1.45 GHz    1.6 GHz
+====================================  ==========  ==========
+Period less setup uncertainty         669 ps      605 ps
+Top's spine, outside the lane         400 ps      360 ps
+Lane, inside its pins                 269 ps      245 ps
+====================================  ==========  ==========
+
+The spine's 360 ps hold its register's clock-to-output (about 55 ps), up to
+300 um of repeated wire (about 150 ps) and about 100 ps for the skew between
+the top's registers and the lane's and the derate on both, which leaves
+about 55 ps of margin. The lane's 245 ps hold its pin buffer, the short wire
+to its port register and setup, or the clock-to-output and buffer of an
+output. In mode ``shift`` the top takes 4.5 ns each way, as before.
+
+The lane repairs setup with 20 ps of margin, because the update is in every
+stage and no margin is held back for it. The top repairs setup with 35 ps,
+because flat timing reads the top's port paths about 31 ps worse than the
+top alone. In the flat view the mean-arrival reference register is a lane
+register, which shares less of the clock path with the launching top
+register, so less clock reconvergence pessimism is removed.
+
+The grade's layout differs from release 1.1's scripts in two more places.
+The top's port buffers are ``BUFx6f_ASAP7_75t_SL`` in place of
+``BUFx4_ASAP7_75t_R``, because the lanes' scan inputs run about 70 um from
+the top's north pins to the lane pins behind the port buffer alone, which
+the repair may not size, and with the RVT buffer they missed by 19 ps after
+the clock tree. The lane's grid adds one M5 strap of either net in each
+channel between a bank pair, 0.3 um inside the end of the channel's rows
+that the uniform straps of section 7.3 leave 4.2 um from a strap of that
+net. An SRAM's clock buffer sits at that end, next to the macro's clock pin,
+and at 1.6 GHz it set a VSS drop of 1.10% without the added straps.
+
+The IR analysis scales the SRAM estimates of section 8.2 by 1.6/1.45, to
+3.31 mW per 256x32, 4.41 mW per 128x64 and 6.62 mW per 256x64 macro. The
+limits of 1.0% in the lane and 2.0% at the top are kept with release 1.1's
+feed points and 50 um bump pitch. The grade's top draws @@POWER_TOP@@ in the
+workload, and the static drop reads @@IR_LANE@@ in the lane and @@IR_TOP@@
+at the top.
+
+The grade's lane netlist has 5,199 um2 of cells after synthesis, against
+4,951 um2 for the frozen lane, mostly because the update bars the AND-OR and
+OR-AND gates with three-input groups (AO32, AO331, AO332, OA331 and OA332)
+and their replacements are larger. It fills 63.58% of the fixed core at the
+floorplan, 0.08 points above the window of 61.0% to 63.5% for which the
+outline was sized. Placement reaches 68.8%, and the lane routes with no
+violation. The top fills 61.96% at the floorplan, and its spine, the 69 um
+above the lanes, holds 64.8 um of placement rows.
+
+The grade is judged with release 1.1's patched testbench at 0.625 ns. At
+that period ``hclk`` is exactly four core periods, so the fabric edges never
+move against the core clock. The runs that cross between the clocks
+(``errors``, ``ahb``, ``reset_core``, ``reset_fabric`` and ``reset_min``)
+therefore also run at 0.627 ns, at which the fabric edges walk across the
+core cycle. A sign-off bench takes at most twelve runs, so the runs are
+split over the two levels' benches as the following table gives. The lane's
+bench runs the same testbench on the whole design.
+
+=====  ==============================================  =========================================
+Bench  Runs at 0.625 ns                                Runs at 0.627 ns
+=====  ==============================================  =========================================
+Top    ``workload``, ``strips``, ``slow_slice``,       ``strips``, ``ahb``
+       ``extremes``, ``errors``, ``ahb``,
+       ``reset_core``, ``reset_fabric``,
+       ``reset_min``, ``wrap``
+Lane   ``workload``, ``strips``, ``slow_slice``,       ``strips``, ``errors``, ``ahb``,
+       ``extremes``, ``errors``, ``wrap``              ``reset_core``, ``reset_fabric``,
+                                                       ``reset_min``
+=====  ==============================================  =========================================
+
+The ``strips`` run fails at 0.625 ns whatever the design. Its ``STATUS``
+sweep needs reads decoded at edges ``g - 1`` and ``g`` of a strip's first row
+(interface specification, section 5.4), and at 0.625 ns every candidate read
+lands at one phase of the core cycle, so the sweep finds neither. The same
+run passes at 0.627 ns. It stays in the sign-off benches and is listed as
+open, so release 1.2 is not signed off at 0.625 ns on this run. The latency
+check runs at 0.627 ns for the same reason, because the latency counts core
+edges and does not depend on the period. The lane's 63.58% at the floorplan
+also stays listed as open, as a miss of the floorplan check.
 
 9. Verification
 ===============

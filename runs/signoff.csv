@@ -27,6 +27,20 @@ ars_lane-eco,setup_slack_ns,0.009041
 ars_lane-eco,synth_cells,33573
 ars_lane-eco,timed_endpoints,28430
 ars_lane-eco,wire_length_um,281014
+ars_lane_1600,bench_cycles,29976
+ars_lane_1600,bench_pixels_per_cycle,4
+ars_lane_1600,cell_area_um2,6485.78
+ars_lane_1600,core_area_um2,15940.4
+ars_lane_1600,die_area_um2,16497.6
+ars_lane_1600,excepted_endpoints,0
+ars_lane_1600,exceptions,1
+ars_lane_1600,hold_slack_ns,0.009944
+ars_lane_1600,period_ns,0.625
+ars_lane_1600,power_mw,128.395
+ars_lane_1600,setup_slack_ns,0.019614
+ars_lane_1600,synth_cells,34438
+ars_lane_1600,timed_endpoints,28430
+ars_lane_1600,wire_length_um,242721
 ars_top,bench_cycles,29136
 ars_top,bench_pixels_per_cycle,4
 ars_top,cell_area_um2,2119.76

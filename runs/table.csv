@@ -60,3 +60,12 @@ top_release11_frozen,ars_top,whole sign-off with the release bars; release 1.1 r
 lane_release11_eco,ars_lane,whole sign-off with the release bars; release 1.1 run (SIGNOFF PASS; release 1.0),9.0,0.0,7.9,0,0,6880,status_eco.rst
 top_release11_eco,ars_top,whole sign-off with the release bars; release 1.1 run (SIGNOFF PASS; release 1.0),27.2,0.0,13.2,0,0,2195,status_eco.rst
 top_release11,ars_top,whole sign-off with the release bars; release 1.1 run (SIGNOFF PASS; release 1.1),27.1,0.0,12.0,0,0,2201,status_eco.rst
+grade_trial_lane_placed,ars_lane,1.6 GHz trial: global route after placement,3.0,0.0,-6.7,0,not run,6153,grade_trial.rst
+grade_trial_top_placed,ars_top,1.6 GHz trial: global route after placement,-5.1,-44.5,-7.2,0,not run,,grade_trial.rst
+grade_trial_lane_routed,ars_lane,1.6 GHz trial: routed (setup SS; hold FF),20.0,0.0,10.3,0,0,6307,grade_trial.rst
+grade_trial_top_routed,ars_top,1.6 GHz trial: routed (setup SS; hold FF),17.3,0.0,12.3,0,0,,grade_trial.rst
+grade_flat_trial,ars_top,1.6 GHz trial: flat timing across the hierarchy (func SS),-1.1,,10.3,0,0,,grade_closure.rst
+grade_top_margin,ars_top,1.6 GHz top repaired to 35 ps on the trial lane: routed (setup SS; hold FF),18.8,0.0,12.2,0,0,,grade_closure.rst
+grade_lane_straps,ars_lane,1.6 GHz lane with channel-end straps: routed (setup SS; hold FF),21.1,0.0,9.0,0,0,,grade_closure.rst
+grade_top_new_lane,ars_top,1.6 GHz top repaired to 35 ps on the lane with channel-end straps: routed (setup SS; hold FF),-0.3,-0.3,12.2,0,0,,grade_closure.rst
+grade_top_port_buffers,ars_top,1.6 GHz top with SLVT port buffers: routed (setup SS; hold FF),25.9,0.0,10.4,0,0,,grade_closure.rst
