@@ -8,6 +8,9 @@
 # closed at 1.6 GHz without a change of its own.
 GRADE_BUILD := $(BUILD)/grade
 
+# inputs of the grade's own settings: the top keeps release 1.1's pins
+GRADE_INPUTS_top := flow/top/pins_release11.csv
+
 # port paths of the lane: the spine's share of the cycle, in ps
 GRADE_LANE_OUTSIDE := 360
 
@@ -81,3 +84,17 @@ doc/img/ars_top_1600_routed.png: $(GRADE_BUILD)/ars_top/final.def flow/top/pictu
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(GRADE_BUILD)/ars_lane/views/ars_lane.lef" \
 	  IN_DEF=$< OUT_PNG=$@ $(call picture_run,flow/top/picture_routed.tcl,$(GRADE_BUILD)/ars_top/logs/picture_routed.log)
 	$(call picture_shrink,$@)
+
+# The committed pin list against release 1.1's routed top, from which it was
+# written.
+check-grade-pins:
+	@test -f $(STATUS_DIR)/final.def || { echo "grade pins: not run, $(STATUS_DIR)/final.def is missing"; exit 1; }
+	@mkdir -p $(GRADE_BUILD)
+	@python3 flow/pin_list.py --def $(STATUS_DIR)/final.def --source "release 1.1's routed top ($(STATUS_DIR)/final.def)" \
+	  --out $(GRADE_BUILD)/pins_release11.csv > /dev/null
+	@grep -v '^#' $(GRADE_BUILD)/pins_release11.csv > $(GRADE_BUILD)/pins_release11.rows
+	@grep -v '^#' flow/top/pins_release11.csv | diff -q - $(GRADE_BUILD)/pins_release11.rows > /dev/null \
+	  && echo "grade pins: flow/top/pins_release11.csv holds release 1.1's $$(grep -vc '^#' flow/top/pins_release11.csv) signal pins" \
+	  || { echo "grade pins: FAIL, flow/top/pins_release11.csv differs from $(STATUS_DIR)/final.def"; exit 1; }
+
+.PHONY: check-grade-pins

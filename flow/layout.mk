@@ -21,7 +21,7 @@ ars_top_LEFS  = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef 
 # ----------------------------------------------------------------------------
 
 # A level's settings, and a speed grade's own where ARS_GRADE names one
-settings_files = flow/$(1)/settings.tcl $(if $(ARS_GRADE),flow/$(1)/grade_$(ARS_GRADE).tcl)
+settings_files = flow/$(1)/settings.tcl $(if $(ARS_GRADE),flow/$(1)/grade_$(ARS_GRADE).tcl $(GRADE_INPUTS_$(1)))
 
 # Every stage starts from the previous stage's database in a fresh session:
 # floorplan, power grid, scan swap, global placement, scan stitch, detailed

@@ -128,7 +128,28 @@ set_io_pin_constraint -pin_names $control \
   -region [format "top:%.3f-%.3f" [expr {$middle - $half_span}] [expr {$middle + $half_span}]]
 set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] -region top:*
 set_routing_layers -signal $signal_layers -clock $clock_layers
-place_pins -hor_layers $hor_pin_layer -ver_layers $ver_pin_layer
+
+# A level that must drop into an earlier release's place takes that
+# release's pins from a list, shape for shape.
+if {$pin_file eq ""} {
+  place_pins -hor_layers $hor_pin_layer -ver_layers $ver_pin_layer
+} else {
+  set listed 0
+  set fh [open $pin_file]
+  foreach line [split [read $fh] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line ,] name layer x_min y_min x_max y_max
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]] \
+      -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+    incr listed
+  }
+  close $fh
+  set ports [llength [get_ports *]]
+  puts "pins: $listed of $ports ports from $pin_file"
+}
 
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def

@@ -21,3 +21,9 @@ set setup_margin 35
 # RVT buffer left them 19 ps short after the tree, and the repair may not
 # size a port buffer, so the grade's are SLVT and stronger.
 set port_buffer BUFx6f_ASAP7_75t_SL
+
+# pins
+# The grade drops into release 1.1's place, so its pins are release 1.1's,
+# and the scan pins stay where that list puts them.
+set pin_file         [file join [file dirname [info script]] pins_release11.csv]
+set chain_pins_move  0

@@ -30,6 +30,7 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set hor_pin_layer     M4
 set ver_pin_layer     M5
+set pin_file          ""
 
 # power grid
 # M8 and M9 carry no signals and take wide straps at the 1.0 um spacing that
