@@ -304,3 +304,62 @@ worked, and no finding changed it.
      - low
      - Reference corrected.
      - none
+
+4. Review of the speed grade
+============================
+
+The plan of the 1.6 GHz speed grade (specification 8.5) was read by one
+reviewer against the requirements and the grade's two limits files, with the
+budgets recomputed at 0.625 ns. The findings, their fixes and the test or run
+that covers each are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A stage has (0.625 - 0.020) / 1.05 = 0.576 ns at 0.625 ns, against
+       0.637 ns at 1.45 GHz, and after the update the full adder and half
+       adder have no SLVT cell and one drive. The 15-cycle latency may not
+       hold by retiming alone.
+     - high
+     - The trial lists the worst slack of every stage on the chain from the
+       line-buffer read to the lane's output at 0.625 ns. The latency is
+       never lengthened. If three different attempts do not close, the best
+       period reached stands as the open figure.
+     - run record of the grade's trial; stage-slack report of the routed
+       lane. The stages close without an RTL change, and edges 8 to 11 keep
+       190 ps or more.
+   * - G2
+     - The plan's spine of about 88 um and its top core figures predate the
+       fixed outline, in which only 69 um stand above the 109.620 um lanes.
+     - medium
+     - The grade's top keeps release 1.0's outline, and every register or
+       buffer that the grade adds at the top must fit in the 69 um spine.
+     - floorplan check and utilization script on the grade's top (61.96%,
+       spine 64.8 um of rows); the top's placement
+   * - G3
+     - At 0.625 ns the bench's two clocks are phase-locked
+       (2.5 / 0.625 = 4), so the crossing and reset runs see one alignment
+       only.
+     - medium
+     - ``errors``, ``ahb``, ``reset_core``, ``reset_fabric`` and
+       ``reset_min`` also run at 0.627 ns.
+     - those runs at 0.627 ns in the grade's sign-off benches, split over the
+       lane's and the top's bench because a bench holds at most twelve runs.
+       ``strips`` fails its ``STATUS`` sweep at 0.625 ns for the same phase
+       lock, passes at 0.627 ns and stays open.
+   * - G4
+     - A bump pitch of 40 um would change the chip's bump map and break the
+       drop-in. Release 1.1's worst rails of 0.84% and 1.52% scale to about
+       0.93% and 1.68%.
+     - low
+     - The grade keeps release 1.1's feed points and bump pitch, and any IR
+       margin is found inside the block.
+     - sign-off ``ir`` of both grade levels (lane @@IR_LANE@@, top
+       @@IR_TOP@@); feed-point check

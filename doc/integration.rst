@@ -60,14 +60,15 @@ Table words are written low word first and read low word first.
 6. Views
 ========
 
-The block comes in three releases. The frozen release is built and signed
+The block comes in four releases. The frozen release is built and signed
 off on the installed kit. Release 1.0 is the frozen release after the late
 kit update's ECO, on the update's cell list and wire capacitance. Release 1.1
 is release 1.0 with the ``STATUS`` fields ``LIVE_TABLE`` and ``STRIPS``
 (interface specification, section 5.2) added by a functional ECO at the top,
-and is the one to integrate with the updated kit. The ports, pins, outline,
-grid and clock tree of all three are those of the frozen release, so they are
-interchangeable in a floorplan. Their timing views differ, and release 1.1's
+and is the one to integrate with the updated kit at 1.45 GHz. Release 1.2 is
+its speed grade at 1.6 GHz. The ports, pins, outline, grid and clock tree of
+the first three are those of the frozen release, so they are interchangeable
+in a floorplan. Their timing views differ, and release 1.1's
 top differs from release 1.0's only inside the register block.
 
 ``make handoff`` collects the views in ``build/handoff``, under ``frozen``,
@@ -88,7 +89,7 @@ View                       Contents
 ``LEVEL_SS.lib`` ... FF    timing view at SS, TT and FF, mode ``func``
 ``final.v``                routed netlist with scan
 ``LEVEL_SS.spef``, FF      parasitics of the routed database at SS and FF,
-                           with the update's rules in releases 1.0 and 1.1
+                           with the update's rules from release 1.0 on
 ``LEVEL_func.sdc``,        constraints of modes ``func`` and ``shift``
 ``LEVEL_shift.sdc``
 =========================  ====================================================
@@ -96,6 +97,25 @@ View                       Contents
 In each release the top is built on the lane's abstract, timing views and
 GDS of the same release, and those lane views are the partition release that
 the top uses.
+
+Release 1.2 has release 1.1's function. ``clk`` runs at 0.625 ns, while
+``hclk`` stays at 400 MHz and scan shift at 100 MHz. The block is still
+``ars_top`` with four ``ars_lane`` inside, and its outline, pins, bump sites
+and feed points are release 1.1's, so it drops into release 1.1's place in
+the floorplan and in the chip's bump map. Its sign-off names are
+``ars_lane_1600`` and ``ars_top_1600`` (specification, section 8.5). Both
+levels are implemented anew on the updated kit, so release 1.2 hands off the
+lane as well as the top, and the lanes inside its top are its own.
+
+``make handoff`` collects release 1.2's views under ``release12``, one folder
+a level, with the contents of the table above, timed at 0.625 ns. Each of
+its SDC files sets the core period to 625 ps and the spine's share of a lane
+port path to 360 ps ahead of the level's constraints, so a lane port has
+360 ps outside the lane in place of 400 ps. The top's ports keep the budgets
+of the interface specification, section 2. The IR analysis of release 1.2
+takes 3.31 mW per 256x32, 4.41 mW per 128x64 and 6.62 mW per 256x64 macro,
+the estimates of the specification, section 8.2, scaled to 1.6 GHz. Its
+power and drop are given in the specification, section 8.5.
 
 7. Lane partition
 =================

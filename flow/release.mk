@@ -47,19 +47,23 @@ signoff-status: signoff-eco-lane signoff-top status status-src check-status-exce
 # every project check has run.
 GRADE_EXIT = $(BUILD)/signoff/grade-exit
 
+# The grade's top may take other arguments, such as --record for its first
+# recorded figures while the release bars cannot pass on its open items.
+GRADE_TOP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 signoff-grade-lane: grade-lane-final grade-lane-views grade-lane-report
 	mkdir -p $(GRADE_EXIT)
 	signoff run signoff/ars_lane_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(GRADE_EXIT)/ars_lane_1600
 
 signoff-grade-top: signoff-grade-lane signoff-eco-top grade-top-final status
 	mkdir -p $(GRADE_EXIT)
-	signoff run signoff/ars_top_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(GRADE_EXIT)/ars_top_1600
+	signoff run signoff/ars_top_1600.toml -j $(SIGNOFF_JOBS) $(GRADE_TOP_SIGNOFF_ARGS); echo $$? > $(GRADE_EXIT)/ars_top_1600
 
 project-checks: signoff-top signoff-eco-top signoff-status signoff-grade-top
 	@failed=""; \
 	for target in gate-lane gate-top equiv-lane-final equiv-top-final feed-points checks \
 	              equiv-eco-lane equiv-eco-top checks-eco eco-timing \
-	              equiv-status checks-status status-timing checks-grade grade-top-coverage; do \
+	              equiv-status checks-status status-timing checks-grade grade-top-coverage check-grade-pins; do \
 	  $(MAKE) -s --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: project checks failed:$$failed"; exit 1; fi

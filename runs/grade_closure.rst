@@ -69,7 +69,7 @@ buffer, and after the tree and after routing it fell short::
 The RVT ``BUFx4`` took 57 ps into the 10.5 fF of its wire and the lane pin.
 The grade's port buffers are ``BUFx6f_ASAP7_75t_SL`` (flow/top/grade_1600.tcl),
 and the top then read +25.9 ps routed and +13.9 ps in the flat view. The top's
-SLVT share rose from 14.7% to 15.1%.
+SLVT share rose from 14.7% to 15.1%, and to 17.3% with the pins of section 5.
 
 4. Utilization of the lane at the floorplan
 ===========================================
@@ -87,7 +87,25 @@ the lane routes with no violation. The miss stays open in signoff/pending
 (``grade-check-lane``), because the outline is fixed and no logic may be
 dropped to reach a size.
 
-5. The strips run at 0.625 ns
+5. Pins of the top
+==================
+
+The top's first full sign-off failed the ``[frozen]`` table, which keeps
+release 1.1's ports, pins, pin order and outline::
+
+    fail pins: 319 changes: ahb_haddr[0] (was M5 318.912 178.656 318.936 178.74, is M5 315.648 178.656 315.672 178.74) ...
+    fail pin_order: 288 changes
+
+The flow's pin placer places the top's pins by their connections, inside the
+regions of the floorplan, and the grade's netlist moved them. The grade's
+floorplan now takes every signal pin from a list written from release 1.1's
+routed top (flow/top/pins_release11.csv, by flow/pin_list.py), and the scan
+pins stay there instead of moving to their chains' ends. make
+check-grade-pins writes the list again from release 1.1's DEF and compares.
+The ``[frozen]`` check then passed (4 of 4 items), and the top read +20.5 ps
+of setup at SS and +10.1 ps of hold at FF, and +10.0 ps in the flat view.
+
+6. The strips run at 0.625 ns
 =============================
 
 Every sign-off run of the grade's testbench passed except one::
@@ -124,10 +142,11 @@ Figure                            Trial            After the fixes
 Lane setup, SS                    +20.0 ps         +21.1 ps
 Lane hold, FF                     +10.3 ps         +9.0 ps
 Lane drop, VDD / VSS              0.93 / 1.10 %    0.93 / 0.84 %
-Top setup, SS                     +17.3 ps         +25.9 ps
-Top hold, FF                      +12.3 ps         +10.4 ps
-Flat setup, func SS               -1.1 ps          +13.9 ps
-Flat hold, func FF                +10.3 ps         +9.7 ps
-SLVT share, lane / top            21.8 / 14.7 %    25.9 / 15.1 %
+Top setup, SS                     +17.3 ps         +20.5 ps
+Top hold, FF                      +12.3 ps         +10.1 ps
+Flat setup, func SS               -1.1 ps          +10.0 ps
+Flat hold, func FF                +10.3 ps         +9.8 ps
+Top pins changed, against 1.1     not measured     0 of 355
+SLVT share, lane / top            21.8 / 14.7 %    25.9 / 17.3 %
 Lane utilization at floorplan     63.58%           63.58% (open)
 ================================  ===============  ===============

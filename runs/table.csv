@@ -69,3 +69,4 @@ grade_top_margin,ars_top,1.6 GHz top repaired to 35 ps on the trial lane: routed
 grade_lane_straps,ars_lane,1.6 GHz lane with channel-end straps: routed (setup SS; hold FF),21.1,0.0,9.0,0,0,,grade_closure.rst
 grade_top_new_lane,ars_top,1.6 GHz top repaired to 35 ps on the lane with channel-end straps: routed (setup SS; hold FF),-0.3,-0.3,12.2,0,0,,grade_closure.rst
 grade_top_port_buffers,ars_top,1.6 GHz top with SLVT port buffers: routed (setup SS; hold FF),25.9,0.0,10.4,0,0,,grade_closure.rst
+grade_top_pins,ars_top,1.6 GHz top on release 1.1's pins: routed (setup SS; hold FF),20.5,0.0,10.1,0,0,,grade_closure.rst
