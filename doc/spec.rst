@@ -802,20 +802,31 @@ Top    ``workload``, ``strips``, ``slow_slice``,       ``strips``, ``ahb``
        ``extremes``, ``errors``, ``ahb``,
        ``reset_core``, ``reset_fabric``,
        ``reset_min``, ``wrap``
-Lane   ``workload``, ``strips``, ``slow_slice``,       ``strips``, ``errors``, ``ahb``,
-       ``extremes``, ``errors``, ``wrap``              ``reset_core``, ``reset_fabric``,
+Lane   ``workload``, ``slow_slice``, ``extremes``,     ``strips``, ``errors``, ``ahb``,
+       ``errors``, ``ahb``, ``wrap``                   ``reset_core``, ``reset_fabric``,
                                                        ``reset_min``
 =====  ==============================================  =========================================
 
 The ``strips`` run fails at 0.625 ns whatever the design. Its ``STATUS``
 sweep needs reads decoded at edges ``g - 1`` and ``g`` of a strip's first row
-(interface specification, section 5.4), and at 0.625 ns every candidate read
-lands at one phase of the core cycle, so the sweep finds neither. The same
-run passes at 0.627 ns. It stays in the sign-off benches and is listed as
-open, so release 1.2 is not signed off at 0.625 ns on this run. The latency
-check runs at 0.627 ns for the same reason, because the latency counts core
-edges and does not depend on the period. The lane's 63.58% at the floorplan
-also stays listed as open, as a miss of the floorplan check.
+(interface specification, section 5.4). Its candidate reads lie 16 core
+periods apart, which at 0.625 ns is exactly four fabric periods, so every
+candidate lands at one phase of the core cycle and the sweep finds neither.
+The same run passes at 0.627 ns. It stays in the top's sign-off bench and is
+listed as open, so release 1.2 is not signed off at 0.625 ns on this run.
+While a run fails, the sign-off command runs neither coverage nor mutants,
+so those of the top are open too, and are judged instead with the top's
+other eleven runs (make grade-top-coverage). The lane's bench leaves the run
+out at 0.625 ns, so the lane's own sign-off is complete. The latency check
+runs the ``strips`` and ``extremes`` runs at 0.627 ns, because its
+``strips`` run holds the same sweep, and the latency counts core edges and
+does not depend on the period. The lane's 63.58% at the floorplan also
+stays listed as open, as a miss of the floorplan check.
+
+The grade's top takes its signal pins from a list written from release 1.1's
+routed top (flow/top/pins_release11.csv), because the flow's pin placer
+places them by their connections and moved 319 of them for the grade's
+netlist. Its scan pins stay where the list puts them.
 
 9. Verification
 ===============
