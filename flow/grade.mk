@@ -67,8 +67,9 @@ checks-grade: $(STATUS_SRC)/rtl.ok $(STATUS_SRC)/tb.ok
 	if [ -n "$$missed" ]; then echo "checks-grade: FAIL:$$missed"; exit 1; fi; \
 	echo "checks-grade: pass"
 
-# the grade's flat timing alone, whose parasitics the hand-off takes
-check-grade-flat: $(STATUS_SRC)/rtl.ok
+# the grade's views and flat timing, whose parasitics the hand-off takes
+check-grade-flat: $(STATUS_SRC)/rtl.ok $(KIT_UPDATE)/dont_use.txt
+	+@$(GRADE_MAKE) lane-final lane-views top-final top-views
 	@$(GRADE_MAKE) -s $(GRADE_CHECK_VARS) check-flat
 
 # Coverage and mutants of the top's RTL on a bench that leaves out the strips

@@ -51,11 +51,15 @@ GRADE_EXIT = $(BUILD)/signoff/grade-exit
 # recorded figures while the release bars cannot pass on its open items.
 GRADE_TOP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff-grade-lane: grade-lane-final grade-lane-views grade-lane-report
+# One make of the grade's build builds each level, because several at once
+# would build the same stages side by side.
+signoff-grade-lane: $(STATUS_SRC)/rtl.ok $(KIT_UPDATE)/dont_use.txt
+	+$(GRADE_MAKE) lane-final lane-views lane-report
 	mkdir -p $(GRADE_EXIT)
 	signoff run signoff/ars_lane_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(GRADE_EXIT)/ars_lane_1600
 
-signoff-grade-top: signoff-grade-lane signoff-eco-top grade-top-final status
+signoff-grade-top: signoff-grade-lane signoff-eco-top status
+	+$(GRADE_MAKE) top-final
 	mkdir -p $(GRADE_EXIT)
 	signoff run signoff/ars_top_1600.toml -j $(SIGNOFF_JOBS) $(GRADE_TOP_SIGNOFF_ARGS); echo $$? > $(GRADE_EXIT)/ars_top_1600
 
@@ -100,7 +104,7 @@ handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
 # levels, its constraints with the grade's period and lane split.
 GRADE_SDC_HEAD = echo "set ::env(ARS_CLK_PERIOD) 625"; echo "set ::env(ARS_LANE_OUTSIDE) $(GRADE_LANE_OUTSIDE)";
 handoff: lane-final lane-views top-final top-views check-flat eco-lane eco-top check-eco-flat status status-views check-status-flat \
-         grade-lane-final grade-lane-views grade-top-final grade-top-views check-grade-flat
+         check-grade-flat
 	rm -rf $(HANDOFF)
 	$(call handoff_level,frozen,ars_lane,$(BUILD)/ars_lane,$(BUILD)/flat)
 	$(call handoff_level,frozen,ars_top,$(BUILD)/ars_top,$(BUILD)/flat)
