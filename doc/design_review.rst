@@ -361,5 +361,5 @@ that covers each are listed in the following table.
      - low
      - The grade keeps release 1.1's feed points and bump pitch, and any IR
        margin is found inside the block.
-     - sign-off ``ir`` of both grade levels (lane @@IR_LANE@@, top
-       @@IR_TOP@@); feed-point check
+     - sign-off ``ir`` of both grade levels (lane 0.93% and 0.84%, top
+       1.32% and 1.66%); feed-point check

@@ -86,3 +86,18 @@ ars_top-status,setup_slack_ns,0.027089
 ars_top-status,synth_cells,7482
 ars_top-status,timed_endpoints,14093
 ars_top-status,wire_length_um,234158
+ars_top_1600,bench_cycles,29976
+ars_top_1600,bench_pixels_per_cycle,4
+ars_top_1600,cell_area_um2,2199.93
+ars_top_1600,core_area_um2,110792
+ars_top_1600,die_area_um2,114308
+ars_top_1600,excepted_endpoints,1656
+ars_top_1600,exceptions,7
+ars_top_1600,hold_slack_ns,0.009138
+ars_top_1600,max_delays_ns,10.625
+ars_top_1600,period_ns,0.625
+ars_top_1600,power_mw,542.499
+ars_top_1600,setup_slack_ns,0.019069
+ars_top_1600,synth_cells,7571
+ars_top_1600,timed_endpoints,14093
+ars_top_1600,wire_length_um,233230

@@ -70,3 +70,10 @@ grade_lane_straps,ars_lane,1.6 GHz lane with channel-end straps: routed (setup S
 grade_top_new_lane,ars_top,1.6 GHz top repaired to 35 ps on the lane with channel-end straps: routed (setup SS; hold FF),-0.3,-0.3,12.2,0,0,,grade_closure.rst
 grade_top_port_buffers,ars_top,1.6 GHz top with SLVT port buffers: routed (setup SS; hold FF),25.9,0.0,10.4,0,0,,grade_closure.rst
 grade_top_pins,ars_top,1.6 GHz top on release 1.1's pins: routed (setup SS; hold FF),20.5,0.0,10.1,0,0,,grade_closure.rst
+lane_release12_frozen,ars_lane,whole sign-off with the release bars; release 1.2 run (SIGNOFF PASS; frozen release),47.5,0.0,8.4,0,0,6081,grade_release.rst
+top_release12_frozen,ars_top,whole sign-off with the release bars; release 1.2 run (SIGNOFF PASS; frozen release),27.8,0.0,8.8,0,0,2120,grade_release.rst
+lane_release12_eco,ars_lane,whole sign-off with the release bars; release 1.2 run (SIGNOFF PASS; release 1.0),9.0,0.0,7.9,0,0,6880,grade_release.rst
+top_release12_eco,ars_top,whole sign-off with the release bars; release 1.2 run (SIGNOFF PASS; release 1.0),27.2,0.0,13.2,0,0,2195,grade_release.rst
+top_release12_status,ars_top,whole sign-off with the release bars; release 1.2 run (SIGNOFF PASS; release 1.1),27.1,0.0,12.0,0,0,2201,grade_release.rst
+lane_release12,ars_lane,whole sign-off with the release bars; release 1.2 run (SIGNOFF PASS; release 1.2),19.6,0.0,9.9,0,0,6486,grade_release.rst
+top_release12,ars_top,whole sign-off with --record; release 1.2 run (SIGNOFF OPEN with --record; release 1.2),19.1,0.0,9.1,0,0,2200,grade_release.rst
