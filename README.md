@@ -243,7 +243,7 @@ beside the rest: the grade's benches and coverage, its layout of both levels
 through detailed routing with the early sign-off checks, and `make
 checks-grade` (floorplan and route gates, equivalence, flat timing, scan,
 reset, latency, SLVT share, barred cells, feed points). A clean run of commit
-3bb72ce passed its 37 steps in 34 minutes here, beside the release run.
+66451f2 passed its 37 steps in 26 minutes here.
 
 `make signoff` rebuilds both levels and runs the whole sign-off of each,
 takes the kit-update ECO of both levels and runs the `eco` variant's whole
