@@ -8,10 +8,10 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "ars_tb",
-    "files": ["build/status/rtl/top/*.sv", "build/status/tb/models/fakeram_256x64.sv", "build/status/tb/ars_ahb_master.sv", "build/status/tb/ars_comparator.sv", "build/status/tb/ars_renderer.sv", "build/status/tb/ars_tb.sv"],
+    "files": ["build/status/rtl/top/*.sv", "build/grade_src/tb/models/fakeram_256x64.sv", "build/grade_src/tb/ars_ahb_master.sv", "build/grade_src/tb/ars_comparator.sv", "build/grade_src/tb/ars_renderer.sv", "build/grade_src/tb/ars_tb.sv"],
     "instance": "dut.u_lane0",
     "inc": [],
-    "data": ["build/status/tb/vectors"],
+    "data": ["build/grade_src/tb/vectors"],
     "timescale": "1ns/1ps",
     "seconds": 12,
     "plusargs": ["+test=workload", "+test=slow_slice", "+test=extremes", "+test=errors", "+test=ahb", "+test=wrap", "+test=strips +period_ns=0.627", "+test=errors +period_ns=0.627", "+test=ahb +period_ns=0.627", "+test=reset_core +period_ns=0.627", "+test=reset_fabric +period_ns=0.627", "+test=reset_min +period_ns=0.627"]
@@ -19,9 +19,9 @@
   "spec": "doc/spec.rst",
   "model": "model/ars_model.py",
   "macros": [
-    {"name": "fakeram7_256x32", "model": "build/status/tb/models/fakeram7_256x32.sv"},
-    {"name": "fakeram7_128x64", "model": "build/status/tb/models/fakeram7_128x64.sv"},
-    {"name": "fakeram_256x64", "model": "build/status/tb/models/fakeram_256x64.sv"}
+    {"name": "fakeram7_256x32", "model": "build/grade_src/tb/models/fakeram7_256x32.sv"},
+    {"name": "fakeram7_128x64", "model": "build/grade_src/tb/models/fakeram7_128x64.sv"},
+    {"name": "fakeram_256x64", "model": "build/grade_src/tb/models/fakeram_256x64.sv"}
   ],
   "platform": "asap7",
   "flow": {

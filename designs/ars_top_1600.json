@@ -12,9 +12,9 @@
   ],
   "bench": {
     "top": "ars_tb",
-    "files": ["build/status/tb/ars_ahb_master.sv", "build/status/tb/ars_comparator.sv", "build/status/tb/ars_renderer.sv", "build/status/tb/ars_tb.sv"],
+    "files": ["build/grade_src/tb/ars_ahb_master.sv", "build/grade_src/tb/ars_comparator.sv", "build/grade_src/tb/ars_renderer.sv", "build/grade_src/tb/ars_tb.sv"],
     "inc": [],
-    "data": ["build/status/tb/vectors"],
+    "data": ["build/grade_src/tb/vectors"],
     "timescale": "1ns/1ps",
     "seconds": 12,
     "plusargs": ["+test=workload", "+test=strips", "+test=slow_slice", "+test=extremes", "+test=errors", "+test=ahb", "+test=reset_core", "+test=reset_fabric", "+test=reset_min", "+test=wrap", "+test=strips +period_ns=0.627", "+test=ahb +period_ns=0.627"]
@@ -22,9 +22,9 @@
   "spec": "doc/spec.rst",
   "model": "model/ars_model.py",
   "macros": [
-    {"name": "fakeram7_256x32", "model": "build/status/tb/models/fakeram7_256x32.sv"},
-    {"name": "fakeram7_128x64", "model": "build/status/tb/models/fakeram7_128x64.sv"},
-    {"name": "fakeram_256x64", "model": "build/status/tb/models/fakeram_256x64.sv"},
+    {"name": "fakeram7_256x32", "model": "build/grade_src/tb/models/fakeram7_256x32.sv"},
+    {"name": "fakeram7_128x64", "model": "build/grade_src/tb/models/fakeram7_128x64.sv"},
+    {"name": "fakeram_256x64", "model": "build/grade_src/tb/models/fakeram_256x64.sv"},
     {"name": "ars_lane"}
   ],
   "platform": "asap7",

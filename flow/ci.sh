@@ -26,9 +26,11 @@ step() {
 # Release 1.2, the 1.6 GHz grade, goes beside the releases above in a
 # second group of its own build, with its tally in a file. The patched
 # copies and the kit update come first, since both groups read them.
-make -s kit-update status-src > /dev/null || { echo "ci: the kit update or the patched copies failed"; exit 1; }
+make -s kit-update status-src grade-src > /dev/null || { echo "ci: the kit update or the patched copies failed"; exit 1; }
 mkdir -p build/signoff-ci
 grade_group() {
+  step grade_bench       make -s grade-bench THREADS=2
+  step grade_variants    make -s grade-variants
   step grade_bench_lane  signoff run signoff/ars_lane_1600.toml --only lock,design,bench,coverage -j 2 --out build/signoff-ci/ars_lane_1600
   step grade_bench_top   signoff run signoff/ars_top_1600.toml --only lock,design,bench,coverage -j 2 --out build/signoff-ci/ars_top_1600
   step grade_layout_lane make -s grade-lane-place

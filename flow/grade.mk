@@ -8,6 +8,10 @@
 # closed at 1.6 GHz without a change of its own.
 GRADE_BUILD := $(BUILD)/grade
 
+# The grade's bench is release 1.1's patched bench with one patch of its
+# own, which aims the strips run's STATUS reads by moving the fabric clock.
+GRADE_SRC := $(BUILD)/grade_src
+
 # inputs of the grade's own settings: the top keeps release 1.1's pins
 GRADE_INPUTS_top := flow/top/pins_release11.csv
 
@@ -25,6 +29,73 @@ grade-%: $(STATUS_SRC)/rtl.ok $(KIT_UPDATE)/dont_use.txt
 	+@$(GRADE_MAKE) $*
 
 # ----------------------------------------------------------------------------
+# The grade's bench
+# ----------------------------------------------------------------------------
+
+.PHONY: grade-src grade-bench grade-variants $(GRADE_VARIANTS:%=grade-variant-%)
+
+grade-src: $(GRADE_SRC)/tb.ok
+
+$(GRADE_SRC)/tb.ok: eco/grade_tb.patch $(STATUS_SRC)/tb.ok
+	rm -rf $(GRADE_SRC)/tb $@
+	mkdir -p $(GRADE_SRC)
+	cp -r $(STATUS_SRC)/tb $(GRADE_SRC)/tb
+	patch -p1 -s -d $(GRADE_SRC) --no-backup-if-mismatch < eco/grade_tb.patch
+	touch $@
+
+GRADE_BENCH_SOURCES = $(patsubst rtl/%,$(STATUS_SRC)/rtl/%,$(patsubst tb/%,$(GRADE_SRC)/tb/%,$(BENCH_SOURCES)))
+GRADE_BENCH_TESTS   = $(BENCH_TESTS) wrap
+GRADE_BENCH_DIR     = $(GRADE_SRC)/bench
+
+# Every run of the grade's bench at the grade's period and at 0.627 ns, on
+# the grade's RTL, and at release 1.1's 0.689 ns as a check of the patch.
+# The grade's RTL is release 1.1's patched copy.
+$(GRADE_BENCH_DIR)/verilator/bench: $(STATUS_SRC)/rtl.ok $(GRADE_SRC)/tb.ok
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	printf '%s\n' $(GRADE_BENCH_SOURCES) > $(@D)/bench.f
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  --top-module ars_tb -o bench --Mdir $(@D) -j $(THREADS) -f $(@D)/bench.f > $(@D)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(@D)/build.log; exit 1; }
+
+GRADE_BENCH_PERIODS := 0.625 0.627 0.689
+
+$(GRADE_BENCH_DIR)/verilator/%.log: $(GRADE_BENCH_DIR)/verilator/bench
+	$(GRADE_BENCH_DIR)/verilator/bench +test=$(word 1,$(subst @, ,$*)) +period_ns=$(word 2,$(subst @, ,$*)) > $@.run 2>&1 || true
+	$(call bench_verdict,$@.run,$@)
+
+grade-bench: $(foreach period,$(GRADE_BENCH_PERIODS),$(patsubst %,$(GRADE_BENCH_DIR)/verilator/%@$(period).log,$(GRADE_BENCH_TESTS)))
+	@grep -h '^sweep: \|^STATUS: ' $(GRADE_BENCH_DIR)/verilator/strips@0.625.log
+	@echo "grade bench: $(words $^) runs pass"
+
+# Two variants of the grade's RTL, whose STATUS fields switch one core edge
+# late or one edge early, must fail the strips run at 0.625 ns. Neither is
+# part of a release.
+GRADE_VARIANTS := status_late status_early
+
+$(GRADE_VARIANTS:%=$(GRADE_SRC)/%/rtl.ok): $(GRADE_SRC)/%/rtl.ok: tests/cases/%.patch $(STATUS_SRC)/rtl.ok
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(STATUS_SRC)/rtl $(@D)/rtl
+	patch -p1 -s -d $(@D) --no-backup-if-mismatch < $<
+	touch $@
+
+$(GRADE_VARIANTS:%=$(GRADE_SRC)/%/strips.log): $(GRADE_SRC)/%/strips.log: $(GRADE_SRC)/%/rtl.ok $(GRADE_SRC)/tb.ok
+	printf '%s\n' $(patsubst $(STATUS_SRC)/rtl/%,$(GRADE_SRC)/$*/rtl/%,$(GRADE_BENCH_SOURCES)) > $(GRADE_SRC)/$*/bench.f
+	$(call simulate,$(GRADE_SRC)/$*/bench.f,ars_tb,1) +test=strips +period_ns=0.625 > $@.run 2>&1 || true
+	mv $@.run $@
+
+$(GRADE_VARIANTS:%=grade-variant-%): grade-variant-%: $(GRADE_SRC)/%/strips.log
+	@grep -m 4 '^ERROR' $< || true
+	@grep '^test strips' $< || { echo "grade variant $*: FAIL, the run gave no verdict"; exit 1; }
+	@if grep -qx 'BENCH PASS' $<; then echo "grade variant $*: FAIL, the strips run passed"; exit 1; fi
+	@grep -qx 'BENCH FAIL' $< || { echo "grade variant $*: FAIL, the run ended without BENCH FAIL"; exit 1; }
+	@echo "grade variant $*: the strips run fails at 0.625 ns, as it must"
+
+grade-variants: $(addprefix grade-variant-,$(GRADE_VARIANTS))
+
+# ----------------------------------------------------------------------------
 # Checks of release 1.2
 # ----------------------------------------------------------------------------
 
@@ -32,13 +103,7 @@ grade-%: $(STATUS_SRC)/rtl.ok $(KIT_UPDATE)/dont_use.txt
 # latency and four-state reset runs read release 1.1's patched RTL and
 # bench, flat timing extracts with the update's rules, and the
 # barred-cell check reads the grade's final layouts.
-GRADE_BENCH_SOURCES = $(patsubst rtl/%,$(STATUS_SRC)/rtl/%,$(patsubst tb/%,$(STATUS_SRC)/tb/%,$(BENCH_SOURCES)))
-
-# The latency runs go at 0.627 ns. At 0.625 ns the fabric clock is exactly
-# four core periods, and the strips run's STATUS sweep, which needs the
-# fabric edges to walk across the core cycle, fails whatever the design;
-# the latency counts core edges and does not follow the period.
-GRADE_CHECK_VARS = BENCH_SOURCES="$(GRADE_BENCH_SOURCES)" BENCH_PERIOD=0.627 \
+GRADE_CHECK_VARS = BENCH_SOURCES="$(GRADE_BENCH_SOURCES)" BENCH_PERIOD=0.625 \
                    FLAT_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
                    ECO_BANNED_DEF_ars_lane=$(GRADE_BUILD)/ars_lane/final.def \
                    ECO_BANNED_DEF_ars_top=$(GRADE_BUILD)/ars_top/final.def
@@ -52,7 +117,7 @@ GRADE_CHECKS := check-slvt-ars_lane check-slvt-ars_top check-eco-banned-ars_lane
 
 # A check that misses fails the target unless signoff/pending lists it as
 # grade-NAME, with its figure and cause.
-checks-grade: $(STATUS_SRC)/rtl.ok $(STATUS_SRC)/tb.ok
+checks-grade: $(STATUS_SRC)/rtl.ok $(GRADE_SRC)/tb.ok
 	@failed=""; \
 	for name in $(GRADE_CHECKS); do \
 	  started=$$(date +%s.%N); \
@@ -71,14 +136,6 @@ checks-grade: $(STATUS_SRC)/rtl.ok $(STATUS_SRC)/tb.ok
 check-grade-flat: $(STATUS_SRC)/rtl.ok $(KIT_UPDATE)/dont_use.txt
 	+@$(GRADE_MAKE) lane-final lane-views top-final top-views
 	@$(GRADE_MAKE) -s $(GRADE_CHECK_VARS) check-flat
-
-# Coverage and mutants of the top's RTL on a bench that leaves out the strips
-# run at 0.625 ns, which fails whatever the design; the top's own sign-off
-# keeps that run and lists its coverage and mutants as open.
-grade-top-coverage: $(STATUS_SRC)/rtl.ok $(STATUS_SRC)/tb.ok
-	signoff run signoff/ars_top_1600_coverage.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
-
-.PHONY: grade-top-coverage
 
 # picture of the grade's routed top, with its own lanes
 doc/img/ars_top_1600_routed.png: $(GRADE_BUILD)/ars_top/final.def flow/top/picture_routed.tcl
