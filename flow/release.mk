@@ -41,19 +41,14 @@ signoff-status: signoff-eco-lane signoff-top status status-src check-status-exce
 
 # Release 1.2 is built anew under build/grade. Its top's [frozen] table
 # starts from release 1.1's top, and its run waits for the ECO release's
-# top, so that two top-level runs go at once at most. Its top stays open on
-# a testbench run that fails at 0.625 ns whatever the design, so each grade
-# run writes its exit status and make signoff judges them at the end, after
-# every project check has run.
+# top, so that two top-level runs go at once at most. Each grade run writes
+# its exit status, and make signoff judges them at the end, so that every
+# project check runs even when one of them fails.
 GRADE_EXIT = $(BUILD)/signoff/grade-exit
-
-# The grade's top may take other arguments, such as --record for its first
-# recorded figures while the release bars cannot pass on its open items.
-GRADE_TOP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 # One make of the grade's build builds each level, because several at once
 # would build the same stages side by side.
-signoff-grade-lane: $(STATUS_SRC)/rtl.ok $(KIT_UPDATE)/dont_use.txt
+signoff-grade-lane: $(STATUS_SRC)/rtl.ok $(GRADE_SRC)/tb.ok $(KIT_UPDATE)/dont_use.txt
 	+$(GRADE_MAKE) lane-final lane-views lane-report
 	mkdir -p $(GRADE_EXIT)
 	signoff run signoff/ars_lane_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(GRADE_EXIT)/ars_lane_1600
@@ -61,13 +56,13 @@ signoff-grade-lane: $(STATUS_SRC)/rtl.ok $(KIT_UPDATE)/dont_use.txt
 signoff-grade-top: signoff-grade-lane signoff-eco-top status
 	+$(GRADE_MAKE) top-final
 	mkdir -p $(GRADE_EXIT)
-	signoff run signoff/ars_top_1600.toml -j $(SIGNOFF_JOBS) $(GRADE_TOP_SIGNOFF_ARGS); echo $$? > $(GRADE_EXIT)/ars_top_1600
+	signoff run signoff/ars_top_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(GRADE_EXIT)/ars_top_1600
 
 project-checks: signoff-top signoff-eco-top signoff-status signoff-grade-top
 	@failed=""; \
 	for target in gate-lane gate-top equiv-lane-final equiv-top-final feed-points checks \
 	              equiv-eco-lane equiv-eco-top checks-eco eco-timing \
-	              equiv-status checks-status status-timing checks-grade grade-top-coverage check-grade-pins; do \
+	              equiv-status checks-status status-timing checks-grade grade-bench grade-variants check-grade-pins; do \
 	  $(MAKE) -s --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: project checks failed:$$failed"; exit 1; fi
