@@ -363,3 +363,85 @@ that covers each are listed in the following table.
        margin is found inside the block.
      - sign-off ``ir`` of both grade levels (lane 0.93% and 0.84%, top
        1.32% and 1.66%); feed-point check
+   * - G5
+     - The ``strips`` run's ``STATUS`` sweep releases each strip's rows on
+       the design's 16-cycle grid and aims its reads by choosing among the
+       next 32 grid points. At 0.625 ns a grid step is 10 ns, exactly four
+       fabric periods, so every candidate puts the fabric edge at one phase
+       of the core cycle. The latest read that showed the old fields and the
+       earliest that showed the new ones were 2.5 ns apart, and the run
+       failed with no read decoded at edge ``g - 1`` or ``g``, whatever the
+       design. G3 named the AHB, error and reset runs as the crossing runs
+       and missed this one.
+     - high
+     - A bench patch of the grade's own (eco/grade_tb.patch) moves the
+       fabric clock's phase before each aimed read, with every check of
+       release 1.1's bench unchanged, and the run stays at 0.625 ns.
+     - ``strips`` at 0.625 ns in the top's sign-off bench (old fields up to
+       -7.749 ns from edge ``g``, new from -7.499 ns, reads decoded at
+       ``g - 1`` 7 and 6 and at ``g`` 6 and 5 into tables 0 and 1);
+       ``strips`` at 0.627 ns in both grade benches; make grade-variants,
+       in which the run fails on RTL whose fields switch one core edge late
+       and on RTL whose fields switch one edge early
+
+5. Review of the grade's bench patch
+====================================
+
+The grade's bench patch was read line by line against release 1.1's patched
+bench by one reviewer who had not written it. The reviewer built both
+benches and ran all ten runs at 0.625, 0.627 and 0.689 ns on each, the
+``strips`` run on both RTL variants at all three periods, and instrumented
+copies. The other 27 runs printed the same output on both benches, and no
+check of release 1.1's bench was found weakened, narrowed or skipped. The
+shortest fabric cycle measured was 2.5000 ns and the shortest high phase
+1.2500 ns. The findings and their fixes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Each aim was taken from the predicted edge ``g``, which lies on the
+       core clock's whole-picosecond grid, so the moved fabric edges met core
+       edges (5,404 times at 0.625 ns, 51 at 0.627 ns and 52 at 0.689 ns).
+       Two sweep reads were sampled on a core edge, one of them the read
+       that set the divide, so the simulator's event order decided them.
+       Release 1.1's bench keeps every fabric edge on an odd half
+       picosecond, and no fabric edge meets a core edge there.
+     - medium
+     - The aim is put on an odd half picosecond before the move.
+     - ``strips`` at 0.625 ns (old fields up to -7.749 ns, new from
+       -7.499 ns); the reviewer's count with the same line gave no meeting
+       edge at any of the three periods
+   * - B2
+     - The move checked only that the clock was high and no stretch was
+       pending. A stretch of 0.0 looked like no move, and nothing checked
+       that the bus was idle or the resets released. None of this could be
+       reached from the one caller.
+     - low
+     - A flag marks a pending move. The move fails the run when the clock is
+       low, a move is pending, the bus is busy or a reset is asserted, and
+       then leaves the clock alone.
+     - a copy of the bench that moves the clock twice in a cycle fails the
+       ``strips`` run on every move
+   * - B3
+     - Nothing reported a read whose address phase missed its aim.
+     - low
+     - The sweep fails a read whose recorded address-phase edge is more
+       than 0.1 ps from its aim.
+     - a copy of the bench without the move fails the ``strips`` run on
+       every aimed read
+   * - B4
+     - The bench README and a comment placed the move at the falling edge
+       before the release, and the comment on the read's margin was unclear.
+     - low
+     - Both say that the clock moves once a strip, at the first falling
+       edge after the bus has drained, and that the aim is taken from the
+       predicted edge ``g``.
+     - none (wording)
+

@@ -786,14 +786,15 @@ outline was sized. Placement reaches 68.8%, and the lane routes with no
 violation. The top fills 61.96% at the floorplan, and its spine, the 69 um
 above the lanes, holds 64.8 um of placement rows.
 
-The grade is judged with release 1.1's patched testbench at 0.625 ns. At
-that period ``hclk`` is exactly four core periods, so the fabric edges never
-move against the core clock. The runs that cross between the clocks
-(``errors``, ``ahb``, ``reset_core``, ``reset_fabric`` and ``reset_min``)
-therefore also run at 0.627 ns, at which the fabric edges walk across the
-core cycle. A sign-off bench takes at most twelve runs, so the runs are
-split over the two levels' benches as the following table gives. The lane's
-bench runs the same testbench on the whole design.
+The grade is judged at 0.625 ns with release 1.1's patched testbench and one
+patch of the grade's own (eco/grade_tb.patch). At that period ``hclk`` is
+exactly four core periods, so the fabric edges never move against the core
+clock. The runs that cross between the clocks (``errors``, ``ahb``,
+``reset_core``, ``reset_fabric`` and ``reset_min``) therefore also run at
+0.627 ns, at which the fabric edges walk across the core cycle. A sign-off
+bench takes at most twelve runs, so the runs are split over the two levels'
+benches as the following table gives. The lane's bench runs the same
+testbench on the whole design.
 
 =====  ==============================================  =========================================
 Bench  Runs at 0.625 ns                                Runs at 0.627 ns
@@ -807,21 +808,26 @@ Lane   ``workload``, ``slow_slice``, ``extremes``,     ``strips``, ``errors``, `
                                                        ``reset_min``
 =====  ==============================================  =========================================
 
-The ``strips`` run fails at 0.625 ns whatever the design. Its ``STATUS``
-sweep needs reads decoded at edges ``g - 1`` and ``g`` of a strip's first row
-(interface specification, section 5.4). Its candidate reads lie 16 core
-periods apart, which at 0.625 ns is exactly four fabric periods, so every
-candidate lands at one phase of the core cycle and the sweep finds neither.
-The same run passes at 0.627 ns. It stays in the top's sign-off bench and is
-listed as open, so release 1.2 is not signed off at 0.625 ns on this run.
-While a run fails, the sign-off command runs neither coverage nor mutants,
-so those of the top are open too, and are judged instead with the top's
-other eleven runs (make grade-top-coverage). The lane's bench leaves the run
-out at 0.625 ns, so the lane's own sign-off is complete. The latency check
-runs the ``strips`` and ``extremes`` runs at 0.627 ns, because its
-``strips`` run holds the same sweep, and the latency counts core edges and
-does not depend on the period. The lane's 63.58% at the floorplan also
-stays listed as open, as a miss of the floorplan check.
+The ``strips`` run's ``STATUS`` sweep needs reads decoded at edges ``g - 1``
+and ``g`` of a strip's first row (interface specification, section 5.4). In
+release 1.1's bench it aims each read by choosing among release points 16
+core periods apart, which at 0.625 ns is exactly four fabric periods, so
+every candidate lands at one phase of the core cycle and the run fails on
+any design. The grade's patch moves the fabric clock's phase before each
+aimed read instead. The clock is held low for longer, by less than one
+fabric period, while the bus is idle, so that a rising edge falls exactly at
+the aimed offset from edge ``g``. No fabric cycle is then shorter than 2.5 ns
+and no phase shorter than 1.25 ns. The bench keeps the time of every
+generated rising edge of ``hclk``, and the ``STATUS`` monitor and the sweep
+take the fabric edges from that record. Every check of release 1.1's bench
+stays as it was, and every other run keeps the fixed 2.5 ns clock. The
+patched bench passes every run at 0.625 ns and 0.627 ns on the grade's RTL,
+and at 0.689 ns (make grade-bench). Two variants of the RTL, whose ``STATUS``
+fields switch one core edge late or one edge early, fail the ``strips`` run
+at 0.625 ns (make grade-variants, tests/cases). The latency check runs the
+``strips`` and ``extremes`` runs of the grade's bench at 0.625 ns. The
+lane's 63.58% at the floorplan stays listed as open, as a miss of the
+floorplan check.
 
 The grade's top takes its signal pins from a list written from release 1.1's
 routed top (flow/top/pins_release11.csv), because the flow's pin placer
