@@ -1,0 +1,286 @@
+.. ============================================================================
+.. releases.rst : history and known limits of the four releases
+.. ============================================================================
+
+===============
+Release history
+===============
+
+The resampler has four releases: the frozen release, release 1.0 (the
+kit-update ECO), release 1.1 (the ``STATUS`` fields by ECO) and release 1.2
+(the 1.6 GHz speed grade). Each release was judged by one ``make signoff`` on
+a fresh clone with an empty build folder, as given in the following table.
+
+=========  =======  ==============================================  =======
+Release    Commit   Command                                         Minutes
+=========  =======  ==============================================  =======
+Frozen     4247083  ``make signoff SIGNOFF_ARGS=--record``          64
+1.0        c9162dd  ``make -j3 signoff SIGNOFF_ARGS=--release``     133
+1.1        254b801  ``make -j4 signoff SIGNOFF_ARGS=--release``     125
+1.2        c3fd3d5  ``make -j4 -k signoff SIGNOFF_ARGS=--release``  148
+                    ``GRADE_TOP_SIGNOFF_ARGS=--record``
+=========  =======  ==============================================  =======
+
+Sign-off means the installed ``signoff`` command. The project checks of a run
+are ``make checks``, ``make checks-eco``, ``make checks-status``, ``make
+checks-grade``, ``make eco-timing`` and ``make status-timing``. The run table
+names each run, and its ``cell_area_um2`` is the standard-cell area as
+the sign-off command counts it, without macros, well taps, end caps and
+fillers.
+
+1. Frozen release
+=================
+
+The frozen release is commit 4247083. Its run gave SIGNOFF PASS at both
+levels, and all project checks passed (Lane sign-off, run 5, and Top
+sign-off, run 6).
+
+The RTL is frozen as at commit edbb974, with one later change at the top, a
+register stage in each of the two four-lane gathers (commit 0c295c5, RTL
+fixes after synthesis, section 3). The frozen flow loads nothing of the late
+kit update, which is seen only in the forecast report (Kit update forecast
+and repair margins) and in the ECO of release 1.0.
+
+The synthesized cells given for each release are the sign-off command's count
+of the synthesized netlist (``synth_cells``), with each lane counted once at
+the lane and not at the top. In the frozen release run the synthesis summary
+gives the same counts (33,573 and 7,432). The earlier synthesis record
+(Synthesis, Figures) counted 7,734 at the top, in a build with the kit update
+loaded and an older lane view. A parallel build that synthesized the top
+before the lane's timing view existed gave 7,579 (Top sign-off, run 7), and
+the top's synthesis now waits for that view.
+
+The frozen block's placed total is 178,168 cells, the four lanes' 163,144 and
+the top's own 15,024. This is about 60% of the requirements' estimate of
+300,000. ``TAPS`` stays at 6, the largest setting, because both levels
+synthesize to about half of their planned size, and no logic was added to
+reach a size.
+
+2. Release 1.0
+==============
+
+Release 1.0 is commit c9162dd, the frozen release after the late kit update's
+ECO. Its run rebuilt both levels on the installed kit, took the ECO of both
+levels on those databases and ran the whole sign-off command under its
+release bars on each level in both variants. All four runs gave SIGNOFF PASS
+under the same locked limits, and all project checks of both releases passed
+(Kit-update ECO report). No barred cell of the update remains at either
+level. The frozen layouts of that run are byte for byte those of the frozen
+release.
+
+The sign-off command refused an earlier start of the release run, and a
+second start failed the frozen top's record check. Both are described in the
+Kit-update ECO report, section 5, and in Top sign-off, run 7.
+
+The ECO's repair at the update's capacitance works on the whole level, so it
+also changes cells that were not barred. The cells that sign-off counts as
+resized (``cells_resized``) are split in the following table.
+
+=====  =======  ================  =================================
+Level  Resized  Barred instances  Resized by the repair
+=====  =======  ================  =================================
+Lane   16,824   12,429            4,395, of which 1,820 registers
+Top    1,367    747               620
+=====  =======  ================  =================================
+
+The lane's barred instances are those named by ``eco barred:`` in
+build/ars_lane_eco/reports/eco.log, and they keep their names at their twin
+or on the last gate of their tree. The repair resizes registers because the
+ECO frees the scan flops for resizing. The repair's own line in the same log
+(``eco repair:``) reads 581 cells added, 7,429 resized and 2,788 moved in the
+lane. It counts against the replaced layout, so it takes in the new tree
+gates and cannot be matched to the 4,395. The lane's 7,209 moved cells and
+39,920 rerouted nets cannot be split between the replacement and the repair
+from the ECO's logs (Kit-update ECO report, section 2).
+
+3. Release 1.1
+==============
+
+Release 1.1 is commit 254b801. It adds the read-only fields ``LIVE_TABLE``
+and ``STRIPS`` to ``STATUS`` at the top (interface specification, section
+5.2) as a functional ECO on release 1.0's routed top, under the kit update's
+cell list and capacitance (specification, section 8.4). The RTL and testbench
+in the tree are release 1.0's, and ``rtl/`` and ``tb/`` are unchanged since
+that release. The change is the patches in eco/, which the build applies to
+copies.
+
+Its run rebuilt the frozen release and release 1.0 at both levels and release
+1.1, and ran the whole sign-off command under its release bars on all five
+level and variant runs (``ars_lane``, ``ars_top``, ``ars_lane-eco``,
+``ars_top-eco`` and ``ars_top-status``). All five gave SIGNOFF PASS under
+the same locked limits, and all project checks of the three releases passed
+(Release 1.1 ECO record). The ECO added 68 cells and removed 45. It moved
+none of release 1.0's cells and rerouted only the nets that it touched.
+
+A first release 1.1 run, of commit cac4dc2, judged three top levels at once
+beside a CI trial. It ran out of memory in release 1.1's run, while its other
+four runs passed. ``make signoff`` now runs at most two top levels at a time
+(Release 1.1 ECO record, section 5).
+
+The following limits of release 1.1 are known and stay listed.
+
+- The ECO script's own list of rerouted nets misses a scan net whose input it
+  takes off behind a buffer (``net4370``). The router reconnected it and the
+  layout is correct, but the script counts 147 nets where it rerouted 148
+  (Release 1.1 ECO record, section 2).
+- Release 1.1 has no register that names it. ``ID`` stays ``0x41525301``, and
+  releases 1.0 and 1.1 both read 0 in the new bits before the first strip
+  (Design Review of the Plan, finding S5). The change was limited to the two
+  fields asked for.
+- The patch matches nets of the reference and the database by their values
+  on random inputs, which is not a proof. The final netlist is proved equal
+  to the patched RTL by the sign-off command's ``equiv`` check and by ``make
+  equiv-status``.
+- The bench's ``wrap`` run (257 strips) runs in the sign-off command's bench
+  and mutants and in ``make signoff``, but CI runs the variant's bench and
+  coverage without its mutants. Only the ``strips`` sweep decodes ``STATUS``
+  reads exactly at the strip switch, and only the ``wrap`` run reaches bit 7
+  of ``STRIPS``.
+
+4. Release 1.2
+==============
+
+Release 1.2 is commit c3fd3d5, the speed grade of release 1.1 at 1.6 GHz
+(0.625 ns) on the updated kit, with release 1.1's function, ports, pins and
+outlines (specification, section 8.5). Both levels are built anew from
+release 1.1's patched RTL, under the sign-off names ``ars_lane_1600`` and
+``ars_top_1600``.
+
+4.1 Release run
+---------------
+
+The release 1.2 run rebuilt all four releases and ran the whole sign-off
+command on all seven level and variant runs. ``ars_lane``, ``ars_top``,
+``ars_lane-eco``, ``ars_top-eco``, ``ars_top-status`` and ``ars_lane_1600``
+gave SIGNOFF PASS under the release bars. ``ars_top_1600`` ran with
+``--record``, because its open items fail the release bars whatever its
+figures. It gave SIGNOFF OPEN with 26 checks passed, and its bench, coverage,
+mutants and gate simulation are open on the one testbench run of section 4.2.
+The frozen, release 1.0 and release 1.1 layouts of the run are byte for byte
+those of the release 1.1 run (every final DEF compared), and their sign-off
+figures are the same (Release 1.2 run, section 1). The run's entries in the
+run table are lane_release12_frozen, top_release12_frozen,
+lane_release12_eco, top_release12_eco, top_release12_status, lane_release12
+and top_release12.
+
+All project checks of the four releases passed, with the grade's floorplan
+utilization listed open, except that the route gate could not judge the
+grade's lane in that run. ``make -j4`` had started four makes of the grade's
+build side by side. They built the lane's stages four times over, with the
+same results, and left its route reports older than its final database.
+The makefile now builds each grade level in one make (commit 93e21f2). In the
+same build ``make grade-lane-report checks-grade`` then passed all grade
+checks, the route gate included (Release 1.2 run, section 2). The whole ``make
+signoff`` was not repeated after that fix.
+
+4.2 Open items
+--------------
+
+Release 1.2 is therefore not signed off at 1.6 GHz. Its open items are listed
+below, and signoff/pending gives them with their figures and causes.
+
+- The testbench's ``strips`` run fails at 0.625 ns whatever the design. Its
+  ``STATUS`` sweep needs the fabric clock's edges to walk across the core
+  cycle. At 0.625 ns the 2.5 ns fabric period is exactly four core periods,
+  so no read lands at the edge before or at a strip's switch. The same run
+  passes at 0.627 ns. The testbench is release 1.1's and is locked for this
+  release, so the run stays in the top's sign-off bench. The top's coverage,
+  mutants and the ``strips`` items of gate simulation are open with it,
+  because the sign-off command does not run or rerun them while a run
+  fails. The top's coverage and mutants pass on the same RTL with the top's
+  other eleven runs (``make grade-top-coverage``). The lane's bench, which
+  leaves the run out at 0.625 ns, passes them too (Closure of the 1.6 GHz
+  grade, section 6).
+- The grade's lane fills 63.58% of release 1.0's fixed core at the
+  floorplan, 0.08 points above the window for which the outline was sized.
+  The update's bars on the three-input-group AND-OR and OR-AND gates make the
+  same logic 5% larger. Placement at 68.8% routes with no violation (Closure
+  of the 1.6 GHz grade, section 4).
+- The grade's mutant survivors stand in signoff/pending as the project's own
+  rows. They are 95, 98 and 101 in the lane's sign-off mutants and 91 and
+  101 on the top's eleven-run bench (Release 1.2 run, section 1), all
+  port-invisible (ARS Top-Level Testbench, section 5). The testbench is
+  locked for this release, so they stay.
+
+No target of releases 1.0 and 1.1 is open.
+
+4.3 Implementation
+------------------
+
+No RTL change was needed at 1.6 GHz. The trial (Trial of the 1.6 GHz grade)
+closed every stage from the line-buffer read to the lane's output with the
+15-cycle latency, and the clipping and three delay stages keep 190 ps or
+more. The closure (Closure of the 1.6 GHz grade) changed the implementation
+in four places:
+
+- The top repairs to 35 ps for the flat view's port paths.
+- The lane's channels between bank pairs take a strap of either net at their
+  row ends for IR drop.
+- The top's port buffers are SLVT ``BUFx6f``.
+- The top takes release 1.1's 355 signal pins from a list.
+
+The sign-off command allows at most twelve runs a bench, so the grade's
+fifteen runs are split over the lane's and the top's benches (specification,
+section 8.5). The top's bench holds the ten runs at 0.625 ns, and the lane's
+bench holds the five crossing runs at 0.627 ns.
+
+5. CI and release targets
+=========================
+
+``make ci``, which ``.ci/run`` calls, runs the following steps:
+
+- the reference model's tests
+- at both levels, the sign-off command's lock, design, testbench, coverage
+  and mutant checks
+- the reset runs from a random start state in the four-state simulator
+- the layout flow at full size through detailed routing at both levels, with
+  the early sign-off checks
+- the floorplan and route gates, and the equivalence of each level's final
+  netlist with its RTL
+- the check that the sign-off file's feed points are those of the top's grid
+- each level's timing views
+- the project's own checks, with the kit-update forecast
+- the kit-update ECO of both levels, with its equivalence and checks
+- for release 1.1, the patched copies, their bench and coverage, the register
+  change ECO, its equivalence with the patched RTL and its checks
+- for release 1.2, in a separate group beside the rest, the grade's benches
+  and coverage, its layout of both levels through detailed routing with the
+  early sign-off checks, and ``make checks-grade`` (floorplan and route
+  gates, equivalence, flat timing, scan, reset, latency, SLVT share, barred
+  cells and feed points)
+
+A clean run of commit 66451f2 passed its 37 steps in 26 minutes.
+
+``make signoff`` rebuilds both levels and runs the whole sign-off of each. It
+takes the kit-update ECO of both levels and runs the ``eco`` variant's whole
+sign-off of each, and takes the release 1.1 ECO on the ECO top and runs the
+``status`` variant's whole sign-off. It builds the 1.6 GHz grade under
+build/grade and runs the whole sign-off of ``ars_lane_1600`` and
+``ars_top_1600``. The route gates, equivalence and the project checks of the
+four releases follow, then the timing reports of the ECO report and of
+release 1.1 (``make eco-timing``, ``make status-timing``). Under ``make -j4``
+the three lane runs go side by side, then two top-level runs at a time,
+because three at once ran out of memory (section 3).
+
+``SIGNOFF_ARGS`` takes ``--record`` or ``--release``, in separate runs, and
+``GRADE_TOP_SIGNOFF_ARGS`` takes other arguments for the grade's top. ``make
+handoff`` collects the hand-off views of the four releases (GDS, abstract
+LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode), with release
+1.1's for the top alone. ``make model`` runs the Murphi models of the bank
+ownership protocol. ``make signoff``, ``make handoff`` and ``make model`` run
+outside CI.
+
+6. Limits of all releases
+=========================
+
+The following limits hold for all releases and stay listed.
+
+- Mutants that no port can show are listed in the testbench description (ARS
+  Top-Level Testbench, section 5).
+- The IR analysis draws each lane's current at the middle of its M6 straps,
+  not over its area. Current density is not checked, because the kit has no
+  limits for it.
+- DRC runs on a sample of windows at each level, 36 of 176 in the lane and
+  231 of 1,152 at the top, which is the sign-off command's choice. The SRAMs
+  are black boxes in DRC and LVS and have typical-only timing views, so their
+  figures are estimates.
