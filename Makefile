@@ -9,6 +9,7 @@ LAYER_RC     := $(PLATFORM_DIR)/setRC.tcl
 RC_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 STATUS_SRC   := $(BUILD)/status
+GRADE_SRC    := $(BUILD)/grade_src
 STATUS_DIR   := $(BUILD)/ars_top_status
 
 # ----------------------------------------------------------------------------

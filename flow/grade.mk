@@ -8,10 +8,6 @@
 # closed at 1.6 GHz without a change of its own.
 GRADE_BUILD := $(BUILD)/grade
 
-# The grade's bench is release 1.1's patched bench with one patch of its
-# own, which aims the strips run's STATUS reads by moving the fabric clock.
-GRADE_SRC := $(BUILD)/grade_src
-
 # inputs of the grade's own settings: the top keeps release 1.1's pins
 GRADE_INPUTS_top := flow/top/pins_release11.csv
 
@@ -31,6 +27,10 @@ grade-%: $(STATUS_SRC)/rtl.ok $(KIT_UPDATE)/dont_use.txt
 # ----------------------------------------------------------------------------
 # The grade's bench
 # ----------------------------------------------------------------------------
+
+# The grade's bench (GRADE_SRC, set in the Makefile) is release 1.1's patched
+# bench with one patch of its own, which aims the strips run's STATUS reads
+# by moving the fabric clock.
 
 .PHONY: grade-src grade-bench grade-variants $(GRADE_VARIANTS:%=grade-variant-%)
 
