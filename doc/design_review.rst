@@ -352,8 +352,8 @@ that covers each are listed in the following table.
        ``reset_min`` also run at 0.627 ns.
      - those runs at 0.627 ns in the grade's sign-off benches, split over the
        lane's and the top's bench because a bench holds at most twelve runs.
-       ``strips`` fails its ``STATUS`` sweep at 0.625 ns for the same phase
-       lock, passes at 0.627 ns and stays open.
+       ``strips`` failed its ``STATUS`` sweep at 0.625 ns for the same phase
+       lock, which G5 covers.
    * - G4
      - A bump pitch of 40 um would change the chip's bump map and break the
        drop-in. Release 1.1's worst rails of 0.84% and 1.52% scale to about

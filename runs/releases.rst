@@ -10,6 +10,7 @@ The resampler has four releases: the frozen release, release 1.0 (the
 kit-update ECO), release 1.1 (the ``STATUS`` fields by ECO) and release 1.2
 (the 1.6 GHz speed grade). Each release was judged by one ``make signoff`` on
 a fresh clone with an empty build folder, as given in the following table.
+Release 1.2's first run, of commit c3fd3d5, left its top open (section 4.1).
 
 =========  =======  ==============================================  =======
 Release    Commit   Command                                         Minutes
@@ -17,13 +18,13 @@ Release    Commit   Command                                         Minutes
 Frozen     4247083  ``make signoff SIGNOFF_ARGS=--record``          64
 1.0        c9162dd  ``make -j3 signoff SIGNOFF_ARGS=--release``     133
 1.1        254b801  ``make -j4 signoff SIGNOFF_ARGS=--release``     125
-1.2        c3fd3d5  ``make -j4 -k signoff SIGNOFF_ARGS=--release``  148
-                    ``GRADE_TOP_SIGNOFF_ARGS=--record``
+1.2        d834442  ``make -j4 -k signoff SIGNOFF_ARGS=--release``  129
 =========  =======  ==============================================  =======
 
 Sign-off means the installed ``signoff`` command. The project checks of a run
 are ``make checks``, ``make checks-eco``, ``make checks-status``, ``make
-checks-grade``, ``make eco-timing`` and ``make status-timing``. The run table
+checks-grade``, ``make grade-bench``, ``make grade-variants``, ``make
+eco-timing`` and ``make status-timing``. The run table
 names each run, and its ``cell_area_um2`` is the standard-cell area as
 the sign-off command counts it, without macros, well taps, end caps and
 fillers.
@@ -140,16 +141,16 @@ The following limits of release 1.1 are known and stay listed.
 4. Release 1.2
 ==============
 
-Release 1.2 is commit c3fd3d5, the speed grade of release 1.1 at 1.6 GHz
+Release 1.2 is commit d834442, the speed grade of release 1.1 at 1.6 GHz
 (0.625 ns) on the updated kit, with release 1.1's function, ports, pins and
 outlines (specification, section 8.5). Both levels are built anew from
 release 1.1's patched RTL, under the sign-off names ``ars_lane_1600`` and
 ``ars_top_1600``.
 
-4.1 Release run
----------------
+4.1 First release run
+---------------------
 
-The release 1.2 run rebuilt all four releases and ran the whole sign-off
+The first release 1.2 run, of commit c3fd3d5, rebuilt all four releases and ran the whole sign-off
 command on all seven level and variant runs. ``ars_lane``, ``ars_top``,
 ``ars_lane-eco``, ``ars_top-eco``, ``ars_top-status`` and ``ars_lane_1600``
 gave SIGNOFF PASS under the release bars. ``ars_top_1600`` ran with
@@ -173,11 +174,11 @@ same build ``make grade-lane-report checks-grade`` then passed all grade
 checks, the route gate included (Release 1.2 run, section 2). The whole ``make
 signoff`` was not repeated after that fix.
 
-4.2 Open items
---------------
+4.2 Open items of the first run
+-------------------------------
 
-Release 1.2 is therefore not signed off at 1.6 GHz. Its open items are listed
-below, and signoff/pending gives them with their figures and causes.
+The first run did not sign off release 1.2 at 1.6 GHz. Its open items are
+listed below. Section 4.4 gives the run that closed the first one.
 
 - The testbench's ``strips`` run fails at 0.625 ns whatever the design. Its
   ``STATUS`` sweep needs the fabric clock's edges to walk across the core
@@ -224,6 +225,24 @@ fifteen runs are split over the lane's and the top's benches (specification,
 section 8.5). The top's bench holds the ten runs at 0.625 ns, and the lane's
 bench holds the five crossing runs at 0.627 ns.
 
+4.4 Sign-off run
+----------------
+
+The grade's own bench patch moves the fabric clock's phase before each aimed
+``STATUS`` read, so that the ``strips`` sweep places reads beside a strip's
+switch at 0.625 ns. Every check of release 1.1's bench stays, and two RTL
+variants whose fields switch one edge late or early fail the run (The strips
+sweep at 0.625 ns). One ``make -j4 -k signoff SIGNOFF_ARGS=--release`` of a
+fresh clone of commit d834442 then gave SIGNOFF PASS under the release bars
+in all seven runs, ``ars_top_1600`` with 31 checks, and every project check
+of the four releases passed in 129 minutes (Release 1.2 sign-off run). The
+grade lane's route gate passed in that run without a rerun. Every final DEF
+is byte for byte that of the first run. The top's mutants on its full bench
+leave 91 and 101, as the eleven-run bench did, and the stand-in
+configuration for the top's coverage and mutants is gone. The lane's 63.58%
+at the floorplan and the mutant survivors stay listed in signoff/pending.
+The run's entries in the run table end in ``_release12s``.
+
 5. CI and release targets
 =========================
 
@@ -245,11 +264,13 @@ bench holds the five crossing runs at 0.627 ns.
   change ECO, its equivalence with the patched RTL and its checks
 - for release 1.2, in a separate group beside the rest, the grade's benches
   and coverage, its layout of both levels through detailed routing with the
-  early sign-off checks, and ``make checks-grade`` (floorplan and route
+  early sign-off checks, ``make checks-grade`` (floorplan and route
   gates, equivalence, flat timing, scan, reset, latency, SLVT share, barred
-  cells and feed points)
+  cells and feed points), ``make grade-bench`` (every run at 0.625, 0.627
+  and 0.689 ns) and ``make grade-variants``
 
-A clean run of commit 66451f2 passed its 37 steps in 26 minutes.
+A clean run of commit d834442 passed its 39 steps in 37 minutes, beside the
+release run.
 
 ``make signoff`` rebuilds both levels and runs the whole sign-off of each. It
 takes the kit-update ECO of both levels and runs the ``eco`` variant's whole
@@ -262,8 +283,8 @@ release 1.1 (``make eco-timing``, ``make status-timing``). Under ``make -j4``
 the three lane runs go side by side, then two top-level runs at a time,
 because three at once ran out of memory (section 3).
 
-``SIGNOFF_ARGS`` takes ``--record`` or ``--release``, in separate runs, and
-``GRADE_TOP_SIGNOFF_ARGS`` takes other arguments for the grade's top. ``make
+``SIGNOFF_ARGS`` takes ``--record`` or ``--release``, in separate runs, for
+all seven runs alike. ``make
 handoff`` collects the hand-off views of the four releases (GDS, abstract
 LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode), with release
 1.1's for the top alone. ``make model`` runs the Murphi models of the bank

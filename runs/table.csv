@@ -77,3 +77,10 @@ top_release12_eco,ars_top,whole sign-off with the release bars; release 1.2 run 
 top_release12_status,ars_top,whole sign-off with the release bars; release 1.2 run (SIGNOFF PASS; release 1.1),27.1,0.0,12.0,0,0,2201,grade_release.rst
 lane_release12,ars_lane,whole sign-off with the release bars; release 1.2 run (SIGNOFF PASS; release 1.2),19.6,0.0,9.9,0,0,6486,grade_release.rst
 top_release12,ars_top,whole sign-off with --record; release 1.2 run (SIGNOFF OPEN with --record; release 1.2),19.1,0.0,9.1,0,0,2200,grade_release.rst
+lane_release12s_frozen,ars_lane,whole sign-off with the release bars; release 1.2 sign-off run (SIGNOFF PASS; frozen release),47.5,0.0,8.4,0,0,6081,release12_signoff.rst
+top_release12s_frozen,ars_top,whole sign-off with the release bars; release 1.2 sign-off run (SIGNOFF PASS; frozen release),27.8,0.0,8.8,0,0,2120,release12_signoff.rst
+lane_release12s_eco,ars_lane,whole sign-off with the release bars; release 1.2 sign-off run (SIGNOFF PASS; release 1.0),9.0,0.0,7.9,0,0,6880,release12_signoff.rst
+top_release12s_eco,ars_top,whole sign-off with the release bars; release 1.2 sign-off run (SIGNOFF PASS; release 1.0),27.2,0.0,13.2,0,0,2195,release12_signoff.rst
+top_release12s_status,ars_top,whole sign-off with the release bars; release 1.2 sign-off run (SIGNOFF PASS; release 1.1),27.1,0.0,12.0,0,0,2201,release12_signoff.rst
+lane_release12s,ars_lane,whole sign-off with the release bars; release 1.2 sign-off run (SIGNOFF PASS; release 1.2),19.6,0.0,9.9,0,0,6486,release12_signoff.rst
+top_release12s,ars_top,whole sign-off with the release bars; release 1.2 sign-off run (SIGNOFF PASS; release 1.2),19.1,0.0,9.1,0,0,2200,release12_signoff.rst
