@@ -179,3 +179,61 @@ equiv-status:
 	fi
 
 .PHONY: equiv-status
+
+# ----------------------------------------------------------------------------
+# Release 1.3: reference synthesis and equivalence of the patched top
+# ----------------------------------------------------------------------------
+
+# The patched copy with the revision wrapper, synthesized like release 1.1's
+# reference. Synthesis keeps the instantiated tie cells, so the read logic
+# takes their outputs as signals, and the RTL's keep holds the unread cell
+# of each pair.
+SPARE_REF_DIR = $(SPARE_TOP_DIR)/ref
+SPARE_LIBS    = $(STATUS_LIBS)
+
+$(SPARE_REF_DIR)/synth.v: tools/synth.tcl flow/constraints/ars_top.sdc $(SPARE_SRC)/rtl.ok $(SPARE_LIBS) $(KIT_UPDATE)/dont_use.txt
+	rm -rf $(@D)/stages
+	mkdir -p $(@D)
+	printf '%s\n' $(ars_top_spare_RTL) > $(@D)/sources.txt
+	SYNTH_TOP=ars_top \
+	SYNTH_OUT=$(@D) \
+	SYNTH_FILES=$(@D)/sources.txt \
+	SYNTH_SDC=flow/constraints/ars_top.sdc \
+	SYNTH_MACRO_LIBS="$(SPARE_LIBS)" \
+	SYNTH_BLACKBOXES="$(ars_top_BLACKBOXES)" \
+	SYNTH_DONT_TOUCH="$(ars_top_DONT_TOUCH)" \
+	SYNTH_DONT_USE=$(KIT_UPDATE)/dont_use.tcl \
+	LAYER_RC=$(LAYER_RC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) \
+	ARS_MODE=func \
+	TMPDIR=/tmp \
+	$(SYNTH) --run-record $(@D)/synth.run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	python3 tools/synth_summary.py ars_top $(@D) > $(@D)/summary.txt
+	cat $(@D)/summary.txt
+
+# The release's final netlist against the patched RTL, with the reference's
+# synthesis stages as hints. The spare cells stay in the copy of the netlist:
+# with inputs tied and outputs open they reach no compared point, and the
+# checker keeps the spare flip-flops as stores that nothing reads.
+equiv-spare:
+	@test -f $(SPARE_TOP_DIR)/final.v || { echo "equiv release 1.3: not run, $(SPARE_TOP_DIR)/final.v is missing"; exit 1; }
+	@test -d $(SPARE_REF_DIR)/stages || { echo "equiv release 1.3: not run, $(SPARE_REF_DIR)/stages is missing"; exit 1; }
+	@rm -rf $(SPARE_TOP_DIR)/stages $(SPARE_TOP_DIR)/equiv_final.log $(SPARE_TOP_DIR)/equiv_final.log.fail
+	@cp -r $(SPARE_REF_DIR)/stages $(SPARE_TOP_DIR)/stages
+	@started=$$(date +%s); \
+	PLATFORM_DIR=$(PLATFORM_DIR) tools/equiv.sh ars_top $$(realpath $(SPARE_TOP_DIR)) "$(ars_top_spare_RTL)" "$(SPARE_LIBS)" \
+	  "$(ars_top_BLACKBOXES)" "$(ars_top_CLOCKS)" $(THREADS) final.v > $(SPARE_TOP_DIR)/equiv_final.log.tmp 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - started )); \
+	grep 'Verdict' $(SPARE_TOP_DIR)/equiv_final.log.tmp || tail -20 $(SPARE_TOP_DIR)/equiv_final.log.tmp; \
+	if [ $$status -eq 0 ]; then \
+	  mv $(SPARE_TOP_DIR)/equiv_final.log.tmp $(SPARE_TOP_DIR)/equiv_final.log; \
+	  echo "equiv release 1.3: pass, $$seconds s"; \
+	else \
+	  mv $(SPARE_TOP_DIR)/equiv_final.log.tmp $(SPARE_TOP_DIR)/equiv_final.log.fail; \
+	  echo "equiv release 1.3: FAIL, exit $$status, $$seconds s"; exit 1; \
+	fi
+
+.PHONY: equiv-spare
