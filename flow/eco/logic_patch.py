@@ -5,10 +5,13 @@
 """Derives the cells that turn a routed database into a reference netlist.
 
 Test notes: with --damage the patch leaves out one of the cells that it
-adds, and the script's own comparison of every end point must then fail.
+copies, and the script's own comparison of every end point must then fail.
+Under --free-cell it also leaves out one free cell, preferably one that
+nothing reads, and the check that every free cell is added must fail too.
 """
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import random
@@ -236,9 +239,10 @@ def random_value(key):
 class Simulator:
     """Evaluates every net on the same random values at the shared boundary."""
 
-    def __init__(self, netlist, cells):
+    def __init__(self, netlist, cells, free=()):
         self.netlist = netlist
         self.cells = cells
+        self.free = set(free)
         self.values = {}
         self.functions = {}
         self.visiting = set()
@@ -253,6 +257,8 @@ class Simulator:
                     self.driver[net] = (inst, pin)
 
     def is_boundary(self, inst):
+        if inst in self.free:
+            return True
         cell = self.cells[self.netlist.masters[inst]]
         return cell["sequential"] or all(entry["function"] is None for entry in cell["pins"].values()
                                          if entry["direction"] == "output")
@@ -331,6 +337,8 @@ def main():
     parser.add_argument("--skip-port", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--except-out")
+    parser.add_argument("--free-cell", action="append", default=[])
+    parser.add_argument("--prefix", default="status_")
     parser.add_argument("--damage", action="store_true")
     args = parser.parse_args()
 
@@ -339,8 +347,18 @@ def main():
     database = read_def(args.def_path)
     print(f"logic patch: reference {len(reference.masters)} cells, database {len(database.masters)} components")
 
-    ref_sim = Simulator(reference, cells)
-    db_sim = Simulator(database, cells)
+    # Cells matched by --free-cell (master or instance name) drive values of
+    # their own, drawn by instance name in both netlists, so that a tie cell
+    # counts as a signal and not as its constant.
+    def free_cells(netlist):
+        return {inst for inst, master in netlist.masters.items()
+                if any(fnmatch.fnmatchcase(inst, pattern) or fnmatch.fnmatchcase(master, pattern)
+                       for pattern in args.free_cell)}
+
+    free_ref = free_cells(reference)
+    free_db = free_cells(database)
+    ref_sim = Simulator(reference, cells, free_ref)
+    db_sim = Simulator(database, cells, free_db)
 
     # Pins that only scan and the layout add are not compared.
     skipped_pins = {"SI", "SE", "CLK"}
@@ -395,7 +413,7 @@ def main():
     new_nets = set()
 
     def new_net(ref_net):
-        name = "status_" + re.sub(r"[^A-Za-z0-9_]", "_", ref_net).strip("_")
+        name = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", ref_net).strip("_")
         while name in new_nets or ("net", name) in database.odb_names:
             name += "_"
         new_nets.add(name)
@@ -422,6 +440,23 @@ def main():
                                    if pin != source[1])
         return tainted[ref_net]
 
+    # free cells behind a reference net
+    sources = {}
+
+    def free_sources(ref_net):
+        if ref_net in sources:
+            return sources[ref_net]
+        sources[ref_net] = set()
+        source = ref_sim.driver.get(ref_net)
+        if source is None or source[0] == "PIN":
+            return sources[ref_net]
+        if source[0] in free_ref:
+            sources[ref_net] = {source[0]}
+        elif not ref_sim.is_boundary(source[0]):
+            sources[ref_net] = set().union(*[free_sources(net) for pin, net in reference.pins[source[0]].items()
+                                             if pin != source[1]])
+        return sources[ref_net]
+
     def matchable(ref_net, value):
         ones = bin(value).count("1")
         return not reads_new_register(ref_net) and MIN_ONES <= ones <= WIDTH - MIN_ONES
@@ -440,11 +475,16 @@ def main():
             net = nearest(twins[value], target)
             realized[ref_net] = ("db", net)
             return realized[ref_net]
+        if source and source[0] in free_ref and source[0] not in database.masters:
+            add_free(source[0], target)
+            return realized[ref_net]
         if source is None or source[0] == "PIN" or ref_sim.is_boundary(source[0]):
             fail(f"reference net {ref_net} has no twin in the database and no cell to copy")
         inst, pin = source
         master = reference.masters[inst]
-        name = "status_" + re.sub(r"[^A-Za-z0-9_]", "_", inst).strip("_")
+        name = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", inst).strip("_")
+        while name in database.masters:
+            name += "_"
         net = new_net(ref_net)
         realized[ref_net] = net
         added[name] = (master, inst)
@@ -455,6 +495,29 @@ def main():
                 continue
             connect(name, input_pin, realize(input_net, target))
         return net
+
+    # A free cell keeps its reference name, so that a later patch finds it
+    # in the database by name.
+    free_added = {}
+
+    def add_free(inst, target):
+        master = reference.masters[inst]
+        name = odb_escape(inst)
+        free_added[name] = inst
+        added[name] = (master, inst)
+        outputs = sorted((pin, net) for pin, net in reference.pins[inst].items()
+                         if pin_direction(cells, master, pin) == "output")
+        for pin, ref_net in outputs:
+            net = new_net(ref_net)
+            realized[ref_net] = net
+            if pin == outputs[0][0]:
+                edits.append(f"inst {name} {master}")
+            edits.append(f"conn {name} {pin} {net}")
+        if not outputs:
+            edits.append(f"inst {name} {master}")
+        for pin, ref_net in sorted(reference.pins[inst].items()):
+            if pin_direction(cells, master, pin) == "input":
+                connect(name, pin, realize(ref_net, target))
 
     def connect(inst, pin, net):
         if isinstance(net, tuple):
@@ -497,10 +560,20 @@ def main():
             edits.append(f"conn ={database.odb_names[inst]} {pin} {net}")
         dropped.append((old, inst, pin))
 
+    # free cells that no changed end point reads, such as the unread cell of
+    # a pair of ties, are added all the same
+    unread_free = []
+    for inst in sorted(free_ref):
+        if inst not in database.masters and odb_escape(inst) not in free_added:
+            add_free(inst, None)
+            unread_free.append(odb_escape(inst))
+
     if args.damage and added:
-        victim = sorted(name for name in added if name not in new_registers)[0]
-        edits = [line for line in edits if not re.match(rf"(inst|conn) {re.escape(victim)} ", line)]
-        print(f"logic patch: damaged on purpose, {victim} left out")
+        copies = sorted(name for name in added if name not in new_registers and name not in free_added)
+        victims = copies[:1] + (unread_free or sorted(free_added))[:1]
+        for victim in victims:
+            edits = [line for line in edits if not re.match(rf"(inst|conn) {re.escape(victim)} ", line)]
+            print(f"logic patch: damaged on purpose, {victim} left out")
 
     # loads of the database after the edits
     loads = defaultdict(set)
@@ -570,7 +643,7 @@ def main():
         for pin, net in patched.pins.pop(inst).items():
             patched.nets[net].remove((inst, pin))
         del patched.masters[inst]
-    patched_sim = Simulator(patched, cells)
+    patched_sim = Simulator(patched, cells, free_cells(patched))
     patched_points = end_points(patched, cells, args.skip_port)
     differ = []
     for key, net in sorted(ref_points.items()):
@@ -581,6 +654,26 @@ def main():
     print(f"logic patch: patched database against the reference, {len(ref_points)} end points, {len(differ)} differ")
     for inst, pin in differ[:20]:
         print(f"  differs: {inst}/{pin}")
+
+    # every free cell of the reference must stand in the patched database,
+    # read or not, and each changed end point names the free cells it reads
+    missing_free = []
+    if args.free_cell:
+        missing_free = sorted(inst for inst in free_ref if patched.masters.get(inst) != reference.masters[inst])
+        readers = defaultdict(list)
+        for inst, pin in changed:
+            for free in sorted(free_sources(ref_points[(inst, pin)])):
+                readers[free].append(f"{inst}/{pin}")
+        reading = sum(1 for inst, pin in changed if free_sources(ref_points[(inst, pin)]))
+        print(f"logic patch: free cells, {len(free_ref)} in the reference, {len(free_ref & set(database.masters))} "
+              f"in the database, {len(free_added)} added, {len(missing_free)} missing")
+        print(f"logic patch: {reading} of {len(changed)} changed end points read free cells")
+        for inst in sorted(free_ref):
+            if inst in database.masters:
+                state = "in the database"
+            else:
+                state = "MISSING" if inst in missing_free else "added"
+            print(f"  free: {inst} ({reference.masters[inst]}), {state}, read by {', '.join(readers[inst]) or 'nothing'}")
 
     banned = []
     counts = defaultdict(int)
@@ -603,6 +696,8 @@ def main():
                 handle.write(f"{name}\n")
     if differ:
         fail(f"{len(differ)} end points differ from the reference")
+    if missing_free:
+        fail(f"{len(missing_free)} free cells of the reference are not in the patched database")
     print("logic patch: pass")
 
 
