@@ -2,15 +2,18 @@
 # Makefile : build entry of the resampler
 # ============================================================================
 
-BUILD        := build
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-KIT_UPDATE   := $(BUILD)/kit_update
-LAYER_RC     := $(PLATFORM_DIR)/setRC.tcl
-RC_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
-LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
-STATUS_SRC   := $(BUILD)/status
-GRADE_SRC    := $(BUILD)/grade_src
-STATUS_DIR   := $(BUILD)/ars_top_status
+BUILD          := build
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+KIT_UPDATE     := $(BUILD)/kit_update
+LAYER_RC       := $(PLATFORM_DIR)/setRC.tcl
+RC_RULES       := $(PLATFORM_DIR)/rcx_patterns.rules
+LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
+STATUS_SRC     := $(BUILD)/status
+GRADE_SRC      := $(BUILD)/grade_src
+SPARE_SRC      := $(BUILD)/spare_src
+STATUS_DIR     := $(BUILD)/ars_top_status
+SPARE_LANE_DIR := $(BUILD)/ars_lane_spare
+SPARE_TOP_DIR  := $(BUILD)/ars_top_spare
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -100,3 +103,8 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/status.mk
 -include flow/grade.mk
+-include flow/spare_src.mk
+-include flow/spare.mk
+-include flow/spare_test.mk
+-include flow/spare_check.mk
+-include flow/spare_trial.mk
