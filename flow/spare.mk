@@ -1,0 +1,141 @@
+# ============================================================================
+# spare.mk : release 1.3, spare cells and metal revision by ECO
+# ============================================================================
+
+# The lane starts from the kit-update ECO's lane and the top from release
+# 1.1's top. Both keep their databases and write their own folders.
+SPARE_PLAN       := flow/spare/plan.txt
+SPARE_INPUTS      = flow/spare/spares.tcl flow/spare/place.tcl $(SPARE_PLAN) flow/eco/settings.tcl flow/eco/replace.tcl \
+                    $(KIT_UPDATE)/dont_use.txt
+SPARE_LANE_START ?= $(ECO_LANE_DIR)/10_final.odb
+SPARE_TOP_START  ?= $(STATUS_DIR)/10_final.odb
+
+$(SPARE_LANE_DIR)/start.sha256: ECO_START = $(SPARE_LANE_START)
+$(SPARE_LANE_DIR)/start.sha256: $(SPARE_LANE_START)
+$(SPARE_TOP_DIR)/start.sha256: ECO_START = $(SPARE_TOP_START)
+$(SPARE_TOP_DIR)/start.sha256: $(SPARE_TOP_START)
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+
+$(SPARE_LANE_DIR)/1_spare.odb: $(SPARE_LANE_DIR)/start.sha256 $(SPARE_INPUTS) $(LANE_TIMING)
+	mkdir -p $(SPARE_LANE_DIR)/logs $(SPARE_LANE_DIR)/reports
+	@$(call eco_run,ars_lane,lane,flow/spare/spares.tcl,1_spare,$(SPARE_LANE_DIR),IN_DB=$(SPARE_LANE_START) OUT_DB=$@ \
+	  LEVEL=ars_lane PLAN=$(SPARE_PLAN) SPARE_LIST=$(SPARE_LANE_DIR)/spares.txt \
+	  $(LANE_CORNERS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) KIT_UPDATE=$(KIT_UPDATE) \
+	  DRC_REPORT=$(SPARE_LANE_DIR)/reports/route_drc.rpt)
+	cp $(SPARE_LANE_DIR)/logs/1_spare.log $(SPARE_LANE_DIR)/reports/spare.log
+	grep -E '^spare (before|routed|grid|block|cells|nets|free)|^spare:' $(SPARE_LANE_DIR)/reports/spare.log
+
+$(SPARE_LANE_DIR)/spares.txt: $(SPARE_LANE_DIR)/1_spare.odb ;
+
+$(SPARE_LANE_DIR)/10_final.odb: $(SPARE_LANE_DIR)/1_spare.odb flow/lane/final.tcl flow/lane/settings.tcl
+	@$(call eco_run,ars_lane,lane,flow/lane/final.tcl,10_final,$(SPARE_LANE_DIR),IN_DB=$< OUT_DB=$@ \
+	  OUT_DEF=$(SPARE_LANE_DIR)/final.def OUT_NETLIST=$(SPARE_LANE_DIR)/final.v)
+
+$(SPARE_LANE_DIR)/final.def $(SPARE_LANE_DIR)/final.v: $(SPARE_LANE_DIR)/10_final.odb ;
+
+$(SPARE_LANE_DIR)/final.gds: $(SPARE_LANE_DIR)/final.def flow/stream_gds.py
+	$(or $(PYTHON_EXE),python3) flow/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $< --top ars_lane --lef $(ars_lane_LEFS) --gds $(LANE_GDS_CELLS) \
+	  --allow-empty 'fakeram.*' --out $@ > $(SPARE_LANE_DIR)/logs/stream_gds.log 2>&1 \
+	  || { tail -20 $(SPARE_LANE_DIR)/logs/stream_gds.log; exit 1; }
+	tail -1 $(SPARE_LANE_DIR)/logs/stream_gds.log
+
+$(SPARE_LANE_DIR)/views/ars_lane.lef: $(SPARE_LANE_DIR)/10_final.odb flow/abstract.tcl
+	mkdir -p $(@D)
+	@$(call eco_run,ars_lane,lane,flow/abstract.tcl,abstract,$(SPARE_LANE_DIR),IN_DB=$< OUT_LEF=$@)
+
+$(SPARE_LANE_DIR)/views/ars_lane_%.lib: $(SPARE_LANE_DIR)/10_final.odb flow/lane/views.tcl flow/constraints/ars_lane.sdc $(LANE_HOOKS)
+	mkdir -p $(@D)
+	@$(call eco_run,ars_lane,lane,flow/lane/views.tcl,views_$*,$(SPARE_LANE_DIR),IN_DB=$< OUT_LIB=$@ CORNER=$* \
+	  LIB_FILES="$(call corner_libs,$*) $(ars_lane_MACRO_LIBS)" LANE_HOOKS=$(LANE_HOOKS))
+
+$(SPARE_LANE_DIR)/reports/route_%.log: $(SPARE_LANE_DIR)/10_final.odb flow/lane/report_route.tcl $(LANE_TIMING)
+	@$(call eco_run,ars_lane,lane,flow/lane/report_route.tcl,report_route_$*,$(SPARE_LANE_DIR),IN_DB=$< CORNER=$* \
+	  LIB_FILES="$(call corner_libs,$*) $(ars_lane_MACRO_LIBS)" LANE_HOOKS=$(LANE_HOOKS))
+	cp $(SPARE_LANE_DIR)/logs/report_route_$*.log $@
+	grep -E '^final:' $@
+
+$(SPARE_LANE_DIR)/reports/shift_SS.log: $(SPARE_LANE_DIR)/10_final.odb flow/lane/report_route.tcl $(LANE_TIMING)
+	@$(call eco_run,ars_lane,lane,flow/lane/report_route.tcl,report_shift_SS,$(SPARE_LANE_DIR),IN_DB=$< CORNER=SS \
+	  ARS_MODE=shift LIB_FILES="$(call corner_libs,SS) $(ars_lane_MACRO_LIBS)" LANE_HOOKS=$(LANE_HOOKS))
+	cp $(SPARE_LANE_DIR)/logs/report_shift_SS.log $@
+	grep -E '^final:' $@ | sed 's/^final:/shift:/'
+
+$(SPARE_LANE_DIR)/reports/compare.txt: $(SPARE_LANE_DIR)/final.def flow/eco/compare.py
+	@$(call need_input,spare compare,$(ECO_LANE_DIR)/final.def)
+	python3 flow/eco/compare.py --start $(ECO_LANE_DIR)/final.def --eco $< > $@.tmp
+	mv $@.tmp $@
+	grep '^eco compare:' $@
+
+.PHONY: spare-lane spare-lane-views spare-lane-report
+
+spare-lane: $(SPARE_LANE_DIR)/final.def $(SPARE_LANE_DIR)/final.gds spare-lane-views spare-lane-report $(SPARE_LANE_DIR)/reports/compare.txt
+spare-lane-views: $(SPARE_LANE_DIR)/views/ars_lane.lef $(foreach corner,SS TT FF,$(SPARE_LANE_DIR)/views/ars_lane_$(corner).lib)
+spare-lane-report: $(foreach corner,SS TT FF,$(SPARE_LANE_DIR)/reports/route_$(corner).log) $(SPARE_LANE_DIR)/reports/shift_SS.log
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# The top reads release 1.3's lane views and GDS. Its database keeps the
+# frozen lane's abstract, so the two abstracts are compared first.
+spare_top_libs  = $(call corner_libs,$(1)) $(LIB_DIR)/fakeram_256x64.lib $(SPARE_LANE_DIR)/views/ars_lane_$(1).lib
+SPARE_TOP_LIBS  = LIB_FILES="$(call spare_top_libs,SS)" TYPICAL_LIB_FILES="$(call spare_top_libs,TT)" \
+                  FAST_LIB_FILES="$(call spare_top_libs,FF)"
+SPARE_TOP_VIEWS = $(SPARE_LANE_DIR)/views/ars_lane.lef $(foreach corner,SS TT FF,$(SPARE_LANE_DIR)/views/ars_lane_$(corner).lib)
+SPARE_TOP_GDS_CELLS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+                      $(SPARE_LANE_DIR)/final.gds
+
+$(SPARE_TOP_DIR)/1_spare.odb: $(SPARE_TOP_DIR)/patch.txt $(SPARE_TOP_DIR)/start.sha256 $(SPARE_INPUTS) $(SPARE_TOP_VIEWS) \
+                              flow/top/settings.tcl flow/constraints/ars_top.sdc
+	@$(call need_input,spare top,$(LANE_LEF))
+	cmp $(LANE_LEF) $(SPARE_LANE_DIR)/views/ars_lane.lef \
+	  || { echo "spare top: the lane's abstract of release 1.3 differs from the frozen one"; exit 1; }
+	mkdir -p $(SPARE_TOP_DIR)/logs $(SPARE_TOP_DIR)/reports
+	@$(call eco_run,ars_top,top,flow/spare/spares.tcl,1_spare,$(SPARE_TOP_DIR),IN_DB=$(SPARE_TOP_START) OUT_DB=$@ \
+	  LEVEL=ars_top PLAN=$(SPARE_PLAN) SPARE_LIST=$(SPARE_TOP_DIR)/spares.txt PATCH=$(SPARE_TOP_DIR)/patch.txt \
+	  $(SPARE_TOP_LIBS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) KIT_UPDATE=$(KIT_UPDATE) \
+	  DRC_REPORT=$(SPARE_TOP_DIR)/reports/route_drc.rpt)
+	cp $(SPARE_TOP_DIR)/logs/1_spare.log $(SPARE_TOP_DIR)/reports/spare.log
+	grep -E '^spare (before|routed|grid|block|cells|nets|free|revision|taps)|^spare:' $(SPARE_TOP_DIR)/reports/spare.log
+
+$(SPARE_TOP_DIR)/spares.txt: $(SPARE_TOP_DIR)/1_spare.odb ;
+
+$(SPARE_TOP_DIR)/10_final.odb: $(SPARE_TOP_DIR)/1_spare.odb flow/top/final.tcl flow/top/settings.tcl flow/top/corners.tcl
+	@$(call eco_run,ars_top,top,flow/top/final.tcl,10_final,$(SPARE_TOP_DIR),IN_DB=$< OUT_DB=$@ \
+	  $(SPARE_TOP_LIBS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) OUT_DEF=$(SPARE_TOP_DIR)/final.def OUT_NETLIST=$(SPARE_TOP_DIR)/final.v)
+	cp $(SPARE_TOP_DIR)/logs/10_final.log $(SPARE_TOP_DIR)/reports/route.log
+	grep -E '^routed' $(SPARE_TOP_DIR)/reports/route.log
+
+$(SPARE_TOP_DIR)/final.def $(SPARE_TOP_DIR)/final.v: $(SPARE_TOP_DIR)/10_final.odb ;
+
+$(SPARE_TOP_DIR)/final.gds: $(SPARE_TOP_DIR)/final.def $(SPARE_TOP_GDS_CELLS) flow/stream_gds.py
+	$(or $(PYTHON_EXE),python3) flow/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $< --top ars_top --lef $(ars_top_LEFS) --gds $(SPARE_TOP_GDS_CELLS) \
+	  --allow-empty 'fakeram.*' --out $@ > $(SPARE_TOP_DIR)/logs/stream_gds.log 2>&1 \
+	  || { tail -20 $(SPARE_TOP_DIR)/logs/stream_gds.log; exit 1; }
+	tail -1 $(SPARE_TOP_DIR)/logs/stream_gds.log
+
+$(SPARE_TOP_DIR)/views/ars_top.lef: $(SPARE_TOP_DIR)/10_final.odb flow/abstract.tcl
+	mkdir -p $(@D)
+	@$(call eco_run,ars_top,top,flow/abstract.tcl,abstract,$(SPARE_TOP_DIR),IN_DB=$< OUT_LEF=$@)
+
+$(SPARE_TOP_DIR)/views/ars_top_%.lib: $(SPARE_TOP_DIR)/10_final.odb $(SPARE_LANE_DIR)/views/ars_lane_%.lib flow/top/views.tcl flow/top/settings.tcl flow/constraints/ars_top.sdc
+	mkdir -p $(@D)
+	@$(call eco_run,ars_top,top,flow/top/views.tcl,views_$*,$(SPARE_TOP_DIR),IN_DB=$< OUT_LIB=$@ CORNER=$* \
+	  LIB_FILES="$(call spare_top_libs,$*)" LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+
+$(SPARE_TOP_DIR)/reports/compare.txt: $(SPARE_TOP_DIR)/final.def flow/eco/compare.py
+	@$(call need_input,spare compare,$(STATUS_DIR)/final.def)
+	python3 flow/eco/compare.py --start $(STATUS_DIR)/final.def --eco $< > $@.tmp
+	mv $@.tmp $@
+	grep '^eco compare:' $@
+
+.PHONY: spare-top spare-top-views spare
+
+spare-top: $(SPARE_TOP_DIR)/final.def $(SPARE_TOP_DIR)/final.gds spare-top-views $(SPARE_TOP_DIR)/reports/compare.txt
+spare-top-views: $(SPARE_TOP_DIR)/views/ars_top.lef $(foreach corner,SS TT FF,$(SPARE_TOP_DIR)/views/ars_top_$(corner).lib)
+spare: spare-lane spare-top
