@@ -123,6 +123,9 @@ endef
 $(eval $(call equiv_eco,ars_lane,lane,$(BUILD)/ars_lane_eco))
 $(eval $(call equiv_eco,ars_top,top,$(BUILD)/ars_top_eco))
 
+# release 1.3's lane, whose spares reach no compared point
+$(eval $(call equiv_eco,ars_lane,spare-lane,$(SPARE_LANE_DIR)))
+
 .PHONY: equiv-eco-lane equiv-eco-top
 
 # ----------------------------------------------------------------------------
