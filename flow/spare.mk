@@ -139,3 +139,77 @@ $(SPARE_TOP_DIR)/reports/compare.txt: $(SPARE_TOP_DIR)/final.def flow/eco/compar
 spare-top: $(SPARE_TOP_DIR)/final.def $(SPARE_TOP_DIR)/final.gds spare-top-views $(SPARE_TOP_DIR)/reports/compare.txt
 spare-top-views: $(SPARE_TOP_DIR)/views/ars_top.lef $(foreach corner,SS TT FF,$(SPARE_TOP_DIR)/views/ars_top_$(corner).lib)
 spare: spare-lane spare-top
+
+# ----------------------------------------------------------------------------
+# Checks of release 1.3
+# ----------------------------------------------------------------------------
+
+# The sign-off file names the cells that the revision patch removes, and
+# must name exactly those of the patch.
+check-spare-except: $(SPARE_TOP_DIR)/except.txt
+	@python3 -c 'import sys, tomllib; listed = tomllib.load(open("signoff/ars_top.spare.toml", "rb"))["frozen"]["except"]; \
+	  made = open(sys.argv[1]).read().split(); \
+	  print("spare except: the sign-off file lists %d names, the patch %d, %s" % (len(listed), len(made), "the same" if listed == made else "they DIFFER")); \
+	  sys.exit(listed != made)' $<
+
+# The project's checks run again on release 1.3's files, with their reports
+# under build/checks-spare. The reset and latency runs read the patched RTL
+# and bench, with the revision wrapper and its tie cells' models.
+SPARE_CHECKS_DIR := $(BUILD)/checks-spare
+SPARE_MODELS      = $(sort $(wildcard eco/models/*.sv))
+SPARE_BENCH_SOURCES = $(patsubst rtl/%,$(SPARE_SRC)/rtl/%,$(patsubst tb/%,$(SPARE_SRC)/tb/%,$(BENCH_SOURCES))) \
+                      $(SPARE_SRC)/rtl/top/ars_revision.sv $(SPARE_MODELS)
+SPARE_RESET_SOURCES = $(SPARE_SRC)/rtl/top/ars_revision.sv $(SPARE_MODELS) \
+                      $(patsubst rtl/%,$(SPARE_SRC)/rtl/%,$(patsubst tb/%,$(SPARE_SRC)/tb/%,$(ars_top_RESET_SOURCES)))
+SPARE_CHECK_VARS = CHECKS_DIR=$(SPARE_CHECKS_DIR) ECO_CHECKS_DIR=$(SPARE_CHECKS_DIR) \
+                   ECO_BANNED_DEF_ars_lane=$(SPARE_LANE_DIR)/final.def ECO_BANNED_DEF_ars_top=$(SPARE_TOP_DIR)/final.def \
+                   SLVT_DEF_ars_lane=$(SPARE_LANE_DIR)/final.def SLVT_DEF_ars_top=$(SPARE_TOP_DIR)/final.def \
+                   SCAN_DB_ars_lane=$(SPARE_LANE_DIR)/10_final.odb SCAN_DB_ars_top=$(SPARE_TOP_DIR)/10_final.odb \
+                   SCAN_CHAINS_ars_top=$(STATUS_DIR)/scan_chains.txt \
+                   FLAT_DIR=$(BUILD)/flat-spare FLAT_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+                   FLAT_DB_ars_lane=$(SPARE_LANE_DIR)/10_final.odb FLAT_DB_ars_top=$(SPARE_TOP_DIR)/10_final.odb \
+                   FLAT_NETLIST_ars_lane=$(SPARE_LANE_DIR)/final.v FLAT_NETLIST_ars_top=$(SPARE_TOP_DIR)/final.v \
+                   GATE_DB_ars_lane=$(SPARE_LANE_DIR)/10_final.odb GATE_DRC_ars_lane=$(SPARE_LANE_DIR)/reports/route_drc.rpt \
+                   GATE_TIMING_ars_lane="$(foreach corner,SS TT FF,$(SPARE_LANE_DIR)/reports/route_$(corner).log)" \
+                   GATE_DIR_ars_lane=$(SPARE_CHECKS_DIR)/ars_lane/gate \
+                   GATE_DB_ars_top=$(SPARE_TOP_DIR)/10_final.odb GATE_TIMING_ars_top=$(SPARE_TOP_DIR)/reports/route.log \
+                   GATE_DRC_ars_top=$(SPARE_TOP_DIR)/reports/route_drc.rpt GATE_DIR_ars_top=$(SPARE_CHECKS_DIR)/ars_top/gate
+
+SPARE_CHECKS := lane top flat reset latency gate layout flip equiv
+
+.PHONY: check-spare-except checks-spare $(foreach name,$(SPARE_CHECKS),check-spare-$(name))
+
+check-spare-lane:
+	@$(MAKE) -s --no-print-directory $(SPARE_CHECK_VARS) check-eco-banned-ars_lane check-slvt-ars_lane check-scan-ars_lane
+
+check-spare-top: check-spare-except
+	@$(MAKE) -s --no-print-directory $(SPARE_CHECK_VARS) check-eco-banned-ars_top check-slvt-ars_top check-scan-ars_top
+
+check-spare-flat:
+	@$(MAKE) -s --no-print-directory $(SPARE_CHECK_VARS) check-flat
+
+check-spare-reset: spare-src
+	@$(MAKE) -s --no-print-directory $(SPARE_CHECK_VARS) ars_top_RESET_SOURCES="$(SPARE_RESET_SOURCES)" check-reset-ars_top
+
+check-spare-latency: spare-src
+	@$(MAKE) -s --no-print-directory $(SPARE_CHECK_VARS) BENCH_SOURCES="$(SPARE_BENCH_SOURCES)" check-latency
+
+check-spare-gate:
+	@$(MAKE) -s --no-print-directory $(SPARE_CHECK_VARS) gate-lane gate-top
+
+check-spare-layout:
+	@$(MAKE) -s --no-print-directory check-spare-ars_lane check-spare-ars_top check-spare-bad
+
+check-spare-flip:
+	@$(MAKE) -s --no-print-directory spare-flip
+
+check-spare-equiv:
+	@$(MAKE) -s --no-print-directory equiv-spare equiv-eco-spare-lane
+
+checks-spare:
+	@failed=""; \
+	for name in $(SPARE_CHECKS); do \
+	  $(MAKE) -s --no-print-directory check-spare-$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-spare: FAIL:$$failed"; exit 1; fi; \
+	echo "checks-spare: pass"
