@@ -83,8 +83,40 @@ step status_src      make -s status-src
 step bench_status    signoff run signoff/ars_top.toml -D variant=status -D design=designs/ars_top-status.json \
                        --only lock,design,bench,coverage -j 4 --out build/signoff-ci/ars_top-status
 step eco_status      make -s status check-status-except
+
+# Release 1.3, spares and the metal revision on release 1.1's top and the
+# ECO's lane, goes beside release 1.1's last checks once both exist.
+spare_group() {
+  passed=0
+  failed=0
+  failures=()
+  step spare_src       make -s spare-src
+  step bench_spare     signoff run signoff/ars_top.toml -D variant=spare -D design=designs/ars_top-spare.json \
+                         --only lock,design,bench,coverage -j 2 --out build/signoff-ci/ars_top-spare
+  step eco_spare_lane  make -s spare-lane
+  step eco_spare_top   make -s spare-top check-spare-except
+  step equiv_spare     make -s check-spare-equiv
+  step checks_spare    make -s checks-spare
+  echo "${passed} ${failed} ${failures[*]}" > build/signoff-ci/spare.tally
+}
+spare_group > build/signoff-ci/spare.log 2>&1 &
+spare_pid=$!
+
 step equiv_status    make -s equiv-status
 step checks_status   make -s checks-status
+
+# release 1.3's group
+wait "${spare_pid}"
+cat build/signoff-ci/spare.log
+if [ -f build/signoff-ci/spare.tally ]; then
+  read -r spare_passed spare_failed spare_failures < build/signoff-ci/spare.tally
+  passed=$((passed + spare_passed))
+  failed=$((failed + spare_failed))
+  [ -n "${spare_failures}" ] && failures+=(${spare_failures})
+else
+  failed=$((failed + 1))
+  failures+=("spare_group")
+fi
 
 # the grade's group
 wait "${grade_pid}"
