@@ -60,7 +60,7 @@ Table words are written low word first and read low word first.
 6. Views
 ========
 
-The block comes in four releases. The frozen release is built and signed
+The block comes in five releases. The frozen release is built and signed
 off on the installed kit. Release 1.0 is the frozen release after the late
 kit update's ECO, on the update's cell list and wire capacitance. Release 1.1
 is release 1.0 with the ``STATUS`` fields ``LIVE_TABLE`` and ``STRIPS``
@@ -97,6 +97,28 @@ View                       Contents
 In each release the top is built on the lane's abstract, timing views and
 GDS of the same release, and those lane views are the partition release that
 the top uses.
+
+Release 1.3 is release 1.1 with spare cells at both levels and ``ID`` bits
+7:0 set by tie cells (specification, section 8.6). It reads ``ID``
+``0x41525303``, against ``0x41525301`` for releases 1.0 to 1.2, and is the one
+to integrate where a later fix in the metal layers alone must stay possible.
+Its ports, pins, outline, grid, clock tree and timing budgets are release
+1.1's, and ``make handoff`` puts both levels' views under ``release13``.
+
+A revision bit is changed in metal as follows. The bit's net leaves the
+output pin of the tie cell that drives it and joins the output pin of its
+partner, ``u_regs.u_revision.g_bit[i].u_high`` (``H``, tie-high) or ``u_low``
+(``L``, tie-low), which stands next to it in the same row. The change is a
+short wire on M1 and M2 across the pair, adds no cell and keeps every base
+layer. Every such release must read a new ``ID``, so the revision bits count
+the releases that share one set of base layers.
+
+Spare cells for later fixes are named ``spare_*``, with their places in
+``spares.txt`` of each level's build folder. Each group has its own tie-low
+and tie-high cells, every spare input is tied and every output is open. A fix
+takes a spare's inputs off its tie net and its output onto the net to drive,
+in the metal layers alone. A spare flip-flop that a fix uses must then be
+clocked from a leaf net of the clock tree and joined to a scan chain.
 
 Release 1.2 has release 1.1's function. ``clk`` runs at 0.625 ns, while
 ``hclk`` stays at 400 MHz and scan shift at 100 MHz. The block is still

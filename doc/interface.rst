@@ -140,7 +140,9 @@ block lies at ``0x0100 + 0x80 l`` for lane ``l``.
 ================  ==========================  ======  ==================================================
 Address           Name                        Access  Fields
 ================  ==========================  ======  ==================================================
-``0x0000``        ``ID``                      RO      ``0x41525301``
+``0x0000``        ``ID``                      RO      ``0x41525301`` (releases 1.0 to 1.2),
+                                                      ``0x41525303`` (release 1.3, bits 7:0 set in
+                                                      metal)
 ``0x0004``        ``CTRL``                    RW      [0] ``ENABLE``, [1] ``COMMIT`` (write 1 to
                                                       commit, reads 0), [5:4] ``READ_LANE``
 ``0x0008``        ``STATUS``                  RO/W1C  [0] ``BUSY``, [1] ``COMMIT_PENDING``,

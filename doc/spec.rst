@@ -834,6 +834,146 @@ routed top (flow/top/pins_release11.csv), because the flow's pin placer
 places them by their connections and moved 319 of them for the grade's
 netlist. Its scan pins stay where the list puts them.
 
+8.6 Spare cells and metal revision (release 1.3)
+------------------------------------------------
+
+Release 1.3 prepares the 1.45 GHz part for fixes in the metal layers alone.
+It adds spare cells at both levels and makes bits 7:0 of ``ID`` a revision
+that a change of one metal connection per bit can set. It is an ECO with every
+layer open on the routed databases of release 1.1, under the update's cell
+list and capacitance in every step: the lane starts from release 1.0's ECO
+lane, and the top from release 1.1's top with release 1.3's lanes. Every cell
+of release 1.1 stays where it is, the clock trees and scan chains are
+unchanged, and the function changes only in the ``ID`` value. The following
+table gives the ``ID`` value of every release.
+
+=======  ================  ============================================
+Release  ``ID``            Revision bits 7:0
+=======  ================  ============================================
+1.0      ``0x41525301``    constant logic
+1.1      ``0x41525301``    constant logic
+1.2      ``0x41525301``    constant logic
+1.3      ``0x41525303``    tie cells, programmable in metal
+=======  ================  ============================================
+
+Releases 1.0 to 1.2 cannot be told apart by software. Every later metal or
+full-mask release must read a new value.
+
+Revision in metal. Each of bits 7:0 is one ``TIEHIx1_ASAP7_75t_L`` and one
+``TIELOx1_ASAP7_75t_L`` placed side by side next to the register read logic,
+behind the wrapper ``ars_revision`` (instances
+``u_regs.u_revision.g_bit[i].u_high`` and ``u_low``). The bit's net reaches
+the output pin of one of the two cells through M1 and M2, and the other cell's
+output drives a net with no load. A bit is changed by moving that one
+connection to the partner's pin, with no cell added. The logic patch treats
+the sixteen tie outputs as free inputs, not constants, so the read logic of
+all eight bits is rebuilt and both cells of every pair are placed. Every net
+of release 1.1 that the rebuilt logic reads feeds it through a ``BUFx2`` beside
+the net's driver, because a direct load on the inverter of
+``u_regs.enable`` cost the ``src_ready`` output paths 29 ps at SS.
+
+Spare cells. Spares are of two kinds, uniform grid groups for small fixes
+anywhere and dense blocks beside the logic that functional changes touch
+most. Every spare is LVT at a drive that neither the kit update nor the
+flow's repair list bars (the flow bars scan flip-flops only from repair and
+resizing). The kinds of one grid group are given in the following table.
+
+==========================  =====  ====================================
+Cell                        Count  Use
+==========================  =====  ====================================
+``SDFHx1_ASAP7_75t_L``      2      registers (output ``QN`` only)
+``INVx1_ASAP7_75t_L``       2      inversion, ``QN`` to ``Q``
+``NAND2x1_ASAP7_75t_L``     2      gates
+``NOR2x1_ASAP7_75t_L``      2      gates
+``AND2x2_ASAP7_75t_L``      1      carry and enable terms
+``OR2x2_ASAP7_75t_L``       1      gates
+``XOR2x1_ASAP7_75t_L``      1      sum terms
+``AO21x1_ASAP7_75t_L``      1      read terms
+``OA21x2_ASAP7_75t_L``      1      gates
+``AO22x1_ASAP7_75t_L``      1      read multiplexer terms
+``BUFx2_ASAP7_75t_L``       1      repair buffer
+``BUFx4_ASAP7_75t_L``       1      repair buffer
+``TIELOx1_ASAP7_75t_L``     1      the group's low tie
+``TIEHIx1_ASAP7_75t_L``     1      the group's high tie
+==========================  =====  ====================================
+
+A group is 7.9 um of row, about 2.1 um2. The grid's pitch is 30 um, so no
+point of the standard-cell area is more than 21 um from a group's centre, and
+a group adds 0.24% to the utilization of its tile. At SS with the update's
+capacitance a connection of 21 um adds about 20 ps to an LVT gate, which a
+path with a margin of that size can carry. A 20 um pitch would put more than
+twice the spares in the spine's crowded rows to gain about 7 ps.
+
+The dense blocks are given in the following table. Their anchors are the
+registers of the logic that they serve, and every cell of a block lies within
+the block's distance of an anchor register, centre to centre. The block
+beside the register file holds twice release 1.1's change by kind, which was
+8 registers and 60 gates (the ``STRIPS`` incrementer in XOR2 and AND2, read
+terms in AO21 and AO22, and inverters, because ``SDFHx1`` has only ``QN``).
+The distance is 20 um because release 1.1's worst top path, the ``STRIPS``
+carry into ``u_regs.strips[7]``, had about 40 ps, and a change in metal can
+neither resize a cell nor add a buffer. A 20 um connection costs about 20 ps
+of it, and a 50 um one about 50 ps.
+
+=======  ========  ===================================  ========  =====  =====
+Level    Block     Anchors                              Distance  Flops  Gates
+=======  ========  ===================================  ========  =====  =====
+ars_top  ``regs``  ``u_regs.*``, ``u_bridge_core.*``    20 um     16     132
+ars_top  ``sched`` ``u_row_sched.*``, ``u_corr_seq.*``  20 um     8      66
+ars_lane ``ctrl``  ``u_ctrl.*``                         20 um     8      66
+=======  ========  ===================================  ========  =====  =====
+
+By kind, the ``regs`` block holds 16 SDFHx1, 24 INVx1, 8 NAND2x1, 8 NOR2x1,
+16 AND2x2, 8 OR2x2, 16 XOR2x1, 16 AO21x1, 8 OA21x2, 20 AO22x1, 4 BUFx2 and 4
+BUFx4. The other two blocks hold half of each kind, 12 INVx1 and 10 AO22x1
+included. flow/spare/plan.txt holds these figures for the layout and the
+check.
+
+Spare names begin with ``spare_``, then the level (``top`` or ``lane``), the
+group (``gCC_RR`` for the grid tile in column ``CC`` and row ``RR`` from the
+core's lower left corner, or the block's name) and an index. Each group has
+its own tie cells ``spare_<level>_<group>_tielo`` and ``_tiehi``. Every spare
+input, the flip-flops' ``CLK``, ``SI`` and ``SE`` included, is tied, the inputs
+of NOR2, OR2 and OA21 high and all others low, so a spare draws no clock power
+and adds no clock sink. Spare outputs are left open. Spares are placed with
+the status FIRM before fill, and no later repair may move, resize or remove
+them. The spare flip-flops are on no scan chain until a change uses one, and
+the scan checks exempt them by name.
+
+Keep-outs. Macros with a 1 um halo, the channels between two macros at most
+12 um apart (their rows carry the straps and the channel buffers), and a band
+of 2 um round the top's port buffers take no spare.
+
+Spare check. A project check (make check-spare-ars_lane, check-spare-ars_top)
+fails on any of these:
+
+* a spare of the layout's list that is missing, moved, turned or of another
+  master, or a ``spare_`` cell that the list lacks,
+* a spare input that is not on its own group's tie net, or a spare output on
+  a net,
+* a grid tile of which at least 20% is standard-cell row outside the keep-outs
+  with no group, or with a group that strays out of it, or two groups of
+  neighbouring tiles more than 45 um apart,
+* a spare over a keep-out,
+* a block that holds, within its distance of an anchor, fewer cells of a kind
+  than the table above gives,
+* a spare flip-flop on a scan chain.
+
+Sign-off. Release 1.3 signs off as ``ars_lane-spare`` and ``ars_top-spare``
+with the limits of ``ars_lane`` and ``ars_top``. The lane's ``[frozen]``
+table keeps the ECO lane's ports, pins, pin order, outline, clock tree,
+placement and logic, with the spares excepted. The top's keeps release 1.1's
+ports, pins, pin order, outline, clock tree and placement, with the 59 cells
+of the old ID read logic excepted by name, and the sign-off file's list must
+equal the patch's (make check-spare-except). Equivalence is against the
+patched RTL.
+
+Trial. Before the release, make spare-trial rebuilds release 1.1's
+``STRIPS`` counter and its read terms from spares alone on a copy of release
+1.3's routed top, joined in the metal layers alone, and judges it at SS and
+FF with the update's capacitance, with the testbench and with the
+``[frozen]`` keep of the base layers. The trial is not a release.
+
 9. Verification
 ===============
 

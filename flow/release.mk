@@ -5,7 +5,7 @@
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: signoff signoff-lane signoff-top signoff-eco-lane signoff-eco-top signoff-status signoff-grade-lane signoff-grade-top \
-        project-checks handoff feed-points
+        signoff-spare-lane signoff-spare-top project-checks handoff feed-points
 
 # Each level and release is rebuilt from its committed scripts, then judged
 # whole. A top's run reads its lane's verdict on the same layout, so it
@@ -58,23 +58,33 @@ signoff-grade-top: signoff-grade-lane signoff-eco-top status
 	mkdir -p $(GRADE_EXIT)
 	signoff run signoff/ars_top_1600.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(GRADE_EXIT)/ars_top_1600
 
-project-checks: signoff-top signoff-eco-top signoff-status signoff-grade-top
+# Release 1.3 starts from the ECO release's lane and release 1.1's top, and
+# its top's run waits for release 1.1's, so that two top-level runs go
+# at once at most.
+signoff-spare-lane: signoff-eco-lane spare-lane
+	signoff run signoff/ars_lane.toml -D variant=spare -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-spare-top: signoff-spare-lane signoff-status spare-top spare-src check-spare-except
+	signoff run signoff/ars_top.toml -D variant=spare -D design=designs/ars_top-spare.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+project-checks: signoff-top signoff-eco-top signoff-status signoff-grade-top signoff-spare-top
 	@failed=""; \
 	for target in gate-lane gate-top equiv-lane-final equiv-top-final feed-points checks \
 	              equiv-eco-lane equiv-eco-top checks-eco eco-timing \
-	              equiv-status checks-status status-timing checks-grade grade-bench grade-variants check-grade-pins; do \
+	              equiv-status checks-status status-timing checks-grade grade-bench grade-variants check-grade-pins \
+	              checks-spare; do \
 	  $(MAKE) -s --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: project checks failed:$$failed"; exit 1; fi
 
-signoff: signoff-top signoff-eco-top signoff-status signoff-grade-top project-checks
+signoff: signoff-top signoff-eco-top signoff-status signoff-grade-top signoff-spare-top project-checks
 	@failed=""; \
 	for name in ars_lane_1600 ars_top_1600; do \
 	  status=$$(cat $(GRADE_EXIT)/$$name 2>/dev/null || echo "not run"); \
 	  [ "$$status" = 0 ] || failed="$$failed $$name (exit $$status)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: release 1.2 not signed off:$$failed"; exit 1; fi
-	@echo "signoff: releases 1.0 (frozen and ECO), 1.1 and 1.2 at every level and every project check passed"
+	@echo "signoff: releases 1.0 (frozen and ECO), 1.1, 1.2 and 1.3 at every level and every project check passed"
 
 # feed points of the top's sign-off file against its power grid
 feed-points:
@@ -95,11 +105,12 @@ handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
   done
 
 # Release 1.1 changes only the top, so its hand-off holds the top's views,
-# and its lanes are release 1.0's ECO lanes. Release 1.2 hands off both
+# and its lanes are release 1.0's ECO lanes. Release 1.3 hands off both
+# levels with release 1.1's constraints. Release 1.2 hands off both
 # levels, its constraints with the grade's period and lane split.
 GRADE_SDC_HEAD = echo "set ::env(ARS_CLK_PERIOD) 625"; echo "set ::env(ARS_LANE_OUTSIDE) $(GRADE_LANE_OUTSIDE)";
 handoff: lane-final lane-views top-final top-views check-flat eco-lane eco-top check-eco-flat status status-views check-status-flat \
-         check-grade-flat
+         check-grade-flat spare check-spare-flat
 	rm -rf $(HANDOFF)
 	$(call handoff_level,frozen,ars_lane,$(BUILD)/ars_lane,$(BUILD)/flat)
 	$(call handoff_level,frozen,ars_top,$(BUILD)/ars_top,$(BUILD)/flat)
@@ -108,4 +119,6 @@ handoff: lane-final lane-views top-final top-views check-flat eco-lane eco-top c
 	$(call handoff_level,release11,ars_top,$(STATUS_DIR),$(BUILD)/flat-status)
 	$(call handoff_level,release12,ars_lane,$(GRADE_BUILD)/ars_lane,$(GRADE_BUILD)/flat,$(GRADE_SDC_HEAD))
 	$(call handoff_level,release12,ars_top,$(GRADE_BUILD)/ars_top,$(GRADE_BUILD)/flat,$(GRADE_SDC_HEAD))
+	$(call handoff_level,release13,ars_lane,$(SPARE_LANE_DIR),$(BUILD)/flat-spare)
+	$(call handoff_level,release13,ars_top,$(SPARE_TOP_DIR),$(BUILD)/flat-spare)
 	ls -l $(HANDOFF)/*/*
