@@ -35,6 +35,9 @@ UTILIZATION_BELOW     = 2.0
 BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+# Spare flip-flops stay off the chains, with SI and SE tied, until a change
+# in the metal layers takes one into use.
+SPARE = re.compile(r"^spare_")
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 
 
@@ -460,12 +463,16 @@ def check_chains(misses, figures, plan, placed, settings, chain_file):
                 misses.add(f"chain {bit} is missing from the chain list")
 
     loose = [name for name, c in components.items() if SCAN_FLOP.match(c["master"]) and name not in on_chain]
+    spares = [name for name in loose if SPARE.match(name)]
+    loose = [name for name in loose if not SPARE.match(name)]
     misses.expect(not loose, f"{len(loose)} scan flops on no chain, such as {loose[:3]}")
     for clock, values in lengths.items():
         if values:
             misses.expect(max(values) - min(values) <= 1,
                           f"chains on {clock} are {min(values)} to {max(values)} flops long")
             figures[f"chains on {clock}"] = f"{len(values)} of {min(values)} to {max(values)} flops"
+    if spares:
+        figures["spare flops on no chain"] = str(len(spares))
 
 
 def pins_on_edge(placed, names, edge):

@@ -20,6 +20,10 @@ MODULE = re.compile(r"^module\s+(\w+)\s*\(")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
 MODEL = re.compile(r"^\s*module\s+(\w+)")
+SCAN_FLOP = re.compile(r"^SDF")
+# Spare flip-flops are on no chain until a change in the metal layers takes
+# one into use. They are counted and stay out of the flush.
+SPARE = re.compile(r"^spare_")
 
 
 def fail(message):
@@ -50,6 +54,7 @@ def read_chains(path):
 def read_netlist(path, top):
     ports = []
     masters = set()
+    spares = set()
     inside = False
     with open(path) as text:
         for line in text:
@@ -69,9 +74,11 @@ def read_netlist(path, top):
             instance = INSTANCE.match(line)
             if instance and instance.group(1) not in ("input", "output", "wire", "assign"):
                 masters.add(instance.group(1))
+                if SCAN_FLOP.match(instance.group(1)) and SPARE.match(instance.group(2)):
+                    spares.add(instance.group(2))
     if not ports:
         fail(f"{path} has no module {top}")
-    return ports, masters
+    return ports, masters, spares
 
 
 def modelled(paths):
@@ -88,7 +95,7 @@ def verilog_name(name):
     return "\\" + name.replace("\\", "") + " "
 
 
-def bench(level, chains, ports, clocks):
+def bench(level, chains, ports, clocks, spares):
     lines = []
     add = lines.append
     add("`timescale 1ns/1ps")
@@ -170,8 +177,9 @@ def bench(level, chains, ports, clocks):
     add("    end")
     add("    if (misses == 0) begin")
     lengths = sorted({chain["length"] for chain in chains})
+    exempt = f", {spares} spare flops on no chain" if spares else ""
     add(f'      $display("scan {level}: pass, {len(chains)} chains of {"/".join(map(str, lengths))} flops '
-        f'flushed, every bit arrived");')
+        f'flushed, every bit arrived{exempt}");')
     add("    end else begin")
     add(f'      $display("scan {level}: FAIL, %0d misses", misses);')
     add("    end")
@@ -193,7 +201,8 @@ def main():
 
     random.seed(SEED)
     chains = read_chains(args.chains)
-    ports, masters = read_netlist(args.netlist, args.level)
+    ports, masters, spares = read_netlist(args.netlist, args.level)
+    spares = len(spares - {flop for chain in chains for flop in chain["flops"]})
     clocks = {chain["clock"] for chain in chains}
     names = {name for _, name, _ in ports}
     missing = clocks - names
@@ -213,10 +222,10 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "tb_scan.sv").write_text(bench(args.level, chains, ports, clocks))
+    (out / "tb_scan.sv").write_text(bench(args.level, chains, ports, clocks, spares))
     (out / "physical_cells.v").write_text("".join(f"module {name};\nendmodule\n" for name in physical))
     print(f"scan_bench: {len(chains)} chains, {sum(c['length'] for c in chains)} flops, "
-          f"{len(physical)} physical masters")
+          f"{spares} spare flops on no chain, {len(physical)} physical masters")
 
 
 if __name__ == "__main__":
