@@ -234,7 +234,7 @@ puts "spare taps: $taps nets of release 1.1 read through a buffer beside their d
 set spare_list {}
 set short [dict get {ars_lane lane ars_top top} $level]
 
-# dense blocks first, beside their anchors
+# dense blocks first, beside their anchor registers
 foreach entry [dict get $plan blocks] {
   lassign $entry block_level name reach anchors kinds
   if {$block_level ne $level} {
@@ -242,6 +242,9 @@ foreach entry [dict get $plan blocks] {
   }
   set anchor_points {}
   foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
     foreach pattern $anchors {
       if {[string match $pattern [$inst getName]]} {
         lappend anchor_points [center $inst]
