@@ -445,3 +445,83 @@ shortest fabric cycle measured was 2.5000 ns and the shortest high phase
        predicted edge ``g``.
      - none (wording)
 
+
+6. Review of the spare-cell plan
+================================
+
+The plan of release 1.3 (specification 8.6) was read by one reviewer against
+release 1.1's change, the scan rules of section 2 and the top's floorplan.
+The findings, their fixes and the test or run that covers each are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Release 1.1's read logic holds ``0x41525301`` as constants. A logic
+       patch that takes the tie cells as constants copies only the cones
+       whose value changes, so ``0x41525303`` rebuilds bit 1 alone, and its
+       partner tie cell, which drives nothing, is never placed. Only
+       ``0x41525301`` would then be reachable in metal.
+     - high
+     - The logic patch takes the sixteen tie outputs as free inputs
+       (``--free-cell``), rebuilds the read logic of all eight bits and
+       places both cells of every pair side by side. A test flips each
+       bit's connection in a copy of the final netlist and reads ``ID``
+       through the bus.
+     - make spare-flip on release 1.3's final netlist (0x41525303 unflipped,
+       each of the eight single flips read as expected); the top's sign-off
+       bench with the new value; the patch without the option rebuilds bit 1
+       alone and adds one cell
+   * - H2
+     - The spine's core is 64.8 um high, so a 30 um grid gives two rows of
+       groups in it, and the worst spine point sees 2 groups (4 flip-flops)
+       within 50 um, against the 8 registers and 60 gates of release 1.1's
+       change. A pitch check would pass while the capacity fails.
+     - high
+     - Dense blocks beside the logic that changes: at the top the register
+       file with the bridge's core half (twice release 1.1's change by
+       kind, within 20 um of its registers) and the scheduler with the
+       correction sequencer, in the lane its control. The spare check
+       counts flip-flops and gates by kind within each block's distance.
+     - make check-spare-ars_top and check-spare-ars_lane, each seen to fail
+       on a block short of one kind; the trial
+   * - H3
+     - One XOR2, one AND2 and one AO21 per group run out within reach, so
+       part of the ``STRIPS`` carry chain would come from groups 30 to 80 um
+       away. A 50 um net at SS with the update's capacitance slows an LVT
+       XOR2 stage by about 50 ps, and release 1.1's worst top path ends at
+       ``u_regs.strips[7]`` with about 40 ps.
+     - high
+     - The dense block of H2, and a trial before release that builds
+       release 1.1's counter and read terms again from spares alone on a
+       copy of release 1.3's routed top, joins them in metal, times the copy
+       at SS and FF with the update's capacitance and judges it with the
+       ``[frozen]`` keep of the base layers.
+     - make spare-trial and its run record
+   * - H4
+     - The top's ``[frozen]`` placement keep fails on any start cell that is
+       removed, and the logic patch removes the cells that drove only a
+       replaced next state. The plan excepted only the spares.
+     - medium
+     - The top's sign-off file excepts by name the 59 cells that the patch
+       removes, and make check-spare-except compares the list with the
+       patch's own.
+     - the ``frozen`` check of ``ars_top-spare``; check-spare-except
+   * - H5
+     - Section 2 put every flop but the reset synchronizers on a chain, and
+       the floorplan check fails on any scan flop on no chain, while the
+       grid alone adds about 84 unchained spare flip-flops at the top. The
+       name pattern gave a group's two flip-flops one name.
+     - low
+     - Section 2 and the chain checks exempt unused spares by name
+       (``spare_*``), and every spare name carries its group and an index.
+     - the floorplan and scan checks of release 1.3 (38 spare flip-flops in
+       the lane and 150 at the top on no chain, every chain flushed); the
+       old check fails on the same files
