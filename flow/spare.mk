@@ -213,3 +213,15 @@ checks-spare:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-spare: FAIL:$$failed"; exit 1; fi; \
 	echo "checks-spare: pass"
+
+# ----------------------------------------------------------------------------
+# Picture of release 1.3
+# ----------------------------------------------------------------------------
+
+SPARE_TOP_LEFS = $(filter-out $(LANE_LEF),$(ars_top_LEFS)) $(SPARE_LANE_DIR)/views/ars_lane.lef
+
+# The viewer draws no highlight without its window, so the spares are drawn
+# from the final DEF by a script of the project's own.
+doc/img/ars_top_spare_placed.png: $(SPARE_TOP_DIR)/final.def flow/spare/spare_map.py
+	python3 flow/spare/spare_map.py --def $< --lef $(SPARE_TOP_LEFS) --blocks regs sched --out $@
+	$(call picture_shrink,$@)
