@@ -906,28 +906,31 @@ twice the spares in the spine's crowded rows to gain about 7 ps.
 
 The dense blocks are given in the following table. Their anchors are the
 registers of the logic that they serve, and every cell of a block lies within
-the block's distance of an anchor register, centre to centre. The block
-beside the register file holds twice release 1.1's change by kind, which was
-8 registers and 60 gates (the ``STRIPS`` incrementer in XOR2 and AND2, read
-terms in AO21 and AO22, and inverters, because ``SDFHx1`` has only ``QN``).
-The distance is 20 um because release 1.1's worst top path, the ``STRIPS``
-carry into ``u_regs.strips[7]``, had about 40 ps, and a change in metal can
-neither resize a cell nor add a buffer. A 20 um connection costs about 20 ps
-of it, and a 50 um one about 50 ps.
+the block's distance of an anchor register, centre to centre. The distance is
+20 um because release 1.1's worst top path, the ``STRIPS`` carry into
+``u_regs.strips[7]``, had about 40 ps, and a change in metal can neither
+resize a cell nor add a buffer. A 20 um connection costs about 20 ps of it,
+and a 50 um one about 50 ps.
 
-=======  ========  ===================================  ========  =====  =====
-Level    Block     Anchors                              Distance  Flops  Gates
-=======  ========  ===================================  ========  =====  =====
-ars_top  ``regs``  ``u_regs.*``, ``u_bridge_core.*``    20 um     16     132
-ars_top  ``sched`` ``u_row_sched.*``, ``u_corr_seq.*``  20 um     8      66
-ars_lane ``ctrl``  ``u_ctrl.*``                         20 um     8      66
-=======  ========  ===================================  ========  =====  =====
+=======  =========  ===================================  ========  =====  =====
+Level    Block      Anchors                              Distance  Flops  Gates
+=======  =========  ===================================  ========  =====  =====
+ars_top  ``regs``   ``u_regs.*``, ``u_bridge_core.*``    20 um     16     242
+ars_top  ``sched``  ``u_row_sched.*``, ``u_corr_seq.*``  20 um     8      121
+ars_lane ``ctrl``   ``u_ctrl.*``                         20 um     8      121
+=======  =========  ===================================  ========  =====  =====
 
-By kind, the ``regs`` block holds 16 SDFHx1, 24 INVx1, 8 NAND2x1, 8 NOR2x1,
-16 AND2x2, 8 OR2x2, 16 XOR2x1, 16 AO21x1, 8 OA21x2, 20 AO22x1, 4 BUFx2 and 4
-BUFx4. The other two blocks hold half of each kind, 12 INVx1 and 10 AO22x1
-included. flow/spare/plan.txt holds these figures for the layout and the
-check.
+Release 1.1's change was 8 registers and 60 gates, but in the spare kinds it
+takes more gates, because an ``OA211``, ``OA222`` or ``OAI21`` becomes two or
+three spares. The trial of release 1.3 (below) rebuilt its ``STRIPS`` counter
+and read terms from 8 ``SDFHx1`` and 109 gates: 25 INVx1, 9 NAND2x1, 9
+NOR2x1, 17 AND2x2, 12 OR2x2, 3 XOR2x1, 16 AO21x1, 11 OA21x2 and 7 AO22x1. The
+``regs`` block holds twice that by kind, and at least 16 XOR2x1 and 20 AO22x1
+for a counter mapped onto sum terms: 16 SDFHx1, 50 INVx1, 18 NAND2x1, 18
+NOR2x1, 34 AND2x2, 24 OR2x2, 16 XOR2x1, 32 AO21x1, 22 OA21x2, 20 AO22x1, 4
+BUFx2 and 4 BUFx4. The ``sched`` and ``ctrl`` blocks hold the trial's rebuild
+once, with 8 XOR2x1, 10 AO22x1 and 2 buffers of each drive. flow/spare/plan.txt
+holds these figures for the layout and the check.
 
 Spare names begin with ``spare_``, then the level (``top`` or ``lane``), the
 group (``gCC_RR`` for the grid tile in column ``CC`` and row ``RR`` from the
@@ -965,7 +968,9 @@ table keeps the ECO lane's ports, pins, pin order, outline, clock tree,
 placement and logic, with the spares excepted. The top's keeps release 1.1's
 ports, pins, pin order, outline, clock tree and placement, with the 59 cells
 of the old ID read logic excepted by name, and the sign-off file's list must
-equal the patch's (make check-spare-except). Equivalence is against the
+equal the patch's (make check-spare-except). The spares are excepted at the
+top too, because the clock-tree keep counts every added flip-flop, even one
+whose clock pin is tied. Equivalence is against the
 patched RTL.
 
 Trial. Before the release, make spare-trial rebuilds release 1.1's

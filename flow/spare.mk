@@ -144,10 +144,10 @@ spare: spare-lane spare-top
 # Checks of release 1.3
 # ----------------------------------------------------------------------------
 
-# The sign-off file names the cells that the revision patch removes, and
-# must name exactly those of the patch.
+# Besides the spares, the sign-off file names the cells that the revision
+# patch removes, and must name exactly those of the patch.
 check-spare-except: $(SPARE_TOP_DIR)/except.txt
-	@python3 -c 'import sys, tomllib; listed = tomllib.load(open("signoff/ars_top.spare.toml", "rb"))["frozen"]["except"]; \
+	@python3 -c 'import sys, tomllib; listed = [name for name in tomllib.load(open("signoff/ars_top.spare.toml", "rb"))["frozen"]["except"] if name != "spare_*"]; \
 	  made = open(sys.argv[1]).read().split(); \
 	  print("spare except: the sign-off file lists %d names, the patch %d, %s" % (len(listed), len(made), "the same" if listed == made else "they DIFFER")); \
 	  sys.exit(listed != made)' $<

@@ -31,17 +31,19 @@ rcx  = "build/kit_update/rcx_patterns.rules"
 name = "FF"
 rcx  = "build/kit_update/rcx_patterns.rules"
 
-# The spares and the revision cells are new cells in free sites, which the
-# placement keep does not judge, and no spare is a clock sink. The
-# exceptions are the cells that computed the constant ID bits 7:0 of
-# access_rdata, which the reference's logic replaces. The list is the one
-# that flow/eco/logic_patch.py writes, and make check-spare-except compares
-# them.
+# The revision cells and tap buffers are new cells in free sites, which the
+# placement keep does not judge. The spares are excepted because the clock
+# tree keep counts every added flip-flop, and the spare flip-flops are no
+# clock sink: their CLK pins are tied low. The other exceptions are the
+# cells that computed the constant ID bits 7:0 of access_rdata, which the
+# reference's logic replaces. That list is the one that
+# flow/eco/logic_patch.py writes, and make check-spare-except compares them.
 [frozen]
 start  = "build/ars_top_status/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.3: spare cells, revision cells and tap buffers added in free sites, and the old next-state logic of access_rdata bits 7:0 replaced by the revision's read logic; no cell of release 1.1 moved"
+reason = "release 1.3: spare cells, revision cells and tap buffers added in free sites, the spare flip-flops with their clock pins tied low, and the old next-state logic of access_rdata bits 7:0 replaced by the revision's read logic; no cell of release 1.1 moved"
 except = [
+  "spare_*",
   "_10992_",
   "_10991_",
   "_10991__eco1",
