@@ -69,9 +69,11 @@ foreach {instance spef} $::env(BLOCK_SPEF) {
 
 # Every driver must have its wires, save the full adders' CON and SN
 # outputs, which the reader leaves without although the files hold their
-# nets. A missing or misnamed file shows up here as thousands of drivers.
+# nets, and outputs that drive no load, such as a spare cell's. A missing or
+# misnamed file shows up here as thousands of drivers.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set adder_outputs 0
+set open_outputs 0
 set bare {}
 foreach line [split $annotation "\n"] {
   set pin [string trim $line]
@@ -80,11 +82,17 @@ foreach line [split $annotation "\n"] {
   }
   if {[regexp {/(CON|SN)$} $pin]} {
     incr adder_outputs
-  } else {
-    lappend bare $pin
+    continue
   }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr open_outputs
+    continue
+  }
+  lappend bare $pin
 }
-puts "$label: drivers without parasitics [llength $bare], adder outputs without parasitics $adder_outputs"
+puts -nonewline "$label: drivers without parasitics [llength $bare], adder outputs without parasitics $adder_outputs"
+puts [expr {$open_outputs ? ", outputs with no load $open_outputs" : ""}]
 if {[llength $bare]} {
   error "$label: not run, [llength $bare] drivers without parasitics, first [lrange $bare 0 4]"
 }

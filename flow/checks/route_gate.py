@@ -7,7 +7,9 @@
 # two banks overlapping, three nets stripped of their wires, a VDD pin cut,
 # a dropped output budget, a constraint on a missing cell, one router
 # violation and -3.2 ps of hold at FF fails on all of them. A lone M7 shape
-# on VDD (build/checks/bad/gate/grid/) fails on the grid item.
+# on VDD (build/checks/bad/gate/grid/) fails on the grid item. Release
+# 1.3's lane log with one of its 38 tied spare clock pins renamed to
+# u_ctrl.state_reg/CLK fails constrained:func with 38 objects.
 
 import argparse
 import fnmatch
@@ -24,6 +26,7 @@ TOP_SLACK = re.compile(rf"\b(setup|hold) (\S+) {NUMBER} ps")
 DRC_VIOLATION = re.compile(r"^\s*violation type", re.IGNORECASE)
 MESSAGE = re.compile(r"^\s*(\[(WARNING|ERROR)\b|Warning\b|Error\b)", re.IGNORECASE)
 COUNT = re.compile(r"There (?:is|are) (\d+)")
+SPARE_PIN = re.compile(r"^(\S+/)?spare_\S+/CLK$")
 PENDING_ROW = re.compile(r"^(\S+?):(\S+?)(?::(\S+))?\s+(\S.*)$")
 
 
@@ -141,11 +144,28 @@ def judge_constraints(gate, mode, path):
         return
     gate.add("sdc", mode, bool(sdc), f"{len(sdc)} read warnings" + (f", first: {sdc[0].strip()}" if sdc else ""))
 
-    findings = [line.strip() for line in setup if MESSAGE.match(line)]
+    # Spare flip-flops have their clock pins tied low, so a finding that
+    # lists unclocked register pins of spares alone is counted, not failed.
+    findings = []
+    spares = 0
+    for index, line in enumerate(setup):
+        if not MESSAGE.match(line):
+            continue
+        objects = []
+        for other in setup[index + 1:]:
+            if MESSAGE.match(other) or not other.startswith(" "):
+                break
+            objects.append(other.strip())
+        if "unclocked register" in line and objects and all(SPARE_PIN.match(name) for name in objects):
+            spares += len(objects)
+            continue
+        findings.append(line.strip())
     counts = [int(count) for line in findings for count in COUNT.findall(line)]
     figure = f"{len(findings)} setup findings"
     if findings:
         figure += f" ({sum(counts)} objects), first: {findings[0]}"
+    if spares:
+        figure += f", {spares} spare flip-flops with tied clocks"
     gate.add("constrained", mode, bool(findings), figure)
 
 
