@@ -27,6 +27,20 @@ ars_lane-eco,setup_slack_ns,0.009041
 ars_lane-eco,synth_cells,33573
 ars_lane-eco,timed_endpoints,28430
 ars_lane-eco,wire_length_um,281014
+ars_lane-spare,bench_cycles,29136
+ars_lane-spare,bench_pixels_per_cycle,4
+ars_lane-spare,cell_area_um2,6924.79
+ars_lane-spare,core_area_um2,15940.4
+ars_lane-spare,die_area_um2,16497.6
+ars_lane-spare,excepted_endpoints,0
+ars_lane-spare,exceptions,1
+ars_lane-spare,hold_slack_ns,0.007873
+ars_lane-spare,period_ns,0.689
+ars_lane-spare,power_mw,117.599
+ars_lane-spare,setup_slack_ns,0.009035
+ars_lane-spare,synth_cells,33573
+ars_lane-spare,timed_endpoints,28430
+ars_lane-spare,wire_length_um,281426
 ars_lane_1600,bench_cycles,29976
 ars_lane_1600,bench_pixels_per_cycle,4
 ars_lane_1600,cell_area_um2,6485.78
@@ -71,6 +85,21 @@ ars_top-eco,setup_slack_ns,0.027231
 ars_top-eco,synth_cells,7432
 ars_top-eco,timed_endpoints,14061
 ars_top-eco,wire_length_um,233122
+ars_top-spare,bench_cycles,29136
+ars_top-spare,bench_pixels_per_cycle,4
+ars_top-spare,cell_area_um2,2378.39
+ars_top-spare,core_area_um2,110792
+ars_top-spare,die_area_um2,114308
+ars_top-spare,excepted_endpoints,1656
+ars_top-spare,exceptions,7
+ars_top-spare,hold_slack_ns,0.01207
+ars_top-spare,max_delays_ns,10.689
+ars_top-spare,period_ns,0.689
+ars_top-spare,power_mw,496.493
+ars_top-spare,setup_slack_ns,0.027265
+ars_top-spare,synth_cells,7658
+ars_top-spare,timed_endpoints,14093
+ars_top-spare,wire_length_um,235502
 ars_top-status,bench_cycles,29136
 ars_top-status,bench_pixels_per_cycle,4
 ars_top-status,cell_area_um2,2200.95
