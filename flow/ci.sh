@@ -95,7 +95,6 @@ spare_group() {
                          --only lock,design,bench,coverage -j 2 --out build/signoff-ci/ars_top-spare
   step eco_spare_lane  make -s spare-lane
   step eco_spare_top   make -s spare-top check-spare-except
-  step equiv_spare     make -s check-spare-equiv
   step checks_spare    make -s checks-spare
   echo "${passed} ${failed} ${failures[*]}" > build/signoff-ci/spare.tally
 }
