@@ -22,7 +22,12 @@ SIGNOFF_ARGS ?=
 signoff-lane: lane-final lane-views lane-report check-lane
 	signoff run signoff/ars_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-top: signoff-lane top-final check-top
+# A top's run holds up to 14 GB. Two of them beside the lane runs and the
+# layout builds ran out of memory here, so the top-level runs start once
+# every lane run and release 1.3's layout are done.
+TOPS_AFTER = signoff-grade-lane signoff-spare-lane spare-top
+
+signoff-top: signoff-lane top-final check-top $(TOPS_AFTER)
 	signoff run signoff/ars_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The ECO release starts from the frozen release's databases and is judged
@@ -30,7 +35,7 @@ signoff-top: signoff-lane top-final check-top
 signoff-eco-lane: eco-lane
 	signoff run signoff/ars_lane.toml -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-eco-top: signoff-eco-lane eco-top
+signoff-eco-top: signoff-eco-lane eco-top $(TOPS_AFTER)
 	signoff run signoff/ars_top.toml -D variant=eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Release 1.1 starts from the ECO release's top and reads the patched RTL
