@@ -490,8 +490,8 @@ the following table.
        kind, within 20 um of its registers) and the scheduler with the
        correction sequencer, in the lane its control. The spare check
        counts flip-flops and gates by kind within each block's distance.
-     - make check-spare-ars_top and check-spare-ars_lane, each seen to fail
-       on a block short of one kind; the trial
+     - make check-spare-ars_top and check-spare-ars_lane (make
+       check-spare-bad fails a block short of one kind); the trial
    * - H3
      - One XOR2, one AND2 and one AO21 per group run out within reach, so
        part of the ``STRIPS`` carry chain would come from groups 30 to 80 um
@@ -504,7 +504,11 @@ the following table.
        copy of release 1.3's routed top, joins them in metal, times the copy
        at SS and FF with the update's capacitance and judges it with the
        ``[frozen]`` keep of the base layers.
-     - make spare-trial and its run record
+     - make spare-trial and its run record: on the released layout 111
+       spares, all from the ``regs`` block within 12.8 um, setup +40.8 ps at
+       SS and hold +12.5 ps at FF, bench and base-layer keep pass. The first
+       trial found the block short of 11 cells, and the blocks were sized
+       again from it.
    * - H4
      - The top's ``[frozen]`` placement keep fails on any start cell that is
        removed, and the logic patch removes the cells that drove only a

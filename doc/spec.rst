@@ -912,13 +912,13 @@ the block's distance of an anchor register, centre to centre. The distance is
 resize a cell nor add a buffer. A 20 um connection costs about 20 ps of it,
 and a 50 um one about 50 ps.
 
-=======  =========  ===================================  ========  =====  =====
-Level    Block      Anchors                              Distance  Flops  Gates
-=======  =========  ===================================  ========  =====  =====
-ars_top  ``regs``   ``u_regs.*``, ``u_bridge_core.*``    20 um     16     242
-ars_top  ``sched``  ``u_row_sched.*``, ``u_corr_seq.*``  20 um     8      121
-ars_lane ``ctrl``   ``u_ctrl.*``                         20 um     8      121
-=======  =========  ===================================  ========  =====  =====
+========  =========  ===================================  ========  =====  =====
+Level     Block      Anchors                              Distance  Flops  Gates
+========  =========  ===================================  ========  =====  =====
+ars_top   ``regs``   ``u_regs.*``, ``u_bridge_core.*``    20 um     16     242
+ars_top   ``sched``  ``u_row_sched.*``, ``u_corr_seq.*``  20 um     8      121
+ars_lane  ``ctrl``   ``u_ctrl.*``                         20 um     8      121
+========  =========  ===================================  ========  =====  =====
 
 Release 1.1's change was 8 registers and 60 gates, but in the spare kinds it
 takes more gates, because an ``OA211``, ``OA222`` or ``OAI21`` becomes two or

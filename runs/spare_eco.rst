@@ -80,20 +80,23 @@ The ECO figures of each level are given in the following table, from
 reports/compare.txt and reports/spare.log of each level's folder. Slack is
 the flow's own at the update's capacitance, before the ECO and after it.
 
-=============================  ==============  ===============
-Figure                         Lane            Top
-=============================  ==============  ===============
-Cells added                    401             1,641
-Cells removed                  0               59
-Cells moved or resized         0               0
-Nets added                     32              246
-Nets rerouted beside them      44              571
-Setup at SS, before and after  +5.9, +5.9 ps   +40.3, +36.5 ps
-Hold at SS, before and after   +21.9, +21.9 ps +39.5, +39.5 ps
-Hold at FF, before and after   +8.0, +8.0 ps   +12.9, +13.4 ps
-=============================  ==============  ===============
+=============================  ================  ================
+Figure                         Lane              Top
+=============================  ================  ================
+Cells added                    401               1,641
+Cells removed                  0                 59
+Cells moved or resized         0                 0
+Nets added                     32                246
+Nets rerouted beside them      44                571
+Nets rerouted, sign-off count  76                868
+Setup at SS, before and after  +5.9, +5.9 ps     +40.3, +36.5 ps
+Hold at SS, before and after   +21.9, +21.9 ps   +39.5, +39.5 ps
+Hold at FF, before and after   +8.0, +8.0 ps     +12.9, +13.4 ps
+=============================  ================  ================
 
 The top's 1,641 cells are its 1,525 spares, the patch's 65 cells and 51 taps.
+The sign-off command's ``[frozen]`` figure counts every net whose wiring
+differs from the start, the new nets included.
 The detailed router rerouted the new nets and moved the wires of 571 nets
 beside them at the top, which the ``[frozen]`` check allows because it keeps
 placement and the clock tree, not routing.

@@ -86,14 +86,14 @@ AO22x1     3      1.3        1.5
 
 The worst slack of both tops is given in the following table, in ps.
 
-=====  ======  ==============  ===========  =============  ==========
-Mode   Corner  Setup, 1.3      Setup, trial Hold, 1.3      Hold, trial
-=====  ======  ==============  ===========  =============  ==========
-func   SS      +36.5           +40.8        +39.4          +39.4
-func   FF      +194.4          +194.4       +13.4          +12.5
-shift  SS      +5631.8         +5631.8      +39.4          +39.4
-shift  FF      +5799.5         +5799.5      +13.4          +13.6
-=====  ======  ==============  ===========  =============  ==========
+=====  ======  ==========  ============  =========  ===========
+Mode   Corner  Setup, 1.3  Setup, trial  Hold, 1.3  Hold, trial
+=====  ======  ==========  ============  =========  ===========
+func   SS      +36.5       +40.8         +39.4      +39.4
+func   FF      +194.4      +194.4        +13.4      +12.5
+shift  SS      +5631.8     +5631.8       +39.4      +39.4
+shift  FF      +5799.5     +5799.5       +13.4      +13.6
+=====  ======  ==========  ============  =========  ===========
 
 The worst hold path at FF is the scan path into the old ``strips[7]``, whose
 clock leaf takes the new registers as well. Setup improves at SS because the
