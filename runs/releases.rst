@@ -1,14 +1,15 @@
 .. ============================================================================
-.. releases.rst : history and known limits of the four releases
+.. releases.rst : history and known limits of the five releases
 .. ============================================================================
 
 ===============
 Release history
 ===============
 
-The resampler has four releases: the frozen release, release 1.0 (the
-kit-update ECO), release 1.1 (the ``STATUS`` fields by ECO) and release 1.2
-(the 1.6 GHz speed grade). Each release was judged by one ``make signoff`` on
+The resampler has five releases: the frozen release, release 1.0 (the
+kit-update ECO), release 1.1 (the ``STATUS`` fields by ECO), release 1.2
+(the 1.6 GHz speed grade) and release 1.3 (spare cells and a metal
+revision). Each release was judged by one ``make signoff`` on
 a fresh clone with an empty build folder, as given in the following table.
 Release 1.2's first run, of commit c3fd3d5, left its top open (section 4.1).
 
@@ -19,12 +20,13 @@ Frozen     4247083  ``make signoff SIGNOFF_ARGS=--record``          64
 1.0        c9162dd  ``make -j3 signoff SIGNOFF_ARGS=--release``     133
 1.1        254b801  ``make -j4 signoff SIGNOFF_ARGS=--release``     125
 1.2        d834442  ``make -j4 -k signoff SIGNOFF_ARGS=--release``  129
+1.3        7692d1a  ``make -j4 -k signoff SIGNOFF_ARGS=--release``  177
 =========  =======  ==============================================  =======
 
 Sign-off means the installed ``signoff`` command. The project checks of a run
 are ``make checks``, ``make checks-eco``, ``make checks-status``, ``make
 checks-grade``, ``make grade-bench``, ``make grade-variants``, ``make
-eco-timing`` and ``make status-timing``. The run table
+checks-spare``, ``make eco-timing`` and ``make status-timing``. The run table
 names each run, and its ``cell_area_um2`` is the standard-cell area as
 the sign-off command counts it, without macros, well taps, end caps and
 fillers.
@@ -243,7 +245,41 @@ configuration for the top's coverage and mutants is gone. The lane's 63.58%
 at the floorplan and the mutant survivors stay listed in signoff/pending.
 The run's entries in the run table end in ``_release12s``.
 
-5. CI and release targets
+5. Release 1.3
+==============
+
+Release 1.3 prepares the 1.45 GHz part for fixes in the metal layers alone
+(specification, section 8.6). It is an ECO with every layer open on release
+1.0's ECO lane and release 1.1's top, under the kit update's cell list and
+capacitance. Both levels take spare cells, 401 in the lane and 1,525 at the
+top, in grid groups of 30 um and dense blocks beside the register file, the
+scheduler and the lane control, and ``ID`` bits 7:0 come from pairs of tie
+cells, so that ``ID`` reads ``0x41525303``. The function, ports, pins,
+outlines, clock trees and scan chains are release 1.1's. The logic patch,
+the layout, the spares by kind and the slack before and after are in the
+Release 1.3 ECO record, and the trial that rebuilt release 1.1's change from
+the spares in metal is in the Spare trial of release 1.3.
+
+Two faults were found before release. The first whole run of the top's
+``spare`` variant failed the ``[frozen]`` clock-tree keep on the 150 spare
+flip-flops as added cells, and the top's sign-off file now excepts the
+spares, as the lane's does. The first trial found the ``regs`` block short of
+11 cells of six kinds, because release 1.1's gates become two or three spares
+each, and the blocks were sized again from the trial's rebuild.
+
+Two release runs, of commits 3651a25 and 5f09d7b, were stopped after the
+out-of-memory killer ended ``ars_top-eco`` at 13.7 GB, the first with a CI
+trial beside it and the second with the frozen top's run, two lane runs and
+layout builds. make signoff now starts the top-level runs once every lane
+run and release 1.3's layout are done. One ``make -j4 -k signoff
+SIGNOFF_ARGS=--release`` of a fresh clone of commit 7692d1a then gave SIGNOFF
+PASS under the release bars in all nine runs and passed every project check
+of the five releases in 177 minutes (Release 1.3 ECO record, section 5).
+Every final DEF of releases 1.0 to 1.2 is byte for byte that of the release
+1.2 run, and release 1.3's are those of its development build. The run's
+entries in the run table end in ``_release13s``.
+
+6. CI and release targets
 =========================
 
 ``make ci``, which ``.ci/run`` calls, runs the following steps:
@@ -262,6 +298,11 @@ The run's entries in the run table end in ``_release12s``.
 - the kit-update ECO of both levels, with its equivalence and checks
 - for release 1.1, the patched copies, their bench and coverage, the register
   change ECO, its equivalence with the patched RTL and its checks
+- for release 1.3, in a separate group once release 1.1's top exists, the
+  patched copies, their bench and coverage, the spare ECO of both levels and
+  ``make checks-spare`` (the sign-off file's exceptions, barred cells, SLVT
+  share, scan, flat timing, reset, latency, route gates, the spare check and
+  its six bad inputs, the revision flip test and both equivalences)
 - for release 1.2, in a separate group beside the rest, the grade's benches
   and coverage, its layout of both levels through detailed routing with the
   early sign-off checks, ``make checks-grade`` (floorplan and route
@@ -269,29 +310,31 @@ The run's entries in the run table end in ``_release12s``.
   cells and feed points), ``make grade-bench`` (every run at 0.625, 0.627
   and 0.689 ns) and ``make grade-variants``
 
-A clean run of commit d834442 passed its 39 steps in 37 minutes, beside the
-release run.
+A clean run of commit 3440c2e passed its 44 steps in 29 minutes, beside the
+end of the release run.
 
 ``make signoff`` rebuilds both levels and runs the whole sign-off of each. It
 takes the kit-update ECO of both levels and runs the ``eco`` variant's whole
 sign-off of each, and takes the release 1.1 ECO on the ECO top and runs the
 ``status`` variant's whole sign-off. It builds the 1.6 GHz grade under
 build/grade and runs the whole sign-off of ``ars_lane_1600`` and
-``ars_top_1600``. The route gates, equivalence and the project checks of the
-four releases follow, then the timing reports of the ECO report and of
+``ars_top_1600``. It takes the spare ECO of both levels and runs the
+``spare`` variant's whole sign-off of each. The route gates, equivalence and
+the project checks of the five releases follow, then the timing reports of the ECO report and of
 release 1.1 (``make eco-timing``, ``make status-timing``). Under ``make -j4``
-the three lane runs go side by side, then two top-level runs at a time,
-because three at once ran out of memory (section 3).
+the lane runs go side by side, then two top-level runs at a time, because
+three at once ran out of memory (section 3). Release 1.3's top waits for
+release 1.1's.
 
 ``SIGNOFF_ARGS`` takes ``--record`` or ``--release``, in separate runs, for
-all seven runs alike. ``make
-handoff`` collects the hand-off views of the four releases (GDS, abstract
+all nine runs alike. ``make
+handoff`` collects the hand-off views of the five releases (GDS, abstract
 LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode), with release
 1.1's for the top alone. ``make model`` runs the Murphi models of the bank
 ownership protocol. ``make signoff``, ``make handoff`` and ``make model`` run
 outside CI.
 
-6. Limits of all releases
+7. Limits of all releases
 =========================
 
 The following limits hold for all releases and stay listed.
@@ -301,6 +344,9 @@ The following limits hold for all releases and stay listed.
 - The IR analysis draws each lane's current at the middle of its M6 straps,
   not over its area. Current density is not checked, because the kit has no
   limits for it.
+- Releases 1.0 to 1.2 read the same ``ID`` (``0x41525301``), so software
+  cannot tell them apart (Design Review of the Plan, finding S5). Release 1.3
+  reads ``0x41525303``.
 - DRC runs on a sample of windows at each level, 36 of 176 in the lane and
   231 of 1,152 at the top, which is the sign-off command's choice. The SRAMs
   are black boxes in DRC and LVS and have typical-only timing views, so their

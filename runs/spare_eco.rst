@@ -112,3 +112,64 @@ project checks on the spares: flat timing stopped on 2,494 drivers without
 parasitics (spare outputs and the unread revision ties, which drive no
 load), and the route gate failed on the spare flip-flops' unclocked pins.
 Both now count these and fail on anything else.
+
+5. Release run
+==============
+
+Two release runs, of commits 3651a25 and 5f09d7b, were stopped after the
+out-of-memory killer ended ``ars_top-eco`` at 13.7 GB, once with a CI trial
+beside it and once with the frozen top's run, two lane runs and layout builds.
+make signoff now starts the top-level runs once every lane run and release
+1.3's layout are done. One ``make -j4 -k signoff SIGNOFF_ARGS=--release`` of
+a fresh clone of commit 7692d1a with an empty build folder then took 177
+minutes and ended with the following lines.
+
+::
+
+    SIGNOFF PASS ars_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ars_lane-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ars_lane_1600: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ars_lane-spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ars_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ars_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS ars_top-status: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS ars_top_1600: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS ars_top-spare: 31 passed; not applicable: antenna, rebuilt, faults
+    checks-spare: pass
+    signoff: releases 1.0 (frozen and ECO), 1.1, 1.2 and 1.3 at every level and every project check passed
+
+The following lines of release 1.3's two reports give its ``[frozen]``,
+equivalence and structure checks.
+
+::
+
+    ars_lane-spare frozen: ports, pins, pin_order, outline, clock_tree, placement, logic: 0 changes
+    ars_lane-spare equiv: 6626 of 6626 registers' next states proved equal to the synthesised netlist
+    ars_top-spare frozen: ports, pins, pin_order, outline, clock_tree, placement: 0 changes;
+                          0 frozen.except names that match no change
+    ars_top-spare equiv: 2859 of 2859 registers' next states proved equal to the synthesised netlist
+    structure, both levels: 0 unlisted constant outputs, unread inputs or undriven nets
+
+The spare check, the flip test and the scan checks of that run printed the
+following lines.
+
+::
+
+    spare ars_lane, blocks: pass, ctrl 129 of 129 spares within 20 um of 1366 registers (farthest 1.19 um)
+    spare ars_top, ties: pass, 3144 of 3144 inputs on their group's tie nets, 130 tie nets, 1395 of 1395 outputs open
+    spare ars_top, grid: pass, 63 of 132 tiles of 30 um live, 63 groups, 0 live without a group, largest step 33.05 um in x and 30.24 um in y (limit 45 um), 0 gaps
+    spare ars_top, blocks: pass, regs 258 of 258 spares within 20 um of 387 registers (farthest 3.07 um), sched 129 of 129 spares within 20 um of 899 registers (farthest 20.00 um)
+    revision flip: pass, 9 reads, the unflipped netlist and 8 single flips
+    scan ars_top: pass, 4 chains of 111/914 flops flushed, every bit arrived, 150 spare flops on no chain
+
+The revision flip test read ``0x41525303`` unflipped and ``0x41525302``,
+``0x41525301``, ``0x41525307``, ``0x4152530b``, ``0x41525313``,
+``0x41525323``, ``0x41525343`` and ``0x41525383`` with bits 0 to 7 moved to
+their partners. Every final DEF of releases 1.0 to 1.2 is byte for byte that
+of the release 1.2 run, and release 1.3's two DEFs are those of the
+development build. The run's figures are in the README and in the run table
+under ``*_release13s_*``. The following picture, drawn from the run's final
+DEF, shows release 1.3's top with the grid spares in blue, the ``regs`` and
+``sched`` blocks in red and the revision cells and taps in green.
+
+.. image:: ../doc/img/ars_top_spare_placed.png

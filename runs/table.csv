@@ -88,3 +88,12 @@ lane_spare_record,ars_lane,whole sign-off with --record of the release 1.3 ECO i
 top_spare_record,ars_top,whole sign-off with --record of the release 1.3 ECO in a development build on release 1.1's top (SIGNOFF PASS),27.3,0.0,12.1,0,0,2378,spare_eco.rst
 top_spare_trial_1,ars_top,spare trial on release 1.3's first layout: STRIPS counter and read terms from spares by metal (pass; regs block short of 11 cells),40.8,0.0,12.5,0,0,not run,spare_trial.rst
 top_spare_trial_2,ars_top,spare trial on release 1.3's released layout: 111 spares from block regs (pass),40.8,0.0,12.5,0,0,not run,spare_trial.rst
+lane_release13s_frozen,ars_lane,whole sign-off with the release bars; release 1.3 sign-off run (SIGNOFF PASS; frozen release),47.5,0.0,8.4,0,0,6081,spare_eco.rst
+top_release13s_frozen,ars_top,whole sign-off with the release bars; release 1.3 sign-off run (SIGNOFF PASS; frozen release),27.8,0.0,8.8,0,0,2120,spare_eco.rst
+lane_release13s_eco,ars_lane,whole sign-off with the release bars; release 1.3 sign-off run (SIGNOFF PASS; release 1.0),9.0,0.0,7.9,0,0,6880,spare_eco.rst
+top_release13s_eco,ars_top,whole sign-off with the release bars; release 1.3 sign-off run (SIGNOFF PASS; release 1.0),27.2,0.0,13.2,0,0,2195,spare_eco.rst
+top_release13s_status,ars_top,whole sign-off with the release bars; release 1.3 sign-off run (SIGNOFF PASS; release 1.1),27.1,0.0,12.0,0,0,2201,spare_eco.rst
+lane_release13s,ars_lane,whole sign-off at 0.625 ns with the release bars; release 1.3 sign-off run (SIGNOFF PASS; release 1.2),19.6,0.0,9.9,0,0,6486,spare_eco.rst
+top_release13s,ars_top,whole sign-off at 0.625 ns with the release bars; release 1.3 sign-off run (SIGNOFF PASS; release 1.2),19.1,0.0,9.1,0,0,2200,spare_eco.rst
+lane_release13s_spare,ars_lane,whole sign-off with the release bars; release 1.3 sign-off run (SIGNOFF PASS; release 1.3),9.0,0.0,7.9,0,0,6925,spare_eco.rst
+top_release13s_spare,ars_top,whole sign-off with the release bars; release 1.3 sign-off run (SIGNOFF PASS; release 1.3),27.3,0.0,12.1,0,0,2378,spare_eco.rst
