@@ -14,6 +14,9 @@ SPARE_SRC      := $(BUILD)/spare_src
 STATUS_DIR     := $(BUILD)/ars_top_status
 SPARE_LANE_DIR := $(BUILD)/ars_lane_spare
 SPARE_TOP_DIR  := $(BUILD)/ars_top_spare
+FIX_SRC        := $(BUILD)/fix_src
+FIX_LANE_DIR   := $(BUILD)/ars_lane_fix
+FIX_TOP_DIR    := $(BUILD)/ars_top_fix
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -108,3 +111,4 @@ include tools/tools.mk
 -include flow/spare_test.mk
 -include flow/spare_check.mk
 -include flow/spare_trial.mk
+-include flow/fix_src.mk
