@@ -20,8 +20,10 @@ and the static test controls at its north edge.
 
 The renderer connects to the west edge and must follow the slice protocol of
 the interface specification, section 3. It must let any slice lead another by
-up to 8 source rows, and after a core reset it must restart all four slices at
-the same strip. The comparator connects to the east edge, takes every
+up to 8 source rows. This lead suffices while ``B(j) + ROW_HI`` (specification,
+section 4.4) differs by at most 7 between any two lanes at every output row.
+After a core reset the renderer must restart all four slices at the same strip.
+The comparator connects to the east edge, takes every
 ``dst_valid`` cycle and aligns the four pixels of a cycle by position, because
 they come from the same output column of the four lanes. The AHB-Lite slave
 sits on the 400 MHz fabric and answers ERROR on every access while the core is

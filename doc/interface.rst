@@ -81,8 +81,10 @@ and the spine stages in front of it.
 
 At a rotation of 2 mrad the end lanes need source rows about 7 rows apart for
 the same output row, so the renderer must let any slice lead another by up to
-8 source rows. A renderer that couples its slices more tightly stalls the block
-at rotations above about 1 mrad.
+8 source rows. This lead suffices while ``B(j) + ROW_HI`` (specification,
+section 4.4) differs by at most 7 between any two lanes at every output row. A
+renderer that couples its slices more tightly stalls the block at rotations
+above about 1 mrad.
 
 ``src_ready`` is 0 while the core is in reset and while ``CTRL.ENABLE`` is 0.
 After a core reset, each slice must restart with the first beat of a strip, and
@@ -91,7 +93,8 @@ it sees ``src_strip_start``, and sets ``INPUT_ERR`` for each beat that it
 discards. A ``src_row_start`` that does not fall on beat 0 of a row, a missing
 one, or a ``src_strip_start`` without ``src_row_start`` also sets
 ``INPUT_ERR``. Only ``src_strip_start`` realigns the writer. A strip start that
-arrives inside a row ends that row, and the row's beats are dropped.
+arrives inside a row ends that row, its beats are dropped and ``INPUT_ERR`` is
+set.
 
 4. Output pixels
 ================
@@ -212,28 +215,29 @@ come from the lane that ``CTRL.READ_LANE`` selects.
 The following table gives the outcome wherever two requests can meet on one
 address or resource.
 
-==================================================  ===============================================
-Case                                                Outcome
-==================================================  ===============================================
-correction read in its slot and an AHB read of      the AHB read waits for the next edge that is
-``CORR_LIVE``                                       not a slot; both return the table's data
-AHB write to ``CORR_NEXT`` during a strip           goes to the inactive macro, never meets a slot
-coefficient access while ``BUSY``                   ERROR, no effect
-``CTRL.ENABLE`` cleared mid-row                     the row and any issued rows finish; ``BUSY``
-                                                    stays 1 until their last pixel has left
-write to a shadow register or ``CORR_NEXT`` after   ERROR until the strip's first row is issued
-``COMMIT``
-``COMMIT`` while ``COMMIT_PENDING``                 no further effect
-AHB read of ``STATUS`` and a strip start            every field but ``BUSY``, which lags by one
-                                                    edge, is taken at the core edge that
-                                                    decodes the read: decoded at ``g - 1`` it
-                                                    returns the old ``LIVE_TABLE`` and ``STRIPS``
-                                                    with ``COMMIT_PENDING`` = 1, decoded at ``g``
-                                                    or later, up to the next commit, the new ones
-                                                    with ``COMMIT_PENDING`` = 0, never a mix
-writes meeting reads in the line buffer             cannot occur: the writer's bank is never read
-two AHB accesses                                    one at a time through the bridge
-==================================================  ===============================================
+============================================================  ===============================================
+Case                                                          Outcome
+============================================================  ===============================================
+correction read in its slot and an AHB read of ``CORR_LIVE``  the AHB read waits for the next edge that is
+                                                              not a slot; both return the table's data
+AHB write to ``CORR_NEXT`` during a strip                     goes to the inactive macro, never meets a slot
+coefficient access while ``BUSY``                             ERROR, no effect
+``CTRL.ENABLE`` cleared mid-row                               the row and any issued rows finish; ``BUSY``
+                                                              stays 1 until their last pixel has left
+write to a shadow register or ``CORR_NEXT`` after ``COMMIT``  ERROR until the strip's first row is issued
+``COMMIT`` while ``COMMIT_PENDING``                           no further effect
+AHB read of ``STATUS`` and a strip start                      every field but ``BUSY``, which lags by one
+                                                              edge, is taken at the core edge that
+                                                              decodes the read: decoded at ``g - 1`` it
+                                                              returns the old ``LIVE_TABLE`` and ``STRIPS``
+                                                              with ``COMMIT_PENDING`` = 1, decoded at ``g``
+                                                              or later, up to the next commit, the new ones
+                                                              with ``COMMIT_PENDING`` = 0, never a mix
+AHB read of ``CORR_LIVE`` or ``CORR_NEXT`` and a strip start  one whole entry of the macro that has that
+                                                              role on either side of the switch
+writes meeting reads in the line buffer                       cannot occur: the writer's bank is never read
+two AHB accesses                                              one at a time through the bridge
+============================================================  ===============================================
 
 6. Resets
 =========
@@ -246,22 +250,25 @@ following table.
 ==============  ====================================================================================
 Reset           Effect
 ==============  ====================================================================================
-``rst_n``       Clears every core-domain register: lanes, bank maps, spine stages, scheduler,
+``rst_n``       Clears the core-domain registers: lanes, bank maps, spine stages, scheduler,
                 registers (``ENABLE`` = 0, ``STRIPS`` = 0) and the table selection
-                (``LIVE_TABLE`` = 0). SRAM contents are kept but
-                are undefined for use, so the lanes must be configured again. ``src_ready`` falls
-                in the cycle in which the internal reset asserts and stays 0 until software sets
-                ``ENABLE``. The fabric side answers every access with ERROR while the core is in
-                reset, and an access pending at the reset is answered with ERROR. After the
-                reset the core side accepts a request only once it has seen the request low,
-                so a request is never taken twice. A table write in flight at the reset may
-                have landed.
-``hresetn``     Clears the AHB-Lite slave and the fabric half of the bridge. A request that the
-                core has already captured completes in the core and its response is dropped;
-                one that it has not captured has no effect. The core keeps running. An address
-                phase that the slave sees while its internal reset is still asserted after
-                ``hresetn`` rises is answered with ERROR once that reset ends, with
-                ``ahb_hreadyout`` low until then.
+                (``LIVE_TABLE`` = 0). The table staging and capture registers (section 5.3) are
+                not cleared. SRAM contents are kept but are undefined for use, so the lanes must
+                be configured again. ``src_ready`` falls in the cycle in which the internal reset
+                asserts and stays 0 until software sets ``ENABLE``. The fabric side answers every
+                access with ERROR while the core is in reset, and an access pending at the reset
+                is answered with ERROR. After the reset the core side accepts a request only once
+                it has seen the request low, so a request is never taken twice. A table write in
+                flight at the reset may have landed.
+``hresetn``     Clears the AHB-Lite slave and the fabric half of the bridge. The core keeps running.
+                While ``hresetn`` is low, ``ahb_hreadyout`` is 1 from the fourth ``hclk`` edge after
+                it falls (the fifth after power-up). A request that the core has already captured
+                completes in the core and its response is dropped; one that it has not captured has
+                no effect. After the reset, software tells whether a cut ``COMMIT`` was taken from
+                ``COMMIT_PENDING`` or, once the strip has started, from ``STRIPS``. Release 1.0
+                cannot tell once the strip has started. An address phase that the slave sees while
+                its internal reset is still asserted after ``hresetn`` rises is answered with ERROR
+                once that reset ends, with ``ahb_hreadyout`` low until then.
 ==============  ====================================================================================
 
 7. Lane ports

@@ -74,8 +74,8 @@ crossings.
 There are two resets, ``rst_n`` for the core domain and ``hresetn`` for the
 fabric domain, both active low. Each is sampled by a two-flop synchronizer in
 its own clock domain, so that both its assertion and its release reach the logic
-as a register output of that clock. Every other flop has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous reset. A reset asserted at the
+as a register output of that clock. Flops that a reset clears have a
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset. A reset asserted at the
 port therefore takes effect in the logic two edges later, and the minimum reset
 lengths of the interface specification include that delay.
 
@@ -330,7 +330,9 @@ row and marks it filling. After the row's 256th word the bank becomes full. With
 no free bank, the writer holds ``src_ready`` low. A beat that starts a strip
 toggles the writer's tag. If any bank is still filling or full with the new tag,
 the strip that last used it has not been released, and the writer holds that
-beat until it is.
+beat until it is. A strip start inside a row frees that row's bank when the
+strip-start beat is taken, and that beat waits for a free bank like any first
+beat.
 
 The reader's side tracks the next output row to be issued (the go side) and the
 row being generated (the run side). ``row_ready`` is 1 when every row of the
@@ -399,7 +401,9 @@ following hold:
 
 ``R`` in these conditions is the row length of the previous row, so the last
 row of a strip has left the position registers and released its banks before
-the next strip's first row starts.
+the next strip's first row starts. A row that waits for its source rows has its
+``row_go`` register set at the first grid point at least ``13 + i`` edges after
+the last beat of those rows is taken on slice ``i``.
 
 ``row_go_strip`` marks a row that starts a strip, and each lane then copies
 its shadow set into its active set. The top switches strips one edge earlier,
