@@ -240,3 +240,74 @@ equiv-spare:
 	fi
 
 .PHONY: equiv-spare
+
+# ----------------------------------------------------------------------------
+# Release 1.4: reference synthesis and equivalence of the metal fix
+# ----------------------------------------------------------------------------
+
+# Both levels' patched copies, synthesized with the update's bars as
+# release 1.3's top reference was. The top's lanes are black boxes behind
+# release 1.3's lane view, since the fix keeps the lane's ports and timing
+# arcs.
+FIX_LANE_REF_DIR = $(FIX_LANE_DIR)/ref
+FIX_TOP_REF_DIR  = $(FIX_TOP_DIR)/ref
+FIX_LANE_LIBS    = $(ars_lane_MACRO_LIBS)
+FIX_TOP_LIBS     = $(LIB_DIR)/fakeram_256x64.lib $(SPARE_LANE_DIR)/views/ars_lane_SS.lib
+
+# $(1) level, $(2) reference folder, $(3) name of the source list,
+# $(4) macro views, $(5) black boxes, $(6) kept instances
+define fix_reference
+$(2)/synth.v: tools/synth.tcl flow/constraints/$(1).sdc $(FIX_SRC)/rtl.ok $(4) $(KIT_UPDATE)/dont_use.txt
+	rm -rf $(2)/stages
+	mkdir -p $(2)
+	printf '%s\n' $$($(3)) > $(2)/sources.txt
+	SYNTH_TOP=$(1) \
+	SYNTH_OUT=$(2) \
+	SYNTH_FILES=$(2)/sources.txt \
+	SYNTH_SDC=flow/constraints/$(1).sdc \
+	SYNTH_MACRO_LIBS="$(4)" \
+	SYNTH_BLACKBOXES="$(5)" \
+	SYNTH_DONT_TOUCH="$(6)" \
+	SYNTH_DONT_USE=$(KIT_UPDATE)/dont_use.tcl \
+	LAYER_RC=$(LAYER_RC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) \
+	ARS_MODE=func \
+	TMPDIR=/tmp \
+	$(SYNTH) --run-record $(2)/synth.run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth.log; exit 1; }
+	python3 tools/synth_summary.py $(1) $(2) > $(2)/summary.txt
+	cat $(2)/summary.txt
+endef
+
+$(eval $(call fix_reference,ars_lane,$(FIX_LANE_REF_DIR),ars_lane_fix_RTL,$(FIX_LANE_LIBS),$(ars_lane_BLACKBOXES),$(ars_lane_DONT_TOUCH)))
+$(eval $(call fix_reference,ars_top,$(FIX_TOP_REF_DIR),ars_top_fix_RTL,$(FIX_TOP_LIBS),$(ars_top_BLACKBOXES),$(ars_top_DONT_TOUCH)))
+
+# The release's final netlists against the patched RTL, with the
+# references' stages as hints. $(1) level, $(2) short name, $(3) folder,
+# $(4) name of the source list, $(5) macro views.
+define equiv_fix
+equiv-fix-$(2):
+	@test -f $(3)/final.v || { echo "equiv release 1.4 $(2): not run, $(3)/final.v is missing"; exit 1; }
+	@test -d $(3)/ref/stages || { echo "equiv release 1.4 $(2): not run, $(3)/ref/stages is missing"; exit 1; }
+	@rm -rf $(3)/stages $(3)/equiv_final.log $(3)/equiv_final.log.fail
+	@cp -r $(3)/ref/stages $(3)/stages
+	@started=$$$$(date +%s); \
+	PLATFORM_DIR=$(PLATFORM_DIR) tools/equiv.sh $(1) $$$$(realpath $(3)) "$$($(4))" "$(5)" \
+	  "$$($(1)_BLACKBOXES)" "$$($(1)_CLOCKS)" $(THREADS) final.v > $(3)/equiv_final.log.tmp 2>&1; \
+	status=$$$$?; \
+	seconds=$$$$(( $$$$(date +%s) - started )); \
+	grep 'Verdict' $(3)/equiv_final.log.tmp || tail -20 $(3)/equiv_final.log.tmp; \
+	if [ $$$$status -eq 0 ]; then \
+	  mv $(3)/equiv_final.log.tmp $(3)/equiv_final.log; \
+	  echo "equiv release 1.4 $(2): pass, $$$$seconds s"; \
+	else \
+	  mv $(3)/equiv_final.log.tmp $(3)/equiv_final.log.fail; \
+	  echo "equiv release 1.4 $(2): FAIL, exit $$$$status, $$$$seconds s"; exit 1; \
+	fi
+endef
+
+$(eval $(call equiv_fix,ars_lane,lane,$(FIX_LANE_DIR),ars_lane_fix_RTL,$(FIX_LANE_LIBS)))
+$(eval $(call equiv_fix,ars_top,top,$(FIX_TOP_DIR),ars_top_fix_RTL,$(FIX_TOP_LIBS)))
+
+.PHONY: equiv-fix-lane equiv-fix-top
