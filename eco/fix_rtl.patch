@@ -20,28 +20,30 @@
      end
    end
  
-@@ -184,15 +191,21 @@ module ars_bank_map
+@@ -184,15 +191,24 @@ module ars_bank_map
    // ==========================================================================
  
    // The top of the slot window is registered, so that both bounds are
 -  // plain compares and the table settles by E + 5.
--  localparam logic signed [11:0] LAST_SLOT = 12'(MAX_SPAN - 1);
 +  // plain compares and the table settles by E + 5. It saturates at the last
-+  // source row, because sets that start above row 2039 would carry out of
-+  // 12 bits and no row is above 2047.
-+  localparam logic signed [12:0] LAST_SLOT = 13'(MAX_SPAN - 1);
-+  localparam logic signed [12:0] LAST_ROW  = 13'(2047);
++  // source row, because the sum wraps for sets that start above row 2039.
++  // The sum keeps a net of its own, so that the saturation is a select
++  // behind release 1.3's adder and can be made from spare cells.
+   localparam logic signed [11:0] LAST_SLOT = 12'(MAX_SPAN - 1);
++  localparam logic signed [11:0] LAST_ROW  = 12'sd2047;
  
-+  logic signed [12:0]    window_sum;
++  (* keep *) logic signed [11:0] window_sum;
++  logic                  window_full;
    logic signed [11:0]    window_hi;
    logic [BANKS-1:0]      slot_hit;
    logic [BANKS-1:0][3:0] slot_of;
  
-+  assign window_sum = 13'(run_lo) + LAST_SLOT;
++  assign window_sum  = run_lo + LAST_SLOT;
++  assign window_full = run_lo > LAST_ROW - LAST_SLOT;
 +
    always_ff @(posedge clk) begin
 -    window_hi <= run_lo + LAST_SLOT;
-+    window_hi <= window_sum > LAST_ROW ? 12'(LAST_ROW) : 12'(window_sum);
++    window_hi <= window_full ? LAST_ROW : window_sum;
      for (int b = 0; b < BANKS; b++) begin
        logic signed [11:0] row_value;
        row_value = 12'(row[b]);
@@ -75,6 +77,17 @@
        pending <= 1'b1;
      end
    end
+--- a/rtl/top/ars_regs.sv
++++ b/rtl/top/ars_regs.sv
+@@ -50,7 +50,7 @@ module ars_regs
+   input  logic [63:0]       table_rdata
+ );
+ 
+-  localparam logic [31:0] ID_VALUE     = 32'h4152_5303;
++  localparam logic [31:0] ID_VALUE     = 32'h4152_5304;
+   localparam logic [9:0]  LANE_GEOM    = 10'h016;
+   localparam logic [4:0]  LANE_STATUS  = 5'h15;
+   localparam logic [6:0]  LANE_END     = 7'h58;
 --- a/rtl/top/ars_top.sv
 +++ b/rtl/top/ars_top.sv
 @@ -133,6 +133,7 @@ module ars_top
@@ -85,14 +98,3 @@
      .access_start  (slave_start),
      .access_addr   (slave_addr),
      .access_write  (slave_write),
---- a/rtl/top/ars_regs.sv
-+++ b/rtl/top/ars_regs.sv
-@@ -50,7 +50,7 @@
-   input  logic [63:0]       table_rdata
- );
- 
--  localparam logic [31:0] ID_VALUE     = 32'h4152_5303;
-+  localparam logic [31:0] ID_VALUE     = 32'h4152_5304;
-   localparam logic [9:0]  LANE_GEOM    = 10'h016;
-   localparam logic [4:0]  LANE_STATUS  = 5'h15;
-   localparam logic [6:0]  LANE_END     = 7'h58;
