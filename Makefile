@@ -112,3 +112,5 @@ include tools/tools.mk
 -include flow/spare_check.mk
 -include flow/spare_trial.mk
 -include flow/fix_src.mk
+-include flow/fix_test.mk
+-include flow/fix.mk

@@ -2,13 +2,16 @@
 # ars_lane.toml : sign-off configuration of the lane partition
 # ============================================================================
 
-# The layout's files follow the variant: frozen (the default) or eco, the
-# kit-update ECO of the frozen layout (signoff run ... -D variant=eco).
+# The layout's files follow the variant: frozen (the default), eco, the
+# kit-update ECO of the frozen layout (signoff run ... -D variant=eco),
+# spare, release 1.3, or fix, release 1.4, which also takes the patched RTL
+# and bench (-D variant=fix -D design=designs/ars_lane-fix.json).
 include = ["signoff/ars_lane.limits.toml", "signoff/ars_lane.$variant.toml"]
-design  = "designs/ars_lane.json"
+design  = "$design"
 
 [vars]
 variant = "frozen"
+design  = "designs/ars_lane.json"
 
 [[mode]]
 name = "func"

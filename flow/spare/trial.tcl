@@ -1,5 +1,5 @@
 # ============================================================================
-# trial.tcl : STRIPS counter rebuilt from spares in metal
+# trial.tcl : spare cells swapped in by metal alone
 # ============================================================================
 
 source $::env(LEVEL_SETTINGS)
@@ -15,14 +15,20 @@ read_sdc $::env(SDC)
 
 source $::env(LAYER_RC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_thread_count $route_threads
+set_thread_count $place_threads
 set block [ord::get_db_block]
-set route_args [list -output_drc $::env(DRC_REPORT) \
-  -bottom_routing_layer $route_layer_min -top_routing_layer $route_layer_max]
+lassign [split $signal_layers -] bottom_layer top_layer
+set route_args [list -output_drc $::env(DRC_REPORT) -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 
 set step $::env(TRIAL_STEP)
 if {$step ni {arrivals swap}} {
   error "trial step $step is not known"
+}
+
+# Release 1.4 runs the same steps under its own label.
+set label trial
+if {[info exists ::env(SWAP_LABEL)]} {
+  set label $::env(SWAP_LABEL)
 }
 extract_routed $::env(RC_RULES)
 
@@ -87,7 +93,7 @@ if {$step eq "arrivals"} {
     }
   }
   close $fh
-  puts "trial arrivals: $written nets"
+  puts "$label arrivals: $written nets"
 }
 
 # ----------------------------------------------------------------------------
@@ -95,7 +101,7 @@ if {$step eq "arrivals"} {
 # ----------------------------------------------------------------------------
 
 if {$step eq "swap"} {
-  report_stage_timing "trial before"
+  report_stage_timing "$label before"
   set start_cells [cell_snapshot $block]
   set start_fill [fill_count $block]
   global_route -start_incremental
@@ -142,7 +148,7 @@ if {$step eq "swap"} {
   # A change in metal alone leaves every cell, fill included, as it was.
   set counts [compare_cells $block $start_cells]
   set end_fill [fill_count $block]
-  puts "trial: [dict size $changed_insts] cells reconnected, [dict get $counts added] added, [dict get $counts removed] removed,\
+  puts "$label: [dict size $changed_insts] cells reconnected, [dict get $counts added] added, [dict get $counts removed] removed,\
     [dict get $counts moved] moved, [dict get $counts resized] resized, fill $start_fill before and $end_fill after"
   if {[dict get $counts added] + [dict get $counts removed] + [dict get $counts moved] + [dict get $counts resized] > 0
       || $end_fill != $start_fill} {
@@ -151,7 +157,7 @@ if {$step eq "swap"} {
 
   # routing of the touched nets
   set dropped [drop_wires [dict values $touched]]
-  puts "trial nets rerouted: [dict size $touched], wires dropped: $dropped"
+  puts "$label nets rerouted: [dict size $touched], wires dropped: $dropped"
   global_route -end_incremental
   detailed_route {*}$route_args -verbose 1
   check_routes
@@ -163,7 +169,18 @@ if {$step eq "swap"} {
 
   # routed timing
   extract_routed $::env(RC_RULES)
-  report_stage_timing "trial routed"
+  report_stage_timing "$label routed"
+
+  # the top's route gate reads this line
+  set scene_of [dict create]
+  foreach scene [sta::scenes] {
+    dict set scene_of [$scene name] $scene
+  }
+  puts [format "routed: setup SS %.1f ps, tns %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_scene [dict get $scene_of SS] max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [dict get $scene_of SS] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [dict get $scene_of SS] min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [dict get $scene_of FF] min]]]
   report_checks -path_delay max -group_path_count 1 -digits 1
   report_checks -path_delay min -group_path_count 1 -digits 1
 
@@ -184,11 +201,14 @@ if {$step eq "swap"} {
     }
   }
   set spare_pins [get_pins $spare_pins]
-  set flop_pins [get_pins $flop_pins]
-  puts [format "trial through the spares: setup SS %.1f ps, hold FF %.1f ps; into the spare flip-flops: setup SS %.1f ps, hold FF %.1f ps" \
-    [worst_through SS max $spare_pins] [worst_through FF min $spare_pins] \
-    [worst_through SS max $flop_pins] [worst_through FF min $flop_pins]]
+  puts [format "%s through the spares: setup SS %.1f ps, hold FF %.1f ps" $label \
+    [worst_through SS max $spare_pins] [worst_through FF min $spare_pins]]
   report_checks -path_delay max -through $spare_pins -group_path_count 5 -digits 1
   report_checks -path_delay min -through $spare_pins -group_path_count 5 -digits 1
-  report_checks -path_delay max -to $flop_pins -group_path_count 3 -digits 1
+  if {[llength $flop_pins] > 0} {
+    set flop_pins [get_pins $flop_pins]
+    puts [format "%s into the spare flip-flops: setup SS %.1f ps, hold FF %.1f ps" $label \
+      [worst_through SS max $flop_pins] [worst_through FF min $flop_pins]]
+    report_checks -path_delay max -to $flop_pins -group_path_count 3 -digits 1
+  }
 }

@@ -1,0 +1,31 @@
+# ============================================================================
+# ars_lane.fix.toml : files of the lane of release 1.4
+# ============================================================================
+
+name = "ars_lane-fix"
+
+# The patched RTL's synthesis is the reference of the equivalence check.
+[files]
+synth = "build/ars_lane_fix/ref/synth.v"
+def   = "build/ars_lane_fix/final.def"
+gds   = "build/ars_lane_fix/final.gds"
+
+# extraction with the update's wire capacitance
+[[corner]]
+name = "SS"
+rcx  = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx  = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx  = "build/kit_update/rcx_patterns.rules"
+
+# A change in the metal layers alone: every cell of release 1.3, fill
+# included, in its place, and the ports, pins and outline as they were.
+[frozen]
+start  = "build/ars_lane_spare/final.def"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.4: the bank map's slot window and row readiness are mended with release 1.3's spare cells, connected in the metal layers alone; no cell is added, removed or moved"

@@ -1,0 +1,39 @@
+# ============================================================================
+# ars_top.fix.toml : files of the top of release 1.4
+# ============================================================================
+
+name = "ars_top-fix"
+
+# The patched RTL's synthesis is the reference of the equivalence check.
+[files]
+synth = "build/ars_top_fix/ref/synth.v"
+def   = "build/ars_top_fix/final.def"
+gds   = "build/ars_top_fix/final.gds"
+
+# The lanes are release 1.4's.
+[[macro]]
+name   = "ars_lane"
+lef    = "build/ars_lane_fix/views/ars_lane.lef"
+gds    = "build/ars_lane_fix/final.gds"
+lib    = { slow = "build/ars_lane_fix/views/ars_lane_SS.lib", typical = "build/ars_lane_fix/views/ars_lane_TT.lib", fast = "build/ars_lane_fix/views/ars_lane_FF.lib" }
+report = "build/signoff/ars_lane-fix/report.json"
+
+# extraction with the update's wire capacitance
+[[corner]]
+name = "SS"
+rcx  = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx  = "build/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx  = "build/kit_update/rcx_patterns.rules"
+
+# A change in the metal layers alone: every cell of release 1.3, fill
+# included, in its place, and the ports, pins and outline as they were.
+[frozen]
+start  = "build/ars_top_spare/final.def"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.4: the bridge's request gate and ID bits 7:0 are changed with release 1.3's spare and revision cells, connected in the metal layers alone; no cell is added, removed or moved"
