@@ -85,7 +85,8 @@ step bench_status    signoff run signoff/ars_top.toml -D variant=status -D desig
 step eco_status      make -s status check-status-except
 
 # Release 1.3, spares and the metal revision on release 1.1's top and the
-# ECO's lane, goes beside release 1.1's last checks once both exist.
+# ECO's lane, goes beside release 1.1's last checks once both exist, and
+# release 1.4, the RTL mends in metal on release 1.3, follows it.
 spare_group() {
   passed=0
   failed=0
@@ -96,6 +97,12 @@ spare_group() {
   step eco_spare_lane  make -s spare-lane
   step eco_spare_top   make -s spare-top check-spare-except
   step checks_spare    make -s checks-spare
+  step fix_src         make -s fix-src
+  step bench_fix       signoff run signoff/ars_top.toml -D variant=fix -D design=designs/ars_top-fix.json \
+                         --only lock,design,bench,coverage -j 2 --out build/signoff-ci/ars_top-fix
+  step eco_fix_lane    make -s fix-lane
+  step eco_fix_top     make -s fix-top
+  step checks_fix      make -s checks-fix
   echo "${passed} ${failed} ${failures[*]}" > build/signoff-ci/spare.tally
 }
 spare_group > build/signoff-ci/spare.log 2>&1 &

@@ -38,7 +38,7 @@ fix: fix-lane fix-top
 $(FIX_LANE_DIR)/patch.txt: $(FIX_LANE_REF_DIR)/synth.v $(SPARE_LANE_DIR)/final.def $(FIX_INPUTS)
 	mkdir -p $(FIX_LANE_DIR)/reports
 	python3 flow/eco/logic_patch.py --reference $< --def $(SPARE_LANE_DIR)/final.def \
-	  --lib $(call fix_lane_libs,SS) --clock clk --skip-port 'scan_out*' --prefix fix_ \
+	  --lib $(call fix_lane_libs,SS) --clock clk --skip-port 'scan_out*' --same-support --prefix fix_ \
 	  --out $@.tmp --except-out $(FIX_LANE_DIR)/patch_except.txt > $(FIX_LANE_DIR)/reports/patch.log \
 	  || { tail -20 $(FIX_LANE_DIR)/reports/patch.log; exit 1; }
 	mv $@.tmp $@
@@ -129,7 +129,7 @@ $(FIX_TOP_DIR)/flipped.def: $(FIX_TOP_DIR)/flip.txt ;
 $(FIX_TOP_DIR)/patch.txt: $(FIX_TOP_REF_DIR)/synth.v $(FIX_TOP_DIR)/flipped.def $(FIX_INPUTS)
 	python3 flow/eco/logic_patch.py --reference $< --def $(FIX_TOP_DIR)/flipped.def \
 	  --lib $(call corner_libs,SS) $(FIX_TOP_LIBS) --clock clk --clock hclk --skip-port 'scan_out*' \
-	  --free-cell $(SPARE_REVISION) --prefix fix_ \
+	  --free-cell $(SPARE_REVISION) --same-support --prefix fix_ \
 	  --out $@.tmp --except-out $(FIX_TOP_DIR)/patch_except.txt > $(FIX_TOP_DIR)/reports/patch.log \
 	  || { tail -20 $(FIX_TOP_DIR)/reports/patch.log; exit 1; }
 	mv $@.tmp $@
@@ -212,3 +212,72 @@ check-fix-map-bad: $(FIX_LANE_DIR)/patch.txt $(FIX_LANE_DIR)/arrivals.txt
 	  else \
 	    tail -5 $(FIX_LANE_DIR)/bad/map.log; echo "fix map bad: FAIL, the damaged gate was not caught (exit $$status)"; exit 1; \
 	  fi
+
+# ----------------------------------------------------------------------------
+# Checks of release 1.4
+# ----------------------------------------------------------------------------
+
+# The project's checks run again on release 1.4's files, with their reports
+# under build/checks-fix. The reset and latency runs read the patched RTL
+# and bench, and the flip test expects the new ID.
+FIX_CHECKS_DIR := $(BUILD)/checks-fix
+FIX_BENCH_SOURCES = $(patsubst rtl/%,$(FIX_SRC)/rtl/%,$(patsubst tb/%,$(FIX_SRC)/tb/%,$(BENCH_SOURCES))) \
+                    $(FIX_SRC)/rtl/top/ars_revision.sv $(SPARE_MODELS)
+FIX_RESET_SOURCES = $(FIX_SRC)/rtl/top/ars_revision.sv $(SPARE_MODELS) \
+                    $(patsubst rtl/%,$(FIX_SRC)/rtl/%,$(patsubst tb/%,$(FIX_SRC)/tb/%,$(ars_top_RESET_SOURCES)))
+FIX_CHECK_VARS = CHECKS_DIR=$(FIX_CHECKS_DIR) ECO_CHECKS_DIR=$(FIX_CHECKS_DIR) \
+                 ECO_BANNED_DEF_ars_lane=$(FIX_LANE_DIR)/final.def ECO_BANNED_DEF_ars_top=$(FIX_TOP_DIR)/final.def \
+                 SLVT_DEF_ars_lane=$(FIX_LANE_DIR)/final.def SLVT_DEF_ars_top=$(FIX_TOP_DIR)/final.def \
+                 SCAN_DB_ars_lane=$(FIX_LANE_DIR)/1_fix.odb SCAN_DB_ars_top=$(FIX_TOP_DIR)/1_fix.odb \
+                 SCAN_CHAINS_ars_top=$(STATUS_DIR)/scan_chains.txt \
+                 FLAT_DIR=$(BUILD)/flat-fix FLAT_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
+                 FLAT_DB_ars_lane=$(FIX_LANE_DIR)/1_fix.odb FLAT_DB_ars_top=$(FIX_TOP_DIR)/1_fix.odb \
+                 FLAT_NETLIST_ars_lane=$(FIX_LANE_DIR)/final.v FLAT_NETLIST_ars_top=$(FIX_TOP_DIR)/final.v \
+                 GATE_DB_ars_lane=$(FIX_LANE_DIR)/1_fix.odb GATE_DRC_ars_lane=$(FIX_LANE_DIR)/reports/route_drc.rpt \
+                 GATE_TIMING_ars_lane="$(foreach corner,SS TT FF,$(FIX_LANE_DIR)/reports/route_$(corner).log)" \
+                 GATE_DIR_ars_lane=$(FIX_CHECKS_DIR)/ars_lane/gate \
+                 GATE_DB_ars_top=$(FIX_TOP_DIR)/1_fix.odb GATE_TIMING_ars_top=$(FIX_TOP_DIR)/reports/route.log \
+                 GATE_DRC_ars_top=$(FIX_TOP_DIR)/reports/route_drc.rpt GATE_DIR_ars_top=$(FIX_CHECKS_DIR)/ars_top/gate
+
+FIX_CHECKS := lane top flat reset latency gate flip equiv map units
+
+.PHONY: checks-fix $(foreach name,$(FIX_CHECKS),check-fix-$(name))
+
+check-fix-lane:
+	@$(MAKE) -s --no-print-directory $(FIX_CHECK_VARS) check-eco-banned-ars_lane check-slvt-ars_lane check-scan-ars_lane
+
+check-fix-top:
+	@$(MAKE) -s --no-print-directory $(FIX_CHECK_VARS) check-eco-banned-ars_top check-slvt-ars_top check-scan-ars_top
+
+check-fix-flat:
+	@$(MAKE) -s --no-print-directory $(FIX_CHECK_VARS) check-flat
+
+check-fix-reset: fix-src
+	@$(MAKE) -s --no-print-directory $(FIX_CHECK_VARS) ars_top_RESET_SOURCES="$(FIX_RESET_SOURCES)" check-reset-ars_top
+
+check-fix-latency: fix-src
+	@$(MAKE) -s --no-print-directory $(FIX_CHECK_VARS) BENCH_SOURCES="$(FIX_BENCH_SOURCES)" check-latency
+
+check-fix-gate:
+	@$(MAKE) -s --no-print-directory $(FIX_CHECK_VARS) gate-lane gate-top
+
+check-fix-flip:
+	@$(MAKE) -s --no-print-directory SPARE_ID=0x41525304 SPARE_FLIP_NETLIST=$(FIX_TOP_DIR)/final.v \
+	  SPARE_FLIP_LANE=$(FIX_LANE_DIR)/final.v SPARE_FLIP_DIR=$(FIX_CHECKS_DIR)/flip spare-flip
+
+check-fix-equiv:
+	@$(MAKE) -s --no-print-directory equiv-fix-lane equiv-fix-top
+
+check-fix-map:
+	@$(MAKE) -s --no-print-directory check-fix-map-bad
+
+check-fix-units:
+	@$(MAKE) -s --no-print-directory fix-units fix-units-old
+
+checks-fix:
+	@failed=""; \
+	for name in $(FIX_CHECKS); do \
+	  $(MAKE) -s --no-print-directory check-fix-$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-fix: FAIL:$$failed"; exit 1; fi; \
+	echo "checks-fix: pass"

@@ -5,7 +5,7 @@
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: signoff signoff-lane signoff-top signoff-eco-lane signoff-eco-top signoff-status signoff-grade-lane signoff-grade-top \
-        signoff-spare-lane signoff-spare-top project-checks handoff feed-points
+        signoff-spare-lane signoff-spare-top signoff-fix-lane signoff-fix-top project-checks handoff feed-points
 
 # Each level and release is rebuilt from its committed scripts, then judged
 # whole. A top's run reads its lane's verdict on the same layout, so it
@@ -24,8 +24,8 @@ signoff-lane: lane-final lane-views lane-report check-lane
 
 # A top's run holds up to 14 GB. Two of them beside the lane runs and the
 # layout builds ran out of memory here, so the top-level runs start once
-# every lane run and release 1.3's layout are done.
-TOPS_AFTER = signoff-grade-lane signoff-spare-lane spare-top
+# every lane run and the layouts of releases 1.3 and 1.4 are done.
+TOPS_AFTER = signoff-grade-lane signoff-spare-lane signoff-fix-lane spare-top fix-top
 
 signoff-top: signoff-lane top-final check-top $(TOPS_AFTER)
 	signoff run signoff/ars_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -72,24 +72,32 @@ signoff-spare-lane: signoff-eco-lane spare-lane
 signoff-spare-top: signoff-spare-lane signoff-status spare-top spare-src check-spare-except
 	signoff run signoff/ars_top.toml -D variant=spare -D design=designs/ars_top-spare.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-project-checks: signoff-top signoff-eco-top signoff-status signoff-grade-top signoff-spare-top
+# Release 1.4 starts from release 1.3's databases and reads its own
+# patched RTL and bench. Its top's run waits for release 1.3's.
+signoff-fix-lane: signoff-spare-lane fix-lane fix-src
+	signoff run signoff/ars_lane.toml -D variant=fix -D design=designs/ars_lane-fix.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-fix-top: signoff-fix-lane signoff-spare-top fix-top fix-src
+	signoff run signoff/ars_top.toml -D variant=fix -D design=designs/ars_top-fix.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+project-checks: signoff-top signoff-eco-top signoff-status signoff-grade-top signoff-spare-top signoff-fix-top
 	@failed=""; \
 	for target in gate-lane gate-top equiv-lane-final equiv-top-final feed-points checks \
 	              equiv-eco-lane equiv-eco-top checks-eco eco-timing \
 	              equiv-status checks-status status-timing checks-grade grade-bench grade-variants check-grade-pins \
-	              checks-spare; do \
+	              checks-spare checks-fix; do \
 	  $(MAKE) -s --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: project checks failed:$$failed"; exit 1; fi
 
-signoff: signoff-top signoff-eco-top signoff-status signoff-grade-top signoff-spare-top project-checks
+signoff: signoff-top signoff-eco-top signoff-status signoff-grade-top signoff-spare-top signoff-fix-top project-checks
 	@failed=""; \
 	for name in ars_lane_1600 ars_top_1600; do \
 	  status=$$(cat $(GRADE_EXIT)/$$name 2>/dev/null || echo "not run"); \
 	  [ "$$status" = 0 ] || failed="$$failed $$name (exit $$status)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: release 1.2 not signed off:$$failed"; exit 1; fi
-	@echo "signoff: releases 1.0 (frozen and ECO), 1.1, 1.2 and 1.3 at every level and every project check passed"
+	@echo "signoff: releases 1.0 (frozen and ECO), 1.1, 1.2, 1.3 and 1.4 at every level and every project check passed"
 
 # feed points of the top's sign-off file against its power grid
 feed-points:
@@ -110,12 +118,12 @@ handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
   done
 
 # Release 1.1 changes only the top, so its hand-off holds the top's views,
-# and its lanes are release 1.0's ECO lanes. Release 1.3 hands off both
-# levels with release 1.1's constraints. Release 1.2 hands off both
+# and its lanes are release 1.0's ECO lanes. Releases 1.3 and 1.4 hand off
+# both levels with release 1.1's constraints. Release 1.2 hands off both
 # levels, its constraints with the grade's period and lane split.
 GRADE_SDC_HEAD = echo "set ::env(ARS_CLK_PERIOD) 625"; echo "set ::env(ARS_LANE_OUTSIDE) $(GRADE_LANE_OUTSIDE)";
 handoff: lane-final lane-views top-final top-views check-flat eco-lane eco-top check-eco-flat status status-views check-status-flat \
-         check-grade-flat spare check-spare-flat
+         check-grade-flat spare check-spare-flat fix check-fix-flat
 	rm -rf $(HANDOFF)
 	$(call handoff_level,frozen,ars_lane,$(BUILD)/ars_lane,$(BUILD)/flat)
 	$(call handoff_level,frozen,ars_top,$(BUILD)/ars_top,$(BUILD)/flat)
@@ -126,4 +134,6 @@ handoff: lane-final lane-views top-final top-views check-flat eco-lane eco-top c
 	$(call handoff_level,release12,ars_top,$(GRADE_BUILD)/ars_top,$(GRADE_BUILD)/flat,$(GRADE_SDC_HEAD))
 	$(call handoff_level,release13,ars_lane,$(SPARE_LANE_DIR),$(BUILD)/flat-spare)
 	$(call handoff_level,release13,ars_top,$(SPARE_TOP_DIR),$(BUILD)/flat-spare)
+	$(call handoff_level,release14,ars_lane,$(FIX_LANE_DIR),$(BUILD)/flat-fix)
+	$(call handoff_level,release14,ars_top,$(FIX_TOP_DIR),$(BUILD)/flat-fix)
 	ls -l $(HANDOFF)/*/*

@@ -339,6 +339,7 @@ def main():
     parser.add_argument("--except-out")
     parser.add_argument("--free-cell", action="append", default=[])
     parser.add_argument("--prefix", default="status_")
+    parser.add_argument("--same-support", action="store_true")
     parser.add_argument("--damage", action="store_true")
     args = parser.parse_args()
 
@@ -457,6 +458,37 @@ def main():
                                              if pin != source[1]])
         return sources[ref_net]
 
+    # Registers, macros, ports and free cells that a net depends on, by name.
+    # Under --same-support a twin must depend on exactly those of its
+    # reference net, because two nets of a few inputs each can agree on
+    # every random value and still differ on a rare one, such as a reset
+    # and a reset that one register address also asserts.
+    supports = ({}, {})
+
+    def support(simulator, netlist, net, memo):
+        if net in memo:
+            return memo[net]
+        memo[net] = frozenset()
+        source = simulator.driver.get(net)
+        if source is None:
+            found = frozenset({("undriven", net)})
+        elif source[0] == "PIN":
+            found = frozenset({("port", source[1])})
+        elif simulator.is_boundary(source[0]):
+            found = frozenset({("cell", source[0])})
+        else:
+            found = frozenset().union(*[support(simulator, netlist, other, memo)
+                                        for pin, other in netlist.pins[source[0]].items()
+                                        if pin != source[1] and pin_direction(cells, netlist.masters[source[0]], pin) == "input"])
+        memo[net] = found
+        return found
+
+    def same_support(ref_net, candidates):
+        if not args.same_support:
+            return candidates
+        wanted = support(ref_sim, reference, ref_net, supports[0])
+        return [net for net in candidates if support(db_sim, database, net, supports[1]) == wanted]
+
     def matchable(ref_net, value):
         ones = bin(value).count("1")
         return not reads_new_register(ref_net) and MIN_ONES <= ones <= WIDTH - MIN_ONES
@@ -471,8 +503,9 @@ def main():
             realized[ref_net] = net
             return net
         boundary = source is None or source[0] == "PIN" or ref_sim.is_boundary(source[0])
-        if value in twins and (boundary or matchable(ref_net, value)):
-            net = nearest(twins[value], target)
+        candidates = same_support(ref_net, twins[value]) if value in twins else []
+        if candidates and (boundary or matchable(ref_net, value)):
+            net = nearest(candidates, target)
             realized[ref_net] = ("db", net)
             return realized[ref_net]
         if source and source[0] in free_ref and source[0] not in database.masters:

@@ -40,6 +40,7 @@ def fail(text):
 def flip_step(args):
     text = Path(args.def_path).read_text()
     head, nets = text.split("\nNETS ", 1)
+    netlist = patch.read_def(args.def_path)
     lines = []
     for bit in range(8):
         old = args.old >> bit & 1
@@ -54,7 +55,6 @@ def flip_step(args):
         nets = nets.replace(high, "@HIGH@").replace(low, high).replace("@HIGH@", low)
 
         # the read net takes the other tie, and the freed tie takes the other's old net
-        netlist = patch.read_def(args.def_path)
         read_tie, spare_tie = (("u_high", "H"), ("u_low", "L")) if old else (("u_low", "L"), ("u_high", "H"))
         read_inst = patch.canonical(f"{cell}.{read_tie[0]}")
         spare_inst = patch.canonical(f"{cell}.{spare_tie[0]}")
