@@ -14,9 +14,11 @@
     "inc": [],
     "data": ["build/fix_src/tb/vectors"],
     "timescale": "1ns/1ps",
-    "seconds": 5,
+    "seconds": 12,
     "plusargs": ["+test=workload", "+test=strips", "+test=slow_slice", "+test=extremes", "+test=errors",
-                 "+test=ahb", "+test=reset_core", "+test=reset_fabric", "+test=reset_min"]
+                 "+test=ahb", "+test=reset_core", "+test=reset_fabric", "+test=reset_min", "+test=wrap",
+                 "+test=top_rows +vectors=build/fix_src/tb/vectors",
+                 "+test=cfg_stop +vectors=build/fix_src/tb/vectors"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ars_model.py",
