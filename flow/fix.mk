@@ -239,7 +239,7 @@ FIX_CHECK_VARS = CHECKS_DIR=$(FIX_CHECKS_DIR) ECO_CHECKS_DIR=$(FIX_CHECKS_DIR) \
                  GATE_DB_ars_top=$(FIX_TOP_DIR)/1_fix.odb GATE_TIMING_ars_top=$(FIX_TOP_DIR)/reports/route.log \
                  GATE_DRC_ars_top=$(FIX_TOP_DIR)/reports/route_drc.rpt GATE_DIR_ars_top=$(FIX_CHECKS_DIR)/ars_top/gate
 
-FIX_CHECKS := lane top flat reset latency gate flip equiv map units
+FIX_CHECKS := lane top flat reset latency gate flip equiv map units bench-old
 
 .PHONY: checks-fix $(foreach name,$(FIX_CHECKS),check-fix-$(name))
 
@@ -273,6 +273,9 @@ check-fix-map:
 
 check-fix-units:
 	@$(MAKE) -s --no-print-directory fix-units fix-units-old
+
+check-fix-bench-old:
+	@$(MAKE) -s --no-print-directory fix-bench-old
 
 checks-fix:
 	@failed=""; \
