@@ -264,7 +264,10 @@ Reset           Effect
                 While ``hresetn`` is low, ``ahb_hreadyout`` is 1 from the fourth ``hclk`` edge after
                 it falls (the fifth after power-up). A request that the core has already captured
                 completes in the core and its response is dropped; one that it has not captured has
-                no effect. After the reset, software tells whether a cut ``COMMIT`` was taken from
+                no effect. A write whose data-phase edge comes after ``hresetn`` falls is never
+                captured. In releases 1.0 to 1.3 such a write, up to two ``hclk`` edges after the
+                fall, can land with the data then on ``ahb_hwdata`` (specification, section 8.7).
+                After the reset, software tells whether a cut ``COMMIT`` was taken from
                 ``COMMIT_PENDING`` or, once the strip has started, from ``STRIPS``. Release 1.0
                 cannot tell once the strip has started. An address phase that the slave sees while
                 its internal reset is still asserted after ``hresetn`` rises is answered with ERROR

@@ -336,9 +336,17 @@ beat.
 
 The reader's side tracks the next output row to be issued (the go side) and the
 row being generated (the run side). ``row_ready`` is 1 when every row of the
-next output row's row set is full with the go side's tag. For a row that starts
-a strip the next row's parameters are the committed shadow set and the tag is
-the other one.
+next output row's row set is full with the go side's tag. A set of more than
+``TAPS + 3`` rows, which sets ``CFG_ERR``, is ready at once, because with the
+next set's new rows it can need more than twelve banks, and the scheduler must
+not wait for a lane whose pixels are unspecified. For a row that starts a strip
+the next row's parameters are the committed shadow set and the tag is the other
+one.
+
+The slot table maps each of the ``TAPS + 3`` slots of the running row's set to
+the bank that holds its row. Its window runs from the set's first row to that
+row plus ``TAPS + 2``, saturated at row 2,047, so a set that starts at row 2,040
+or above still finds every row.
 
 At the first read slot of output row ``j`` (edge ``E + 20``), every full bank
 with row ``j``'s own tag whose row is below ``max(0, B(j) + ROW_LO)`` is freed.
@@ -438,7 +446,11 @@ direction and write data are held stable from the request until the
 acknowledge, and the core captures them on the synchronized request. Read data
 and the response are held by the core until the request falls, and the fabric
 captures them on the synchronized acknowledge. ``ahb_hreadyout`` is low until
-the access completes.
+the access completes. The synchronized ``hresetn`` reaches the slave two
+``hclk`` edges after the pin falls, so the fabric half starts a request only
+while the ``hresetn`` pin itself is high. A write whose data-phase edge comes
+after the pin has fallen therefore never reaches the core, while one whose data
+the slave has taken may still complete.
 
 Configuration goes to the lanes over a pipelined bus with one valid per lane.
 Coefficient writes go to all four lanes at once, and reads come back from the
@@ -858,6 +870,7 @@ Release  ``ID``            Revision bits 7:0
 1.1      ``0x41525301``    constant logic
 1.2      ``0x41525301``    constant logic
 1.3      ``0x41525303``    tie cells, programmable in metal
+1.4      ``0x41525304``    tie cells, bits 2:0 moved in metal
 =======  ================  ============================================
 
 Releases 1.0 to 1.2 cannot be told apart by software. Every later metal or
@@ -982,6 +995,54 @@ Trial. Before the release, make spare-trial rebuilds release 1.1's
 1.3's routed top, joined in the metal layers alone, and judges it at SS and
 FF with the update's capacitance, with the testbench and with the
 ``[frozen]`` keep of the base layers. The trial is not a release.
+
+8.7 RTL mends in metal (release 1.4)
+------------------------------------
+
+Release 1.4 mends three faults that the RTL of releases 1.0 to 1.3 and of the
+1.6 GHz grade carries. The mends are made in the metal layers of release 1.3
+alone, from its free spare cells, so every cell of release 1.3, fill included,
+keeps its place. The following table gives each fault and its mend.
+
+=====================  ================================================  ==========================================
+Fault                  Cause in releases 1.0 to 1.3 and 1.2              Mend in release 1.4
+=====================  ================================================  ==========================================
+Row sets from source   The slot window's top, ``run_lo + TAPS + 2``, is  The window's top saturates at row 2,047
+row 2,040 read the     a 12-bit register that wraps to a negative        (section 4.7).
+wrong rows, with no    value for sets that start at row 2,040 or above,
+flag                   so no bank matches any slot and every tap reads
+                       bank 0.
+A write cut by         The slave sees the synchronized ``hresetn`` two   The bridge starts a request only while the
+``hresetn`` before     edges after the pin falls and starts a bridge     ``hresetn`` pin is high (section 5.4).
+its data-phase edge    request at the data-phase edge with whatever
+lands with data that   ``ahb_hwdata`` then holds.
+nobody wrote
+One lane with          A set of more than ``TAPS + 3`` rows and the      Such a set is ready at once (section 4.7).
+``CFG_ERR`` stops the  next set's new rows need more than twelve
+block                  banks, so the lane's ``row_ready`` never rises
+                       and the scheduler waits for it.
+=====================  ================================================  ==========================================
+
+The mends are an RTL patch on release 1.3's patched copy, which also sets
+``ID`` to ``0x41525304``. The patched RTL is synthesized at each level with the
+update's cell list, and the logic patch against release 1.3's routed database
+rebuilds only the changed next states: the twelve bits of the slot window's
+top and ``row_ready`` in the lane, and the bridge's ``pending`` register at the
+top. A net of release 1.3 is reused for a net of the reference only when the
+two agree on random values and depend on exactly the same registers, ports,
+macros and tie cells, because a reset and a reset that one configuration
+address also asserts agree on every random value. The window's sum keeps a net
+of its own in the RTL, so the saturation is a select behind release 1.3's
+adder. The patch's gates are mapped onto the spare kinds and take the nearest
+free spares, and ``ID`` bits 2:0 move to the other tie cell of their pairs.
+The cells of release 1.3 that fed only the replaced next states stay in place
+and drive nothing.
+
+Release 1.4 signs off as ``ars_lane-fix`` and ``ars_top-fix`` with the limits
+of ``ars_lane`` and ``ars_top``. Their ``[frozen]`` tables start from release
+1.3's databases and keep the base layers, placement, clock tree, ports, pins,
+pin order and outline. Equivalence is against the patched RTL, and the top
+takes release 1.4's lanes.
 
 9. Verification
 ===============
