@@ -37,3 +37,14 @@ rcx  = "build/kit_update/rcx_patterns.rules"
 start  = "build/ars_top_spare/final.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.4: the bridge's request gate and ID bits 7:0 are changed with release 1.3's spare and revision cells, connected in the metal layers alone; no cell is added, removed or moved"
+
+# The pin reaches the bridge's pending register without a synchronizer,
+# because the synchronized reset comes two edges too late to stop a cut
+# write. The register has a whole hclk period to settle before the request
+# rises and the core synchronizes it.
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_bridge_fabric.pending"]
+modes  = ["func"]
+reason = "hresetn pin gates the start of a bridge request; pending settles for one hclk period before req rises, and a fall inside its setup window may still start the request"

@@ -138,9 +138,10 @@ set reset_bound $core_period
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$fabric 0 [get_ports hresetn]
 
-# Both resets are asynchronous and reach only the first stage of their
-# synchronizers, which any bound within a core period serves. In shift the
-# bypass takes them to every register, within the shift period.
+# Both resets are asynchronous and reach the first stage of their
+# synchronizers, and from release 1.4 hresetn also the bridge's pending
+# register. Any bound within a core period serves. In shift the bypass
+# takes them to every register, within the shift period.
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n hresetn}]
 
 # No hold check on an asynchronous input; its bound above stays.
