@@ -255,7 +255,8 @@ FIX_LANE_LIBS    = $(ars_lane_MACRO_LIBS)
 FIX_TOP_LIBS     = $(LIB_DIR)/fakeram_256x64.lib $(SPARE_LANE_DIR)/views/ars_lane_SS.lib
 
 # $(1) level, $(2) reference folder, $(3) name of the source list,
-# $(4) macro views, $(5) black boxes, $(6) kept instances
+# $(4) macro views, $(5) black boxes, $(6) kept instances, $(7) the
+# synthesis's don't-use setting
 define fix_reference
 $(2)/synth.v: tools/synth.tcl flow/constraints/$(1).sdc $(FIX_SRC)/rtl.ok $(4) $(KIT_UPDATE)/dont_use.txt
 	rm -rf $(2)/stages
@@ -268,7 +269,7 @@ $(2)/synth.v: tools/synth.tcl flow/constraints/$(1).sdc $(FIX_SRC)/rtl.ok $(4) $
 	SYNTH_MACRO_LIBS="$(4)" \
 	SYNTH_BLACKBOXES="$(5)" \
 	SYNTH_DONT_TOUCH="$(6)" \
-	SYNTH_DONT_USE=$(KIT_UPDATE)/dont_use.tcl \
+	$(7) \
 	LAYER_RC=$(LAYER_RC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	THREADS=$(THREADS) \
@@ -280,8 +281,19 @@ $(2)/synth.v: tools/synth.tcl flow/constraints/$(1).sdc $(FIX_SRC)/rtl.ok $(4) $
 	cat $(2)/summary.txt
 endef
 
-$(eval $(call fix_reference,ars_lane,$(FIX_LANE_REF_DIR),ars_lane_fix_RTL,$(FIX_LANE_LIBS),$(ars_lane_BLACKBOXES),$(ars_lane_DONT_TOUCH)))
-$(eval $(call fix_reference,ars_top,$(FIX_TOP_REF_DIR),ars_top_fix_RTL,$(FIX_TOP_LIBS),$(ars_top_BLACKBOXES),$(ars_top_DONT_TOUCH)))
+FIX_BARS = SYNTH_DONT_USE=$(KIT_UPDATE)/dont_use.tcl
+
+$(eval $(call fix_reference,ars_lane,$(FIX_LANE_REF_DIR),ars_lane_fix_RTL,$(FIX_LANE_LIBS),$(ars_lane_BLACKBOXES),$(ars_lane_DONT_TOUCH),$(FIX_BARS)))
+$(eval $(call fix_reference,ars_top,$(FIX_TOP_REF_DIR),ars_top_fix_RTL,$(FIX_TOP_LIBS),$(ars_top_BLACKBOXES),$(ars_top_DONT_TOUCH),$(FIX_BARS)))
+
+# The lane's sign-off compares its final netlist with a synthesis of the
+# patched RTL made as the frozen lane's was, on the installed kit. The
+# release 1.0 ECO took the lane's multipliers from that synthesis, and one
+# with the update's bars builds them otherwise, so that the sign-off's
+# proof of 184 interpolator registers ran out of time.
+FIX_LANE_SYNTH_DIR = $(FIX_LANE_DIR)/synth
+
+$(eval $(call fix_reference,ars_lane,$(FIX_LANE_SYNTH_DIR),ars_lane_fix_RTL,$(FIX_LANE_LIBS),$(ars_lane_BLACKBOXES),$(ars_lane_DONT_TOUCH),))
 
 # The release's final netlists against the patched RTL, with the
 # references' stages as hints. $(1) level, $(2) short name, $(3) folder,
