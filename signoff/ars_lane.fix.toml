@@ -4,9 +4,10 @@
 
 name = "ars_lane-fix"
 
-# The patched RTL's synthesis is the reference of the equivalence check.
+# The patched RTL, synthesized as the frozen lane was, is the reference of
+# the equivalence check.
 [files]
-synth = "build/ars_lane_fix/ref/synth.v"
+synth = "build/ars_lane_fix/synth/synth.v"
 def   = "build/ars_lane_fix/final.def"
 gds   = "build/ars_lane_fix/final.gds"
 
