@@ -27,6 +27,20 @@ ars_lane-eco,setup_slack_ns,0.009041
 ars_lane-eco,synth_cells,33573
 ars_lane-eco,timed_endpoints,28430
 ars_lane-eco,wire_length_um,281014
+ars_lane-fix,bench_cycles,29136
+ars_lane-fix,bench_pixels_per_cycle,4
+ars_lane-fix,cell_area_um2,6924.79
+ars_lane-fix,core_area_um2,15940.4
+ars_lane-fix,die_area_um2,16497.6
+ars_lane-fix,excepted_endpoints,0
+ars_lane-fix,exceptions,1
+ars_lane-fix,hold_slack_ns,0.007873
+ars_lane-fix,period_ns,0.689
+ars_lane-fix,power_mw,117.601
+ars_lane-fix,setup_slack_ns,0.009031
+ars_lane-fix,synth_cells,34521
+ars_lane-fix,timed_endpoints,28430
+ars_lane-fix,wire_length_um,282788
 ars_lane-spare,bench_cycles,29136
 ars_lane-spare,bench_pixels_per_cycle,4
 ars_lane-spare,cell_area_um2,6924.79
