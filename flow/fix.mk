@@ -284,3 +284,12 @@ checks-fix:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-fix: FAIL:$$failed"; exit 1; fi; \
 	echo "checks-fix: pass"
+
+# ----------------------------------------------------------------------------
+# Picture of release 1.4
+# ----------------------------------------------------------------------------
+
+# the lane with the spares that the mends take in orange
+doc/img/ars_lane_fix_placed.png: $(FIX_LANE_DIR)/final.def $(FIX_LANE_DIR)/used.txt flow/spare/spare_map.py
+	python3 flow/spare/spare_map.py --def $< --lef $(ars_lane_LEFS) --blocks ctrl --used $(FIX_LANE_DIR)/used.txt --out $@
+	$(call picture_shrink,$@)

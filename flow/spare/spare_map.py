@@ -16,6 +16,7 @@ COLOURS = {
     "grid": (30, 90, 230),
     "block": (220, 40, 40),
     "revision": (20, 160, 60),
+    "used": (245, 130, 0),
 }
 
 
@@ -77,11 +78,15 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--blocks", nargs="*", default=[])
+    parser.add_argument("--used", help="list of the spares that a fix takes, drawn apart")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
+    used = set()
+    if args.used:
+        used = {line.split()[0] for line in open(args.used) if line.strip() and not line.startswith("#")}
     die, rows, components = read_def(args.def_path)
     scale = args.width / (die[2] - die[0])
     width = args.width
@@ -108,7 +113,9 @@ def main():
             w, h = h, w
         if master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
-        if name.startswith("spare_"):
+        if name in used:
+            marked.append((x, y, w, h, "used"))
+        elif name.startswith("spare_"):
             group = name.split("_")[2]
             marked.append((x, y, w, h, "block" if group in args.blocks else "grid"))
         elif name.startswith(("revision_", "u_regs.u_revision")):
@@ -117,12 +124,16 @@ def main():
             fill(x, y, x + w, y + h, COLOURS["macro"])
         else:
             fill(x, y, x + w, y + h, COLOURS["cell"])
-    for x, y, w, h, kind in marked:
-        fill(x, y, x + w, y + h, COLOURS[kind], grow=1)
+    for x, y, w, h, kind in sorted(marked, key=lambda entry: entry[4] == "used"):
+        fill(x, y, x + w, y + h, COLOURS[kind], grow=3 if kind == "used" else 1)
     write_png(args.out, width, height, pixels)
-    counts = {kind: sum(1 for entry in marked if entry[4] == kind) for kind in ("grid", "block", "revision")}
+    counts = {kind: sum(1 for entry in marked if entry[4] == kind) for kind in COLOURS}
+    missing = len(used) - counts["used"]
     print(f"spare map: {args.out}, {width} by {height} pixels, "
-          f"{counts['grid']} grid spares, {counts['block']} block spares, {counts['revision']} revision cells")
+          f"{counts['grid']} grid spares, {counts['block']} block spares, {counts['revision']} revision cells, "
+          f"{counts['used']} spares taken")
+    if missing:
+        sys.exit(f"spare map: {missing} spares of {args.used} are not in the DEF")
 
 
 if __name__ == "__main__":
