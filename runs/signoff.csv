@@ -99,6 +99,21 @@ ars_top-eco,setup_slack_ns,0.027231
 ars_top-eco,synth_cells,7432
 ars_top-eco,timed_endpoints,14061
 ars_top-eco,wire_length_um,233122
+ars_top-fix,bench_cycles,29136
+ars_top-fix,bench_pixels_per_cycle,4
+ars_top-fix,cell_area_um2,2378.39
+ars_top-fix,core_area_um2,110792
+ars_top-fix,die_area_um2,114308
+ars_top-fix,excepted_endpoints,1660
+ars_top-fix,exceptions,7
+ars_top-fix,hold_slack_ns,0.01207
+ars_top-fix,max_delays_ns,10.689
+ars_top-fix,period_ns,0.689
+ars_top-fix,power_mw,496.501
+ars_top-fix,setup_slack_ns,0.027309
+ars_top-fix,synth_cells,7488
+ars_top-fix,timed_endpoints,14094
+ars_top-fix,wire_length_um,235643
 ars_top-spare,bench_cycles,29136
 ars_top-spare,bench_pixels_per_cycle,4
 ars_top-spare,cell_area_um2,2378.39
