@@ -1,17 +1,20 @@
 .. ============================================================================
-.. releases.rst : history and known limits of the five releases
+.. releases.rst : history and known limits of the six releases
 .. ============================================================================
 
 ===============
 Release history
 ===============
 
-The resampler has five releases: the frozen release, release 1.0 (the
+The resampler has six releases: the frozen release, release 1.0 (the
 kit-update ECO), release 1.1 (the ``STATUS`` fields by ECO), release 1.2
-(the 1.6 GHz speed grade) and release 1.3 (spare cells and a metal
-revision). Each release was judged by one ``make signoff`` on
-a fresh clone with an empty build folder, as given in the following table.
-Release 1.2's first run, of commit c3fd3d5, left its top open (section 4.1).
+(the 1.6 GHz speed grade), release 1.3 (spare cells and a metal revision)
+and release 1.4 (RTL mends in metal). Each release up to 1.3 was judged by
+one ``make signoff`` on a fresh clone with an empty build folder, as given in
+the following table. Release 1.2's first run, of commit c3fd3d5, left its top
+open (section 4.1). Release 1.4 was judged by whole runs of its two new
+variants in a development build, and no ``make signoff`` of a fresh clone
+was run for it (section 6).
 
 =========  =======  ==============================================  =======
 Release    Commit   Command                                         Minutes
@@ -26,7 +29,8 @@ Frozen     4247083  ``make signoff SIGNOFF_ARGS=--record``          64
 Sign-off means the installed ``signoff`` command. The project checks of a run
 are ``make checks``, ``make checks-eco``, ``make checks-status``, ``make
 checks-grade``, ``make grade-bench``, ``make grade-variants``, ``make
-checks-spare``, ``make eco-timing`` and ``make status-timing``. The run table
+checks-spare``, ``make checks-fix``, ``make eco-timing`` and ``make
+status-timing``. The run table
 names each run, and its ``cell_area_um2`` is the standard-cell area as
 the sign-off command counts it, without macros, well taps, end caps and
 fillers.
@@ -279,7 +283,38 @@ Every final DEF of releases 1.0 to 1.2 is byte for byte that of the release
 1.2 run, and release 1.3's are those of its development build. The run's
 entries in the run table end in ``_release13s``.
 
-6. CI and release targets
+6. Release 1.4
+==============
+
+Release 1.4 mends three faults that the RTL of every earlier release
+carries, the 1.6 GHz grade included (specification, section 8.7), in the
+metal layers of release 1.3 alone. The mends take 29 of the lane's free spare
+cells and 6 of the top's, and ``ID`` bits 2:0 move to the other tie cell of
+their pairs, so that ``ID`` reads ``0x41525304``. Every cell of release 1.3,
+fill included, keeps its place, and the timing of both levels is release
+1.3's within 0.2 ps. The logic patch, the mapping onto the spares, the layout
+figures, the tests and the two attempts that failed on the way are in the
+Release 1.4 ECO record.
+
+Release 1.4 was judged by whole sign-off runs of ``ars_lane-fix`` and
+``ars_top-fix`` in the development build in which its layouts were made:
+first with ``--record``, which wrote the variants' record, then the lane
+under the release bars (runs ``*_fix_record`` and ``lane_fix_release`` of the
+run table). All three runs gave SIGNOFF PASS. The top's run under the release
+bars had not ended when this was written (Release 1.4 ECO record, section 5).
+``make checks-fix`` passed, and a clean CI
+run of commit 8c0f18d passed its 49 steps. No ``make signoff`` of a fresh
+clone was run for release 1.4, and the earlier releases were not judged
+again. Their RTL, bench patches and layout scripts are those of release 1.3's
+run, apart from a comment of the top's constraints, an option of
+flow/eco/logic_patch.py and of flow/spare/spare_map.py that they do not use,
+flow/spare/trial.tcl, which only the spare trial runs for them and which
+now takes its label from its caller and its threads and routing layers from
+the level's settings (the same values at the top), and the lane's sign-off
+file, which now takes its design file as a variable
+with the former file as its default.
+
+7. CI and release targets
 =========================
 
 ``make ci``, which ``.ci/run`` calls, runs the following steps:
@@ -303,6 +338,12 @@ entries in the run table end in ``_release13s``.
   ``make checks-spare`` (the sign-off file's exceptions, barred cells, SLVT
   share, scan, flat timing, reset, latency, route gates, the spare check and
   its six bad inputs, the revision flip test and both equivalences)
+- for release 1.4, in release 1.3's group after it, the patched copies, their
+  bench and coverage, the mends in metal at both levels and ``make
+  checks-fix`` (barred cells, SLVT share, scan, flat timing, reset, latency,
+  route gates, the revision flip test, both equivalences, the mapper's bad
+  input, the fault tests on release 1.4 and on release 1.3, and the patched
+  bench's fault runs on release 1.3)
 - for release 1.2, in a separate group beside the rest, the grade's benches
   and coverage, its layout of both levels through detailed routing with the
   early sign-off checks, ``make checks-grade`` (floorplan and route
@@ -310,8 +351,8 @@ entries in the run table end in ``_release13s``.
   cells and feed points), ``make grade-bench`` (every run at 0.625, 0.627
   and 0.689 ns) and ``make grade-variants``
 
-A clean run of commit 3440c2e passed its 44 steps in 29 minutes, beside the
-end of the release run.
+A clean run of commit 8c0f18d passed its 49 steps in 72 minutes, beside
+whole sign-off runs of release 1.4's lane.
 
 ``make signoff`` rebuilds both levels and runs the whole sign-off of each. It
 takes the kit-update ECO of both levels and runs the ``eco`` variant's whole
@@ -319,22 +360,23 @@ sign-off of each, and takes the release 1.1 ECO on the ECO top and runs the
 ``status`` variant's whole sign-off. It builds the 1.6 GHz grade under
 build/grade and runs the whole sign-off of ``ars_lane_1600`` and
 ``ars_top_1600``. It takes the spare ECO of both levels and runs the
-``spare`` variant's whole sign-off of each. The route gates, equivalence and
-the project checks of the five releases follow, then the timing reports of the ECO report and of
+``spare`` variant's whole sign-off of each, and takes release 1.4's mends in
+metal on release 1.3 and runs the ``fix`` variant's whole sign-off of each.
+The route gates, equivalence and the project checks of the six releases
+follow, then the timing reports of the ECO report and of
 release 1.1 (``make eco-timing``, ``make status-timing``). Under ``make -j4``
 the lane runs go side by side, then two top-level runs at a time, because
 three at once ran out of memory (section 3). Release 1.3's top waits for
-release 1.1's.
+release 1.1's, and release 1.4's for release 1.3's.
 
 ``SIGNOFF_ARGS`` takes ``--record`` or ``--release``, in separate runs, for
-all nine runs alike. ``make
-handoff`` collects the hand-off views of the five releases (GDS, abstract
-LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode), with release
-1.1's for the top alone. ``make model`` runs the Murphi models of the bank
-ownership protocol. ``make signoff``, ``make handoff`` and ``make model`` run
-outside CI.
+all eleven runs alike. ``make handoff`` collects the hand-off views of the
+six releases (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and
+SDC by mode), with release 1.1's for the top alone. ``make model`` runs the
+Murphi models of the bank ownership protocol. ``make signoff``, ``make
+handoff`` and ``make model`` run outside CI.
 
-7. Limits of all releases
+8. Limits of all releases
 =========================
 
 The following limits hold for all releases and stay listed.

@@ -97,3 +97,10 @@ lane_release13s,ars_lane,whole sign-off at 0.625 ns with the release bars; relea
 top_release13s,ars_top,whole sign-off at 0.625 ns with the release bars; release 1.3 sign-off run (SIGNOFF PASS; release 1.2),19.1,0.0,9.1,0,0,2200,spare_eco.rst
 lane_release13s_spare,ars_lane,whole sign-off with the release bars; release 1.3 sign-off run (SIGNOFF PASS; release 1.3),9.0,0.0,7.9,0,0,6925,spare_eco.rst
 top_release13s_spare,ars_top,whole sign-off with the release bars; release 1.3 sign-off run (SIGNOFF PASS; release 1.3),27.3,0.0,12.1,0,0,2378,spare_eco.rst
+lane_fix_1,ars_lane,release 1.4 mends in metal on release 1.3's lane: saturating window rebuilt from 39 spares (flow timing; setup missed through six spare stages),-231.5,-1845.7,8.0,0,0,not run,fix_eco.rst
+lane_fix_2,ars_lane,release 1.4 mends in metal with the window's sum kept: 28 spares (flow timing; equivalence failed on row_ready),5.9,0.0,8.0,0,0,not run,fix_eco.rst
+lane_fix_3,ars_lane,release 1.4 mends in metal with --same-support: 29 spares (flow timing; equivalence passes),5.9,0.0,8.0,0,0,not run,fix_eco.rst
+top_fix_1,ars_top,release 1.4 mends in metal on release 1.3's top: 6 spares and ID bits 2:0 moved (flow timing),36.5,0.0,13.2,0,0,not run,fix_eco.rst
+lane_fix_record,ars_lane,whole sign-off with --record of release 1.4 in a development build on release 1.3's lane (SIGNOFF PASS),9.0,0.0,7.9,0,0,6925,fix_eco.rst
+top_fix_record,ars_top,whole sign-off with --record of release 1.4 in a development build on release 1.3's top with release 1.4's lanes (SIGNOFF PASS),27.3,0.0,12.1,0,0,2378,fix_eco.rst
+lane_fix_release,ars_lane,whole sign-off with the release bars of release 1.4 in a development build (SIGNOFF PASS),9.0,0.0,7.9,0,0,6925,fix_eco.rst
