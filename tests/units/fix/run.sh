@@ -25,7 +25,7 @@ sources() {
       ;;
     tb_reset_cut)
       echo "$RTL/ars_pkg.sv $RTL/common/ars_sync2.sv $RTL/common/ars_skid.sv $RTL/common/ars_sram_256x64.sv"
-      echo "$RTL/top/*.sv tb/models/fakeram_256x64.sv tests/units/fix/tie_cells.sv"
+      echo "$RTL/top/*.sv tb/models/fakeram_256x64.sv eco/models/TIEHIx1_ASAP7_75t_L.sv eco/models/TIELOx1_ASAP7_75t_L.sv"
       echo "tests/units/top/lane_model.sv tests/units/fix/$1.sv"
       ;;
   esac
