@@ -303,7 +303,7 @@ under the release bars (runs ``*_fix_record`` and ``lane_fix_release`` of the
 run table). All three runs gave SIGNOFF PASS. The top's run under the release
 bars had not ended when this was written (Release 1.4 ECO record, section 5).
 ``make checks-fix`` passed, and a clean CI
-run of commit 8c0f18d passed its 49 steps. No ``make signoff`` of a fresh
+run of commit d270b8b passed its 49 steps. No ``make signoff`` of a fresh
 clone was run for release 1.4, and the earlier releases were not judged
 again. Their RTL, bench patches and layout scripts are those of release 1.3's
 run, apart from a comment of the top's constraints, an option of
@@ -351,8 +351,9 @@ with the former file as its default.
   cells and feed points), ``make grade-bench`` (every run at 0.625, 0.627
   and 0.689 ns) and ``make grade-variants``
 
-A clean run of commit 8c0f18d passed its 49 steps in 72 minutes, beside
-whole sign-off runs of release 1.4's lane.
+A clean run of commit d270b8b passed its 49 steps in 75 minutes, beside a
+whole sign-off run of release 1.4's top, and one of commit 8c0f18d in 72
+minutes, beside those of its lane.
 
 ``make signoff`` rebuilds both levels and runs the whole sign-off of each. It
 takes the kit-update ECO of both levels and runs the ``eco`` variant's whole

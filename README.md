@@ -121,8 +121,8 @@ releases 1.3 and 1.4 as a group of their own once release 1.1's top exists,
 and release 1.2's steps, its bench at three periods and the two RTL variants
 that must fail included, run as a group apart. Release 1.4's checks include
 its fault tests, which must pass on release 1.4 and fail on release 1.3. The [release history](runs/releases.rst),
-section 7, lists the steps. A clean run of commit 8c0f18d passed its 49 steps
-in 72 minutes, beside whole sign-off runs of release 1.4's lane.
+section 7, lists the steps. A clean run of commit d270b8b passed its 49 steps
+in 75 minutes, beside a whole sign-off run of release 1.4's top.
 
 `make signoff SIGNOFF_ARGS=--release` rebuilds the six releases (1.2 under
 build/grade) and runs the whole sign-off of each level and variant, then the
