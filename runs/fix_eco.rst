@@ -157,7 +157,7 @@ captured request.
 
 Both levels were judged by whole runs of the sign-off command in the
 development build, first with ``--record``, which wrote the variants' record,
-then the lane again under the release bars. The runs ended with the following
+then both again under the release bars. The runs ended with the following
 lines.
 
 ::
@@ -165,6 +165,7 @@ lines.
     SIGNOFF PASS ars_lane-fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ars_top-fix: 30 passed; not applicable: antenna, rebuilt, faults, record
     SIGNOFF PASS ars_lane-fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ars_top-fix: 31 passed; not applicable: antenna, rebuilt, faults
 
 The following lines of the two ``--record`` reports give the ``[frozen]``,
 equivalence, timing, mutant and power checks.
@@ -193,10 +194,9 @@ timing (setup +5.9 ps at SS, hold +8.0 ps at FF), the revision flip test
 (``0x41525304`` unflipped, each of bits 0 to 7 read flipped) and the route
 gates.
 
-The whole run of ``ars_top-fix`` under the release bars was started after
-its ``--record`` run and had not ended when these records were written; the
-``--record`` run took 100 minutes, 6,310 s of them in DRC. No ``make signoff``
-of a fresh clone was run for release 1.4.
+Each top run took 90 to 100 minutes, most of it in DRC (6,310 s in the
+``--record`` run). No ``make signoff`` of a fresh clone was run for release
+1.4.
 
 The following picture, drawn from the lane's final DEF, shows the spares that
 the mends take in orange, the ``ctrl`` block in red and the other grid spares

@@ -298,10 +298,10 @@ Release 1.4 ECO record.
 
 Release 1.4 was judged by whole sign-off runs of ``ars_lane-fix`` and
 ``ars_top-fix`` in the development build in which its layouts were made:
-first with ``--record``, which wrote the variants' record, then the lane
-under the release bars (runs ``*_fix_record`` and ``lane_fix_release`` of the
-run table). All three runs gave SIGNOFF PASS. The top's run under the release
-bars had not ended when this was written (Release 1.4 ECO record, section 5).
+first with ``--record``, which wrote the variants' record, then under the
+release bars (runs ``*_fix_record`` and ``*_fix_release`` of the run table).
+All four runs gave SIGNOFF PASS, with 30 checks in the lane and 31 at the top
+under the release bars.
 ``make checks-fix`` passed, and a clean CI
 run of commit d270b8b passed its 49 steps. No ``make signoff`` of a fresh
 clone was run for release 1.4, and the earlier releases were not judged

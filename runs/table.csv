@@ -104,3 +104,4 @@ top_fix_1,ars_top,release 1.4 mends in metal on release 1.3's top: 6 spares and 
 lane_fix_record,ars_lane,whole sign-off with --record of release 1.4 in a development build on release 1.3's lane (SIGNOFF PASS),9.0,0.0,7.9,0,0,6925,fix_eco.rst
 top_fix_record,ars_top,whole sign-off with --record of release 1.4 in a development build on release 1.3's top with release 1.4's lanes (SIGNOFF PASS),27.3,0.0,12.1,0,0,2378,fix_eco.rst
 lane_fix_release,ars_lane,whole sign-off with the release bars of release 1.4 in a development build (SIGNOFF PASS),9.0,0.0,7.9,0,0,6925,fix_eco.rst
+top_fix_release,ars_top,whole sign-off with the release bars of release 1.4 in a development build (SIGNOFF PASS),27.3,0.0,12.1,0,0,2378,fix_eco.rst

@@ -32,7 +32,7 @@ The following table gives each release and the run that judged it.
 | 1.1, `STATUS` fields by ECO | 254b801 | SIGNOFF PASS under the release bars in all five runs, all project checks passing | 125 min, [Release 1.1 ECO record](runs/status_eco.rst) |
 | 1.2, 1.6 GHz grade | d834442 | SIGNOFF PASS under the release bars in all seven runs (`ars_lane_1600` and `ars_top_1600` with 1.0 and 1.1), all project checks of the four releases passing, with the grade lane's utilization listed open | 129 min, [Release 1.2 sign-off run](runs/release12_signoff.rst) |
 | 1.3, spares and metal revision | 7692d1a | SIGNOFF PASS under the release bars in all nine runs (`ars_lane-spare` with 30 checks, `ars_top-spare` with 31), all project checks of the five releases passing, with the grade lane's utilization listed open | 177 min, [Release 1.3 ECO record](runs/spare_eco.rst), [spare trial](runs/spare_trial.rst) |
-| 1.4, RTL mends in metal | d270b8b | SIGNOFF PASS in whole runs of `ars_lane-fix` (30 checks, release bars) and `ars_top-fix` (30 checks, `--record`) in the development build, `make checks-fix` passing; no `make signoff` of a fresh clone, and the earlier releases not judged again | [Release 1.4 ECO record](runs/fix_eco.rst), [release history](runs/releases.rst) section 6 |
+| 1.4, RTL mends in metal | d270b8b | SIGNOFF PASS under the release bars in whole runs of `ars_lane-fix` (30 checks) and `ars_top-fix` (31) in the development build, `make checks-fix` passing; no `make signoff` of a fresh clone, and the earlier releases not judged again | [Release 1.4 ECO record](runs/fix_eco.rst), [release history](runs/releases.rst) section 6 |
 
 ## 2. Targets and results
 
@@ -72,9 +72,9 @@ checks of the run. Other bracketed checks, and rows without one, come from
 ## 3. Open items
 
 Releases 1.0 to 1.3 are signed off by a `make signoff` of a fresh clone.
-Release 1.4 passed whole sign-off runs of both its levels in the development
-build, `ars_top-fix` with `--record` only, and no `make signoff` of a fresh
-clone judged it. The following items stay listed in
+Release 1.4 passed whole sign-off runs of both its levels under the release
+bars in the development build, and no `make signoff` of a fresh clone judged
+it. The following items stay listed in
 [signoff/pending](signoff/pending) or in the release history.
 
 - The grade's lane fills 63.58% of its core at the floorplan, 0.08 points
