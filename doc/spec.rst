@@ -74,7 +74,8 @@ crossings.
 There are two resets, ``rst_n`` for the core domain and ``hresetn`` for the
 fabric domain, both active low. Each is sampled by a two-flop synchronizer in
 its own clock domain, so that both its assertion and its release reach the logic
-as a register output of that clock. Flops that a reset clears have a
+as a register output of that clock, except that the ``hresetn`` pin also stops
+the bridge's request at once (section 5.4). Flops that a reset clears have a
 synchronous reset, because no ASAP7 scan flop has an asynchronous reset. A reset asserted at the
 port therefore takes effect in the logic two edges later, and the minimum reset
 lengths of the interface specification include that delay.
