@@ -244,8 +244,8 @@ set sets ``ROW_ERR``. A row set must hold at most ``TAPS + 3`` rows
 otherwise ``CFG_ERR`` is set when the strip becomes active. Software must also
 keep ``B(j) + ROW_HI`` below 2,048 for every row, because a strip holds at most
 2,048 source rows. The rows below the first row's set hold banks until that row
-starts (section 4.7), so ``B(0) + ROW_HI`` must be at most 11 in every lane, or
-the strip's first row never becomes ready.
+starts (section 4.7), so ``B(0) + ROW_HI`` must be at most 11 in every lane whose
+set is legal, or the strip's first row never becomes ready.
 
 The output value of a pixel that sets ``SWATH_ERR`` or ``ROW_ERR`` is
 unspecified, and so is the output of the pixel that sets ``WINDOW_ERR`` and of
@@ -337,11 +337,13 @@ beat.
 
 The reader's side tracks the next output row to be issued (the go side) and the
 row being generated (the run side). ``row_ready`` is 1 when every row of the
-next output row's row set is full with the go side's tag. A set of more than
-``TAPS + 3`` rows, which sets ``CFG_ERR``, is ready at once, because with the
-next set's new rows it can need more than twelve banks, and the scheduler must
-not wait for a lane whose pixels are unspecified. For a row that starts a strip
-the next row's parameters are the committed shadow set and the tag is the other
+next output row's row set is full with the go side's tag. Two kinds of set,
+both of which set ``CFG_ERR``, are ready at once, because the scheduler must not
+wait for a lane whose pixels are unspecified: a set of more than ``TAPS + 3``
+rows, which with the next set's new rows can need more than twelve banks, and
+a set whose ``ROW_LO`` lies outside -8 to -1, whose rows the lane does not keep.
+Every legal set has a ``ROW_LO`` from -5 to -2. For a row that starts a strip the
+next row's parameters are the committed shadow set and the tag is the other
 one.
 
 The slot table maps each of the ``TAPS + 3`` slots of the running row's set to
@@ -352,7 +354,9 @@ or above still finds every row.
 At the first read slot of output row ``j`` (edge ``E + 20``), every full bank
 with row ``j``'s own tag whose row is below ``max(0, B(j) + ROW_LO)`` is freed.
 The release waits for that slot because the previous row may read its banks
-until edge ``E + 19``. Once the last slot of a strip's last row has passed,
+until edge ``E + 19``. Where row ``j``'s ``ROW_LO`` lies outside -8 to -1, every
+such bank whose row is below 2,047 is freed instead, so that a lane that sets
+``CFG_ERR`` never holds its slice behind the rows that the other lanes need. Once the last slot of a strip's last row has passed,
 every full bank of that row's tag is freed and the tag is closed. A row that the
 writer completes under a closed tag, including one completed at that same edge,
 is freed instead of becoming full, because the renderer may deliver source rows
@@ -872,6 +876,8 @@ Release  ``ID``            Revision bits 7:0
 1.2      ``0x41525301``    constant logic
 1.3      ``0x41525303``    tie cells, programmable in metal
 1.4      ``0x41525304``    tie cells, bits 2:0 moved in metal
+1.5      ``0x41525305``    tie cells, bit 0 moved in metal
+1.6      ``0x41525306``    constant logic
 =======  ================  ============================================
 
 Releases 1.0 to 1.2 cannot be told apart by software. Every later metal or
@@ -1001,7 +1007,7 @@ FF with the update's capacitance, with the testbench and with the
 ------------------------------------
 
 Release 1.4 mends three faults that the RTL of releases 1.0 to 1.3 and of the
-1.6 GHz grade carries. The mends are made in the metal layers of release 1.3
+grade's release 1.2 carries. The mends are made in the metal layers of release 1.3
 alone, from its free spare cells, so every cell of release 1.3, fill included,
 keeps its place. The following table gives each fault and its mend.
 
@@ -1044,6 +1050,54 @@ of ``ars_lane`` and ``ars_top``. Their ``[frozen]`` tables start from release
 1.3's databases and keep the base layers, placement, clock tree, ports, pins,
 pin order and outline. Equivalence is against the patched RTL, and the top
 takes release 1.4's lanes.
+
+8.8 Bank release of a ``CFG_ERR`` lane in metal (release 1.5)
+--------------------------------------------------------------
+
+Release 1.5 mends a fault that the RTL of releases 1.0 to 1.4 and of the
+grade's release 1.2 carries. A lane whose set sets ``CFG_ERR`` freed a bank
+only once its row fell below ``max(0, B(j) + ROW_LO)``. With a set that reaches
+far below ``B(j)`` (``ROW_LO`` of -28, or ``ROW_LO`` = ``ROW_HI`` = -32) it kept its
+lowest rows in all twelve banks and stopped taking beats, and with a set far
+above ``B(j)`` (``ROW_LO`` of 20, ``ROW_HI`` of 28) it waited for rows that no
+renderer keeping to the lead of interface section 3 delivers. Either way every
+slice stopped. Release 1.5 frees every bank of a lane whose ``ROW_LO`` lies
+outside -8 to -1 at each output row and takes such a set as ready at once
+(section 4.7), so a lane that sets ``CFG_ERR`` holds neither its slice nor the
+scheduler.
+
+The mend is an RTL patch on release 1.4's patched copy, which also sets
+``ID`` to ``0x41525305``. Both bounds take only the top three bits of
+``ROW_LO``, and the flag that selects the release bound keeps a net of its
+own, so the lane's patch adds no load to the low bits of the row-set adders,
+whose paths set the lane's worst slack. The change is made as release 1.4's
+was: the logic patch against release 1.4's routed lane rebuilds the twelve
+bits of ``release_lo`` and ``row_ready``, its gates take the nearest spares
+that release 1.4 left free, and ``ID`` bit 0 moves to the other tie cell of
+its pair. No cell of release 1.4 is added, removed or moved.
+
+Release 1.5 signs off as ``ars_lane-span`` and ``ars_top-span`` with the limits
+of ``ars_lane`` and ``ars_top``. Their ``[frozen]`` tables start from release
+1.4's databases and keep the base layers, placement, clock tree, ports, pins,
+pin order and outline. Equivalence is against the patched RTL, and the top
+takes release 1.5's lanes.
+
+8.9 Mended speed grade (release 1.6)
+------------------------------------
+
+Release 1.6 is the 1.6 GHz grade of section 8.5 with every mend of releases
+1.4 and 1.5: the slot window's saturation, the ``hresetn`` gate on the bridge
+request, the oversize set ready at once and the bank release of a ``CFG_ERR``
+lane. Release 1.2 has no spare cells, so release 1.6 is a new layout of both
+levels by release 1.2's flow, settings and kit update, in release 1.2's
+outlines and with release 1.1's pins. Its RTL is release 1.1's patched copy
+with one patch that carries the four mends as plain logic and sets ``ID`` to
+``0x41525306``. Its bench is release 1.5's with the grade's clock patch of
+section 8.5 and the new ``ID``.
+
+Release 1.6 signs off as ``ars_lane_1600-fix`` and ``ars_top_1600-fix`` with the
+limits of ``ars_lane_1600`` and ``ars_top_1600``. The top's ``[frozen]`` table
+keeps release 1.1's ports, pins, pin order and outline, as release 1.2's does.
 
 9. Verification
 ===============
