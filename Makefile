@@ -17,6 +17,10 @@ SPARE_TOP_DIR  := $(BUILD)/ars_top_spare
 FIX_SRC        := $(BUILD)/fix_src
 FIX_LANE_DIR   := $(BUILD)/ars_lane_fix
 FIX_TOP_DIR    := $(BUILD)/ars_top_fix
+SPAN_SRC       := $(BUILD)/span_src
+SPAN_LANE_DIR  := $(BUILD)/ars_lane_span
+SPAN_TOP_DIR   := $(BUILD)/ars_top_span
+GRADE_FIX_SRC  := $(BUILD)/grade_fix_src
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -114,3 +118,7 @@ include tools/tools.mk
 -include flow/fix_src.mk
 -include flow/fix_test.mk
 -include flow/fix.mk
+-include flow/span_src.mk
+-include flow/span.mk
+-include flow/span_test.mk
+-include flow/grade_fix.mk

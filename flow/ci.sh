@@ -23,23 +23,27 @@ step() {
   fi
 }
 
-# Release 1.2, the 1.6 GHz grade, goes beside the releases above in a
-# second group of its own build, with its tally in a file. The patched
-# copies and the kit update come first, since both groups read them.
-make -s kit-update status-src grade-src > /dev/null || { echo "ci: the kit update or the patched copies failed"; exit 1; }
+# Release 1.6, the 1.6 GHz grade laid out anew, goes beside the releases
+# above in a second group of its own build, with its tally in a file.
+# Release 1.2, the grade's first layout, runs only in make signoff-history.
+# The patched copies and the kit update come first, since both groups read
+# them.
+make -s kit-update status-src grade-src grade-fix-src > /dev/null || { echo "ci: the kit update or the patched copies failed"; exit 1; }
 mkdir -p build/signoff-ci
+GRADE_FIX_LANE="signoff/ars_lane_1600.toml -D variant=fix -D design=designs/ars_lane_1600-fix.json"
 grade_group() {
-  step grade_bench       make -s grade-bench THREADS=2
-  step grade_variants    make -s grade-variants
-  step grade_bench_lane  signoff run signoff/ars_lane_1600.toml --only lock,design,bench,coverage -j 2 --out build/signoff-ci/ars_lane_1600
-  step grade_bench_top   signoff run signoff/ars_top_1600.toml --only lock,design,bench,coverage -j 2 --out build/signoff-ci/ars_top_1600
-  step grade_layout_lane make -s grade-lane-place
-  step grade_early_lane  signoff run signoff/ars_lane_1600.toml --early build/grade/ars_lane/6_detail_place.def --out build/signoff-ci/ars_lane_1600.early
-  step grade_route_lane  make -s grade-lane-final grade-lane-views grade-lane-report
-  step grade_layout_top  make -s grade-top-place
-  step grade_early_top   signoff run signoff/ars_top_1600.toml --early build/grade/ars_top/6_detail_place.def --out build/signoff-ci/ars_top_1600.early
-  step grade_route_top   make -s grade-top-final grade-top-views
-  step grade_checks      make -s checks-grade
+  step grade_fix_bench       make -s grade-fix-bench THREADS=2
+  step grade_fix_variants    make -s grade-fix-variants
+  step grade_fix_faults      make -s grade-fix-units grade-fix-units-old grade-fix-bench-old THREADS=2
+  step grade_fix_bench_lane  signoff run ${GRADE_FIX_LANE} --only lock,design,bench,coverage -j 2 --out build/signoff-ci/ars_lane_1600-fix
+  step grade_fix_bench_top   signoff run signoff/ars_top_1600.fix.toml --only lock,design,bench,coverage -j 2 --out build/signoff-ci/ars_top_1600-fix
+  step grade_fix_layout_lane make -s grade-fix-lane-place
+  step grade_fix_early_lane  signoff run ${GRADE_FIX_LANE} --early build/grade_fix/ars_lane/6_detail_place.def --out build/signoff-ci/ars_lane_1600-fix.early
+  step grade_fix_route_lane  make -s grade-fix-lane-final grade-fix-lane-views grade-fix-lane-report
+  step grade_fix_layout_top  make -s grade-fix-top-place
+  step grade_fix_early_top   signoff run signoff/ars_top_1600.fix.toml --early build/grade_fix/ars_top/6_detail_place.def --out build/signoff-ci/ars_top_1600-fix.early
+  step grade_fix_route_top   make -s grade-fix-top-final grade-fix-top-views
+  step grade_fix_checks      make -s checks-grade-fix
   echo "${passed} ${failed} ${failures[*]}" > build/signoff-ci/grade.tally
 }
 grade_group > build/signoff-ci/grade.log 2>&1 &
@@ -86,7 +90,7 @@ step eco_status      make -s status check-status-except
 
 # Release 1.3, spares and the metal revision on release 1.1's top and the
 # ECO's lane, goes beside release 1.1's last checks once both exist, and
-# release 1.4, the RTL mends in metal on release 1.3, follows it.
+# releases 1.4 and 1.5, the RTL mends in metal, follow it.
 spare_group() {
   passed=0
   failed=0
@@ -103,6 +107,12 @@ spare_group() {
   step eco_fix_lane    make -s fix-lane
   step eco_fix_top     make -s fix-top
   step checks_fix      make -s checks-fix
+  step span_src        make -s span-src
+  step bench_span      signoff run signoff/ars_top.toml -D variant=span -D design=designs/ars_top-span.json \
+                         --only lock,design,bench,coverage -j 2 --out build/signoff-ci/ars_top-span
+  step eco_span_lane   make -s span-lane
+  step eco_span_top    make -s span-top
+  step checks_span     make -s checks-span
   echo "${passed} ${failed} ${failures[*]}" > build/signoff-ci/spare.tally
 }
 spare_group > build/signoff-ci/spare.log 2>&1 &

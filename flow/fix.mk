@@ -26,6 +26,7 @@ fix_top_libs  = $(call corner_libs,$(1)) $(LIB_DIR)/fakeram_256x64.lib $(FIX_LAN
 FIX_LANE_CORNERS = LIB_FILES="$(call fix_lane_libs,SS)" $(LANE_CORNERS)
 FIX_TOP_CORNERS  = LIB_FILES="$(call fix_top_libs,SS)" TYPICAL_LIB_FILES="$(call fix_top_libs,TT)" \
                    FAST_LIB_FILES="$(call fix_top_libs,FF)"
+FIX_TOP_VIEWS    = $(FIX_LANE_DIR)/views/ars_lane.lef $(foreach corner,SS TT FF,$(FIX_LANE_DIR)/views/ars_lane_$(corner).lib)
 
 .PHONY: fix fix-lane fix-top fix-lane-views fix-top-views fix-lane-report check-fix-map-bad
 

@@ -4,8 +4,9 @@
 
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: signoff signoff-lane signoff-top signoff-eco-lane signoff-eco-top signoff-status signoff-grade-lane signoff-grade-top \
-        signoff-spare-lane signoff-spare-top signoff-fix-lane signoff-fix-top project-checks handoff feed-points
+.PHONY: signoff signoff-history signoff-lane signoff-top signoff-eco-lane signoff-eco-top signoff-status signoff-grade-lane \
+        signoff-grade-top signoff-spare-lane signoff-spare-top signoff-fix-lane signoff-fix-top signoff-span-lane \
+        signoff-span-top signoff-grade-fix-lane signoff-grade-fix-top project-checks history-checks handoff handoff-history feed-points
 
 # Each level and release is rebuilt from its committed scripts, then judged
 # whole. A top's run reads its lane's verdict on the same layout, so it
@@ -80,7 +81,7 @@ signoff-fix-lane: signoff-spare-lane fix-lane fix-src
 signoff-fix-top: signoff-fix-lane signoff-spare-top fix-top fix-src
 	signoff run signoff/ars_top.toml -D variant=fix -D design=designs/ars_top-fix.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-project-checks: signoff-top signoff-eco-top signoff-status signoff-grade-top signoff-spare-top signoff-fix-top
+history-checks: signoff-top signoff-eco-top signoff-status signoff-grade-top signoff-spare-top signoff-fix-top
 	@failed=""; \
 	for target in gate-lane gate-top equiv-lane-final equiv-top-final feed-points checks \
 	              equiv-eco-lane equiv-eco-top checks-eco eco-timing \
@@ -90,7 +91,9 @@ project-checks: signoff-top signoff-eco-top signoff-status signoff-grade-top sig
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: project checks failed:$$failed"; exit 1; fi
 
-signoff: signoff-top signoff-eco-top signoff-status signoff-grade-top signoff-spare-top signoff-fix-top project-checks
+# Every release before 1.5 and 1.6, as judged up to release 1.4. Each of
+# them carries at least one fault that releases 1.5 and 1.6 mend.
+signoff-history: signoff-top signoff-eco-top signoff-status signoff-grade-top signoff-spare-top signoff-fix-top history-checks
 	@failed=""; \
 	for name in ars_lane_1600 ars_top_1600; do \
 	  status=$$(cat $(GRADE_EXIT)/$$name 2>/dev/null || echo "not run"); \
@@ -98,6 +101,56 @@ signoff: signoff-top signoff-eco-top signoff-status signoff-grade-top signoff-sp
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: release 1.2 not signed off:$$failed"; exit 1; fi
 	@echo "signoff: releases 1.0 (frozen and ECO), 1.1, 1.2, 1.3 and 1.4 at every level and every project check passed"
+
+# ----------------------------------------------------------------------------
+# Releases 1.5 and 1.6
+# ----------------------------------------------------------------------------
+
+# make signoff judges the releases in use: release 1.5, the 1.45 GHz part
+# rebuilt through every ECO from the frozen layout, and release 1.6, the
+# 1.6 GHz grade laid out anew. The two lane runs go first, then the two
+# top-level runs, once both lane runs are done.
+CURRENT_TOPS_AFTER = signoff-span-lane signoff-grade-fix-lane span-top
+
+signoff-span-lane: span-lane span-src
+	signoff run signoff/ars_lane.toml -D variant=span -D design=designs/ars_lane-span.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-span-top: signoff-span-lane span-top span-src $(CURRENT_TOPS_AFTER)
+	signoff run signoff/ars_top.toml -D variant=span -D design=designs/ars_top-span.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# One make of release 1.6's build builds each level, because several at
+# once would build the same stages side by side. Each run writes its exit
+# status, and make signoff judges them at the end, so that every project
+# check runs even when one of them fails.
+GRADE_FIX_EXIT = $(BUILD)/signoff/grade-fix-exit
+
+signoff-grade-fix-lane: $(GRADE_FIX_SRC)/rtl.ok $(GRADE_FIX_SRC)/tb.ok $(KIT_UPDATE)/dont_use.txt
+	+$(GRADE_FIX_MAKE) lane-final lane-views lane-report
+	mkdir -p $(GRADE_FIX_EXIT)
+	signoff run signoff/ars_lane_1600.toml -D variant=fix -D design=designs/ars_lane_1600-fix.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	  echo $$? > $(GRADE_FIX_EXIT)/ars_lane_1600-fix
+
+signoff-grade-fix-top: signoff-grade-fix-lane $(CURRENT_TOPS_AFTER) status
+	+$(GRADE_FIX_MAKE) top-final top-views
+	mkdir -p $(GRADE_FIX_EXIT)
+	signoff run signoff/ars_top_1600.fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(GRADE_FIX_EXIT)/ars_top_1600-fix
+
+project-checks: signoff-span-top signoff-grade-fix-top
+	@failed=""; \
+	for target in feed-points checks-span checks-grade-fix grade-fix-bench grade-fix-variants check-grade-pins \
+	              grade-fix-units grade-fix-units-old grade-fix-bench-old; do \
+	  $(MAKE) -s --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: project checks failed:$$failed"; exit 1; fi
+
+signoff: signoff-span-top signoff-grade-fix-top project-checks
+	@failed=""; \
+	for name in ars_lane_1600-fix ars_top_1600-fix; do \
+	  status=$$(cat $(GRADE_FIX_EXIT)/$$name 2>/dev/null || echo "not run"); \
+	  [ "$$status" = 0 ] || failed="$$failed $$name (exit $$status)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: release 1.6 not signed off:$$failed"; exit 1; fi
+	@echo "signoff: releases 1.5 and 1.6 at every level and every project check passed"
 
 # feed points of the top's sign-off file against its power grid
 feed-points:
@@ -122,7 +175,7 @@ handoff_level = mkdir -p $(HANDOFF)/$(1)/$(2) && \
 # both levels with release 1.1's constraints. Release 1.2 hands off both
 # levels, its constraints with the grade's period and lane split.
 GRADE_SDC_HEAD = echo "set ::env(ARS_CLK_PERIOD) 625"; echo "set ::env(ARS_LANE_OUTSIDE) $(GRADE_LANE_OUTSIDE)";
-handoff: lane-final lane-views top-final top-views check-flat eco-lane eco-top check-eco-flat status status-views check-status-flat \
+handoff-history: lane-final lane-views top-final top-views check-flat eco-lane eco-top check-eco-flat status status-views check-status-flat \
          check-grade-flat spare check-spare-flat fix check-fix-flat
 	rm -rf $(HANDOFF)
 	$(call handoff_level,frozen,ars_lane,$(BUILD)/ars_lane,$(BUILD)/flat)
@@ -136,4 +189,15 @@ handoff: lane-final lane-views top-final top-views check-flat eco-lane eco-top c
 	$(call handoff_level,release13,ars_top,$(SPARE_TOP_DIR),$(BUILD)/flat-spare)
 	$(call handoff_level,release14,ars_lane,$(FIX_LANE_DIR),$(BUILD)/flat-fix)
 	$(call handoff_level,release14,ars_top,$(FIX_TOP_DIR),$(BUILD)/flat-fix)
+	ls -l $(HANDOFF)/*/*
+
+# Releases 1.5 and 1.6, the releases in use, each with both levels.
+# Release 1.5 keeps release 1.1's constraints, and release 1.6 has the
+# grade's period and lane split.
+handoff: span check-span-flat check-grade-fix-flat
+	rm -rf $(HANDOFF)
+	$(call handoff_level,release15,ars_lane,$(SPAN_LANE_DIR),$(BUILD)/flat-span)
+	$(call handoff_level,release15,ars_top,$(SPAN_TOP_DIR),$(BUILD)/flat-span)
+	$(call handoff_level,release16,ars_lane,$(GRADE_FIX_BUILD)/ars_lane,$(GRADE_FIX_BUILD)/flat,$(GRADE_SDC_HEAD))
+	$(call handoff_level,release16,ars_top,$(GRADE_FIX_BUILD)/ars_top,$(GRADE_FIX_BUILD)/flat,$(GRADE_SDC_HEAD))
 	ls -l $(HANDOFF)/*/*

@@ -4,8 +4,9 @@
 
 # The layout's files follow the variant: frozen (the default), eco, the
 # kit-update ECO of the frozen layout (signoff run ... -D variant=eco),
-# spare, release 1.3, or fix, release 1.4, which also takes the patched RTL
-# and bench (-D variant=fix -D design=designs/ars_lane-fix.json).
+# spare, release 1.3, or fix and span, releases 1.4 and 1.5, which also
+# take their patched RTL and bench
+# (-D variant=span -D design=designs/ars_lane-span.json).
 include = ["signoff/ars_lane.limits.toml", "signoff/ars_lane.$variant.toml"]
 design  = "$design"
 

@@ -3,14 +3,14 @@
 # ============================================================================
 
 # The grade's lane is built from release 1.1's patched RTL on the updated
-# kit, under build/grade.
-include = ["signoff/ars_lane_1600.limits.toml"]
-design  = "designs/ars_lane_1600.json"
+# kit, under build/grade. Release 1.6 is laid out anew from the mended RTL
+# under build/grade_fix (-D variant=fix).
+include = ["signoff/ars_lane_1600.limits.toml", "signoff/ars_lane_1600.$variant.toml"]
+design  = "$design"
 
-[files]
-synth = "build/grade/ars_lane/synth.v"
-def   = "build/grade/ars_lane/final.def"
-gds   = "build/grade/ars_lane/final.gds"
+[vars]
+variant = "grade"
+design  = "designs/ars_lane_1600.json"
 
 [[mode]]
 name = "func"

@@ -4,9 +4,9 @@
 
 # The layout's files and the lanes' views follow the variant: frozen (the
 # default), eco, the kit-update ECO of the frozen layout
-# (signoff run ... -D variant=eco), or status, the register change of
-# release 1.1 on the ECO's layout, which also takes the patched RTL and
-# bench (-D variant=status -D design=designs/ars_top-status.json).
+# (signoff run ... -D variant=eco), or status, spare, fix and span,
+# releases 1.1 and 1.3 to 1.5, which also take their patched RTL and bench
+# (-D variant=span -D design=designs/ars_top-span.json).
 include = ["signoff/ars_top.limits.toml", "signoff/ars_top.$variant.toml", "signoff/ars_top.common.toml"]
 design  = "$design"
 patience = 3

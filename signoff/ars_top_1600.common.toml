@@ -3,9 +3,9 @@
 # ============================================================================
 
 [files]
-synth = "build/grade/ars_top/synth.v"
-def   = "build/grade/ars_top/final.def"
-gds   = "build/grade/ars_top/final.gds"
+synth = "build/$grade/ars_top/synth.v"
+def   = "build/$grade/ars_top/final.def"
+gds   = "build/$grade/ars_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -20,10 +20,10 @@ vars = { ARS_MODE = "shift" }
 # The lanes' verdict comes from the grade's lane run.
 [[macro]]
 name   = "ars_lane"
-lef    = "build/grade/ars_lane/views/ars_lane.lef"
-gds    = "build/grade/ars_lane/final.gds"
-lib    = { slow = "build/grade/ars_lane/views/ars_lane_SS.lib", typical = "build/grade/ars_lane/views/ars_lane_TT.lib", fast = "build/grade/ars_lane/views/ars_lane_FF.lib" }
-report = "build/signoff/ars_lane_1600/report.json"
+lef    = "build/$grade/ars_lane/views/ars_lane.lef"
+gds    = "build/$grade/ars_lane/final.gds"
+lib    = { slow = "build/$grade/ars_lane/views/ars_lane_SS.lib", typical = "build/$grade/ars_lane/views/ars_lane_TT.lib", fast = "build/$grade/ars_lane/views/ars_lane_FF.lib" }
+report = "build/signoff/$lane_run/report.json"
 
 # extraction with the update's wire capacitance
 [[corner]]

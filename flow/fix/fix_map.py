@@ -25,7 +25,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "spare"))
 import logic_patch as patch  # noqa: E402
 import trial  # noqa: E402
 
-PREFIX = "fix_"
 
 
 def fail(text):
@@ -299,7 +298,7 @@ def map_step(args):
         output_names = {}
         for net, mapped in output_nets.items():
             if mapped[0] == "new":
-                output_names[mapped] = PREFIX + re.sub(r"^" + re.escape(args.patch_prefix), "", net)
+                output_names[mapped] = args.prefix + re.sub(r"^" + re.escape(args.patch_prefix), "", net)
 
         def net_name(net, spare):
             nonlocal internal
@@ -316,7 +315,7 @@ def map_step(args):
                     names[net] = output_names[net]
                 else:
                     internal += 1
-                    names[net] = f"{PREFIX}n{internal}"
+                    names[net] = f"{args.prefix}n{internal}"
                 nets_out.append(names[net])
             return names[net]
 
@@ -380,6 +379,7 @@ def main():
     mapping.add_argument("--def", dest="def_path", required=True)
     mapping.add_argument("--patch", required=True)
     mapping.add_argument("--patch-prefix", default="fix_")
+    mapping.add_argument("--prefix", default="fix_")
     mapping.add_argument("--spares", required=True)
     mapping.add_argument("--lib", nargs="+", required=True)
     mapping.add_argument("--arrivals")

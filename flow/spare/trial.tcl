@@ -200,11 +200,16 @@ if {$step eq "swap"} {
       lappend flop_pins "$name/D"
     }
   }
-  set spare_pins [get_pins $spare_pins]
-  puts [format "%s through the spares: setup SS %.1f ps, hold FF %.1f ps" $label \
-    [worst_through SS max $spare_pins] [worst_through FF min $spare_pins]]
-  report_checks -path_delay max -through $spare_pins -group_path_count 5 -digits 1
-  report_checks -path_delay min -through $spare_pins -group_path_count 5 -digits 1
+  # A change of tie connections alone takes no spare.
+  if {[llength $spare_pins] == 0} {
+    puts "$label through the spares: no spare taken"
+  } else {
+    set spare_pins [get_pins $spare_pins]
+    puts [format "%s through the spares: setup SS %.1f ps, hold FF %.1f ps" $label \
+      [worst_through SS max $spare_pins] [worst_through FF min $spare_pins]]
+    report_checks -path_delay max -through $spare_pins -group_path_count 5 -digits 1
+    report_checks -path_delay min -through $spare_pins -group_path_count 5 -digits 1
+  }
   if {[llength $flop_pins] > 0} {
     set flop_pins [get_pins $flop_pins]
     puts [format "%s into the spare flip-flops: setup SS %.1f ps, hold FF %.1f ps" $label \
