@@ -256,9 +256,9 @@ FIX_TOP_LIBS     = $(LIB_DIR)/fakeram_256x64.lib $(SPARE_LANE_DIR)/views/ars_lan
 
 # $(1) level, $(2) reference folder, $(3) name of the source list,
 # $(4) macro views, $(5) black boxes, $(6) kept instances, $(7) the
-# synthesis's don't-use setting
+# synthesis's don't-use setting, $(8) the patched copy's marker
 define fix_reference
-$(2)/synth.v: tools/synth.tcl flow/constraints/$(1).sdc $(FIX_SRC)/rtl.ok $(4) $(KIT_UPDATE)/dont_use.txt
+$(2)/synth.v: tools/synth.tcl flow/constraints/$(1).sdc $(8) $(4) $(KIT_UPDATE)/dont_use.txt
 	rm -rf $(2)/stages
 	mkdir -p $(2)
 	printf '%s\n' $$($(3)) > $(2)/sources.txt
@@ -283,8 +283,8 @@ endef
 
 FIX_BARS = SYNTH_DONT_USE=$(KIT_UPDATE)/dont_use.tcl
 
-$(eval $(call fix_reference,ars_lane,$(FIX_LANE_REF_DIR),ars_lane_fix_RTL,$(FIX_LANE_LIBS),$(ars_lane_BLACKBOXES),$(ars_lane_DONT_TOUCH),$(FIX_BARS)))
-$(eval $(call fix_reference,ars_top,$(FIX_TOP_REF_DIR),ars_top_fix_RTL,$(FIX_TOP_LIBS),$(ars_top_BLACKBOXES),$(ars_top_DONT_TOUCH),$(FIX_BARS)))
+$(eval $(call fix_reference,ars_lane,$(FIX_LANE_REF_DIR),ars_lane_fix_RTL,$(FIX_LANE_LIBS),$(ars_lane_BLACKBOXES),$(ars_lane_DONT_TOUCH),$(FIX_BARS),$(FIX_SRC)/rtl.ok))
+$(eval $(call fix_reference,ars_top,$(FIX_TOP_REF_DIR),ars_top_fix_RTL,$(FIX_TOP_LIBS),$(ars_top_BLACKBOXES),$(ars_top_DONT_TOUCH),$(FIX_BARS),$(FIX_SRC)/rtl.ok))
 
 # The lane's sign-off compares its final netlist with a synthesis of the
 # patched RTL made as the frozen lane's was, on the installed kit. The
@@ -293,15 +293,16 @@ $(eval $(call fix_reference,ars_top,$(FIX_TOP_REF_DIR),ars_top_fix_RTL,$(FIX_TOP
 # proof of 184 interpolator registers ran out of time.
 FIX_LANE_SYNTH_DIR = $(FIX_LANE_DIR)/synth
 
-$(eval $(call fix_reference,ars_lane,$(FIX_LANE_SYNTH_DIR),ars_lane_fix_RTL,$(FIX_LANE_LIBS),$(ars_lane_BLACKBOXES),$(ars_lane_DONT_TOUCH),))
+$(eval $(call fix_reference,ars_lane,$(FIX_LANE_SYNTH_DIR),ars_lane_fix_RTL,$(FIX_LANE_LIBS),$(ars_lane_BLACKBOXES),$(ars_lane_DONT_TOUCH),,$(FIX_SRC)/rtl.ok))
 
 # The release's final netlists against the patched RTL, with the
 # references' stages as hints. $(1) level, $(2) short name, $(3) folder,
-# $(4) name of the source list, $(5) macro views.
+# $(4) name of the source list, $(5) macro views, $(6) variant, $(7)
+# release.
 define equiv_fix
-equiv-fix-$(2):
-	@test -f $(3)/final.v || { echo "equiv release 1.4 $(2): not run, $(3)/final.v is missing"; exit 1; }
-	@test -d $(3)/ref/stages || { echo "equiv release 1.4 $(2): not run, $(3)/ref/stages is missing"; exit 1; }
+equiv-$(6)-$(2):
+	@test -f $(3)/final.v || { echo "equiv release $(7) $(2): not run, $(3)/final.v is missing"; exit 1; }
+	@test -d $(3)/ref/stages || { echo "equiv release $(7) $(2): not run, $(3)/ref/stages is missing"; exit 1; }
 	@rm -rf $(3)/stages $(3)/equiv_final.log $(3)/equiv_final.log.fail
 	@cp -r $(3)/ref/stages $(3)/stages
 	@started=$$$$(date +%s); \
@@ -312,14 +313,34 @@ equiv-fix-$(2):
 	grep 'Verdict' $(3)/equiv_final.log.tmp || tail -20 $(3)/equiv_final.log.tmp; \
 	if [ $$$$status -eq 0 ]; then \
 	  mv $(3)/equiv_final.log.tmp $(3)/equiv_final.log; \
-	  echo "equiv release 1.4 $(2): pass, $$$$seconds s"; \
+	  echo "equiv release $(7) $(2): pass, $$$$seconds s"; \
 	else \
 	  mv $(3)/equiv_final.log.tmp $(3)/equiv_final.log.fail; \
-	  echo "equiv release 1.4 $(2): FAIL, exit $$$$status, $$$$seconds s"; exit 1; \
+	  echo "equiv release $(7) $(2): FAIL, exit $$$$status, $$$$seconds s"; exit 1; \
 	fi
 endef
 
-$(eval $(call equiv_fix,ars_lane,lane,$(FIX_LANE_DIR),ars_lane_fix_RTL,$(FIX_LANE_LIBS)))
-$(eval $(call equiv_fix,ars_top,top,$(FIX_TOP_DIR),ars_top_fix_RTL,$(FIX_TOP_LIBS)))
+$(eval $(call equiv_fix,ars_lane,lane,$(FIX_LANE_DIR),ars_lane_fix_RTL,$(FIX_LANE_LIBS),fix,1.4))
+$(eval $(call equiv_fix,ars_top,top,$(FIX_TOP_DIR),ars_top_fix_RTL,$(FIX_TOP_LIBS),fix,1.4))
 
 .PHONY: equiv-fix-lane equiv-fix-top
+
+# ----------------------------------------------------------------------------
+# Release 1.5: reference synthesis and equivalence of the metal fix
+# ----------------------------------------------------------------------------
+
+# As release 1.4's, on release 1.5's copies and behind release 1.4's lane
+# view.
+SPAN_LANE_REF_DIR   = $(SPAN_LANE_DIR)/ref
+SPAN_TOP_REF_DIR    = $(SPAN_TOP_DIR)/ref
+SPAN_LANE_SYNTH_DIR = $(SPAN_LANE_DIR)/synth
+SPAN_TOP_LIBS       = $(LIB_DIR)/fakeram_256x64.lib $(FIX_LANE_DIR)/views/ars_lane_SS.lib
+
+$(eval $(call fix_reference,ars_lane,$(SPAN_LANE_REF_DIR),ars_lane_span_RTL,$(FIX_LANE_LIBS),$(ars_lane_BLACKBOXES),$(ars_lane_DONT_TOUCH),$(FIX_BARS),$(SPAN_SRC)/rtl.ok))
+$(eval $(call fix_reference,ars_top,$(SPAN_TOP_REF_DIR),ars_top_span_RTL,$(SPAN_TOP_LIBS),$(ars_top_BLACKBOXES),$(ars_top_DONT_TOUCH),$(FIX_BARS),$(SPAN_SRC)/rtl.ok))
+$(eval $(call fix_reference,ars_lane,$(SPAN_LANE_SYNTH_DIR),ars_lane_span_RTL,$(FIX_LANE_LIBS),$(ars_lane_BLACKBOXES),$(ars_lane_DONT_TOUCH),,$(SPAN_SRC)/rtl.ok))
+
+$(eval $(call equiv_fix,ars_lane,lane,$(SPAN_LANE_DIR),ars_lane_span_RTL,$(FIX_LANE_LIBS),span,1.5))
+$(eval $(call equiv_fix,ars_top,top,$(SPAN_TOP_DIR),ars_top_span_RTL,$(SPAN_TOP_LIBS),span,1.5))
+
+.PHONY: equiv-span-lane equiv-span-top
