@@ -271,11 +271,13 @@ def map_step(args):
         for master, count in sorted(used.items()):
             print(f"  new: {master:28s} {count:3d}, {nearby[master]} free within {args.radius:.0f} um")
 
-        if args.damage and cover.gates:
-            gate = cover.gates[0]
-            for other in kinds:
-                pins = sorted(pin for pin, entry in cells[other]["pins"].items() if entry["direction"] == "input")
-                if other != gate["master"] and pins == sorted(gate["pins"]):
+        # the first gate that another kind with the same pins can stand for
+        if args.damage:
+            for gate in cover.gates:
+                other = next((other for other in kinds if other != gate["master"] and sorted(gate["pins"]) ==
+                              sorted(pin for pin, entry in cells[other]["pins"].items()
+                                     if entry["direction"] == "input")), None)
+                if other:
                     print(f"fix map: damaged on purpose, a {trial.short_kind(gate['master'])} mapped as "
                           f"{trial.short_kind(other)}")
                     gate["master"] = other
