@@ -337,14 +337,14 @@ beat.
 
 The reader's side tracks the next output row to be issued (the go side) and the
 row being generated (the run side). ``row_ready`` is 1 when every row of the
-next output row's row set is full with the go side's tag. Two kinds of set,
-both of which set ``CFG_ERR``, are ready at once, because the scheduler must not
-wait for a lane whose pixels are unspecified: a set of more than ``TAPS + 3``
-rows, which with the next set's new rows can need more than twelve banks, and
-a set whose ``ROW_LO`` lies outside -8 to -1, whose rows the lane does not keep.
-Every legal set has a ``ROW_LO`` from -5 to -2. For a row that starts a strip the
-next row's parameters are the committed shadow set and the tag is the other
-one.
+next output row's row set is full with the go side's tag. A set that fails
+the span check of section 4.4, and so sets ``CFG_ERR``, is ready at once,
+because the scheduler must not wait for a lane whose pixels are unspecified.
+Such a set can need more than twelve banks with the next set's new rows, and
+its lane does not keep its rows. Release 1.5 takes as ready at once only a set
+of more than ``TAPS + 3`` rows or one whose ``ROW_LO`` lies outside -8 to -1
+(section 8.8). For a row that starts a strip the next row's parameters are the
+committed shadow set and the tag is the other one.
 
 The slot table maps each of the ``TAPS + 3`` slots of the running row's set to
 the bank that holds its row. Its window runs from the set's first row to that
@@ -354,9 +354,10 @@ or above still finds every row.
 At the first read slot of output row ``j`` (edge ``E + 20``), every full bank
 with row ``j``'s own tag whose row is below ``max(0, B(j) + ROW_LO)`` is freed.
 The release waits for that slot because the previous row may read its banks
-until edge ``E + 19``. Where row ``j``'s ``ROW_LO`` lies outside -8 to -1, every
-such bank whose row is below 2,047 is freed instead, so that a lane that sets
-``CFG_ERR`` never holds its slice behind the rows that the other lanes need. Once the last slot of a strip's last row has passed,
+until edge ``E + 19``. Where row ``j``'s set fails the span check, every full
+bank with row ``j``'s tag is freed instead, so that a lane that sets ``CFG_ERR``
+never holds its slice behind the rows that the other lanes need. Release 1.5
+does so only where row ``j``'s ``ROW_LO`` lies outside -8 to -1. Once the last slot of a strip's last row has passed,
 every full bank of that row's tag is freed and the tag is closed. A row that the
 writer completes under a closed tag, including one completed at that same edge,
 is freed instead of becoming full, because the renderer may deliver source rows
@@ -1060,21 +1061,29 @@ only once its row fell below ``max(0, B(j) + ROW_LO)``. With a set that reaches
 far below ``B(j)`` (``ROW_LO`` of -28, or ``ROW_LO`` = ``ROW_HI`` = -32) it kept its
 lowest rows in all twelve banks and stopped taking beats, and with a set far
 above ``B(j)`` (``ROW_LO`` of 20, ``ROW_HI`` of 28) it waited for rows that no
-renderer keeping to the lead of interface section 3 delivers. Either way every
-slice stopped. Release 1.5 frees every bank of a lane whose ``ROW_LO`` lies
-outside -8 to -1 at each output row and takes such a set as ready at once
-(section 4.7), so a lane that sets ``CFG_ERR`` holds neither its slice nor the
-scheduler.
+renderer keeping to the lead of interface section 3 delivers. A lane with a
+set such as -8 to 10 whose ``B(j)`` lay 4 rows below the others' held its slice
+in the same way. Every slice then stopped.
+
+Release 1.5 frees every bank of a lane whose ``ROW_LO`` lies outside -8 to -1
+at each output row and takes such a set as ready at once, as it does a set of
+more than ``TAPS + 3`` rows. Every legal set has a ``ROW_LO`` from -5 to -2. A
+lane that sets ``CFG_ERR`` with ``ROW_LO`` from -8 to -1 keeps its rows from
+``B(j) - 8`` up and waits for none above ``B(j) + 7`` unless its set is wider
+than the banks, so it holds no slice while it counts in the lead condition of
+interface section 3. Only release 1.6 frees the banks of every set that fails
+the span check. Release 1.5's narrower bounds take the top three bits of
+``ROW_LO`` alone. The full check in spare cells took eight to nine stages and
+loaded the low bits of the row-set adders, whose paths set the lane's worst
+slack, and missed setup at SS by 87 to 94 ps in two layouts.
 
 The mend is an RTL patch on release 1.4's patched copy, which also sets
-``ID`` to ``0x41525305``. Both bounds take only the top three bits of
-``ROW_LO``, and the flag that selects the release bound keeps a net of its
-own, so the lane's patch adds no load to the low bits of the row-set adders,
-whose paths set the lane's worst slack. The change is made as release 1.4's
-was: the logic patch against release 1.4's routed lane rebuilds the twelve
-bits of ``release_lo`` and ``row_ready``, its gates take the nearest spares
-that release 1.4 left free, and ``ID`` bit 0 moves to the other tie cell of
-its pair. No cell of release 1.4 is added, removed or moved.
+``ID`` to ``0x41525305``. The flag that selects the release bound keeps a net
+of its own. The change is made as release 1.4's was: the logic patch against
+release 1.4's routed lane rebuilds the twelve bits of ``release_lo`` and
+``row_ready``, its gates take the nearest spares that release 1.4 left free,
+and ``ID`` bit 0 moves to the other tie cell of its pair. No cell of release
+1.4 is added, removed or moved.
 
 Release 1.5 signs off as ``ars_lane-span`` and ``ars_top-span`` with the limits
 of ``ars_lane`` and ``ars_top``. Their ``[frozen]`` tables start from release
@@ -1088,7 +1097,7 @@ takes release 1.5's lanes.
 Release 1.6 is the 1.6 GHz grade of section 8.5 with every mend of releases
 1.4 and 1.5: the slot window's saturation, the ``hresetn`` gate on the bridge
 request, the oversize set ready at once and the bank release of a ``CFG_ERR``
-lane. Release 1.2 has no spare cells, so release 1.6 is a new layout of both
+lane, the last for every set that fails the span check (section 4.7). Release 1.2 has no spare cells, so release 1.6 is a new layout of both
 levels by release 1.2's flow, settings and kit update, in release 1.2's
 outlines and with release 1.1's pins. Its RTL is release 1.1's patched copy
 with one patch that carries the four mends as plain logic and sets ``ID`` to
