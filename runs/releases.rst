@@ -314,7 +314,31 @@ the level's settings (the same values at the top), and the lane's sign-off
 file, which now takes its design file as a variable
 with the former file as its default.
 
-7. CI and release targets
+7. Release 1.5
+==============
+
+Release 1.5 mends the bank release of a lane that sets ``CFG_ERR``
+(specification, section 8.8) in the metal layers of release 1.4 alone. The
+lane's patch takes 50 of the spares that release 1.4 left free, and the top
+moves ``ID`` bit 0 to the other tie cell of its pair, so that ``ID`` reads
+``0x41525305``. Every cell of release 1.4, fill included, keeps its place,
+and the flow's timing of both levels is release 1.4's. The seven layout
+attempts, the patch and the layout figures are in the Release 1.5 ECO
+record.
+
+8. Release 1.6
+==============
+
+Release 1.6 is the 1.6 GHz grade with every mend (specification, section
+8.9), laid out anew by release 1.2's flow from release 1.1's RTL and one
+patch, ``eco/grade_fix_rtl.patch``. In the development build of commit
+7ab45c6 the lane closed at +13.6 ps of setup at SS and +5.9 ps of hold at FF
+in the flow, and the top at +16.4 ps and +13.1 ps. The lane fills 63.57% of
+its core at the floorplan, as release 1.2's lane does, and stays listed.
+Release 1.2's layout runs only in ``make signoff-history`` and at commit
+d834442, its release run.
+
+9. CI and release targets
 =========================
 
 ``make ci``, which ``.ci/run`` calls, runs the following steps:
@@ -344,41 +368,58 @@ with the former file as its default.
   route gates, the revision flip test, both equivalences, the mapper's bad
   input, the fault tests on release 1.4 and on release 1.3, and the patched
   bench's fault runs on release 1.3)
-- for release 1.2, in a separate group beside the rest, the grade's benches
-  and coverage, its layout of both levels through detailed routing with the
-  early sign-off checks, ``make checks-grade`` (floorplan and route
-  gates, equivalence, flat timing, scan, reset, latency, SLVT share, barred
-  cells and feed points), ``make grade-bench`` (every run at 0.625, 0.627
-  and 0.689 ns) and ``make grade-variants``
+- for release 1.5, in release 1.3's group after release 1.4, the patched
+  copies, their bench and coverage, the mend in metal at both levels and
+  ``make checks-span`` (as release 1.4's, with release 1.4's fault tests on
+  release 1.5 and the patched bench's ``cfg_stop`` run on release 1.4)
+- for release 1.6, in a separate group beside the rest, ``make
+  grade-fix-bench`` (every run at 0.625 and 0.627 ns), ``make
+  grade-fix-variants``, the three unit fault tests on release 1.6 and on
+  release 1.2 and the bench's fault runs on release 1.2, the sign-off
+  benches and coverage of both levels, the layout of both levels through
+  detailed routing with the early sign-off checks, and ``make
+  checks-grade-fix`` (floorplan and route gates, equivalence, flat timing,
+  scan, reset, latency, SLVT share, barred cells and feed points)
+
+Release 1.2's layout and its checks left CI when release 1.6 replaced it.
 
 A clean run of commit d270b8b passed its 49 steps in 75 minutes, beside a
 whole sign-off run of release 1.4's top, and one of commit 8c0f18d in 72
 minutes, beside those of its lane.
 
-``make signoff`` rebuilds both levels and runs the whole sign-off of each. It
-takes the kit-update ECO of both levels and runs the ``eco`` variant's whole
-sign-off of each, and takes the release 1.1 ECO on the ECO top and runs the
-``status`` variant's whole sign-off. It builds the 1.6 GHz grade under
-build/grade and runs the whole sign-off of ``ars_lane_1600`` and
-``ars_top_1600``. It takes the spare ECO of both levels and runs the
-``spare`` variant's whole sign-off of each, and takes release 1.4's mends in
-metal on release 1.3 and runs the ``fix`` variant's whole sign-off of each.
-The route gates, equivalence and the project checks of the six releases
-follow, then the timing reports of the ECO report and of
-release 1.1 (``make eco-timing``, ``make status-timing``). Under ``make -j4``
-the lane runs go side by side, then two top-level runs at a time, because
-three at once ran out of memory (section 3). Release 1.3's top waits for
-release 1.1's, and release 1.4's for release 1.3's.
+``make signoff`` judges the releases in use, 1.5 and 1.6. It rebuilds both
+levels of the frozen release and every ECO up to release 1.5, and both levels
+of release 1.6 under build/grade_fix, and runs the whole sign-off of
+``ars_lane-span``, ``ars_top-span``, ``ars_lane_1600-fix`` and
+``ars_top_1600-fix``. Under ``make -j4`` the two lane runs go first, then the
+two top-level runs. The project checks of both releases follow: ``make
+checks-span``, ``make checks-grade-fix``, ``make grade-fix-bench``, ``make
+grade-fix-variants``, the grade's fault tests, the pin list of the grade's
+top and the feed points.
 
-``SIGNOFF_ARGS`` takes ``--record`` or ``--release``, in separate runs, for
-all eleven runs alike. ``make handoff`` collects the hand-off views of the
-six releases (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and
-SDC by mode), with release 1.1's for the top alone. ``make model`` runs the
-Murphi models of the bank ownership protocol. ``make signoff``, ``make
-handoff`` and ``make model`` run outside CI.
+``make signoff-history`` runs the eleven whole sign-offs of releases 1.0 to
+1.4 and their project checks, as ``make signoff`` did up to release 1.4.
+``SIGNOFF_ARGS`` takes ``--record`` or ``--release``, in separate runs.
+``make handoff`` collects the hand-off views of releases 1.5 and 1.6 (GDS,
+abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode), and
+``make handoff-history`` those of the earlier releases. ``make model`` runs
+the Murphi models of the bank ownership protocol. These targets run outside
+CI.
 
-8. Limits of all releases
-=========================
+10. Results up to release 1.4
+=============================
+
+The following table gives the figures of releases 1.0 to 1.4 as the README
+gave them up to release 1.4: those of releases 1.0 to 1.3 from the release
+1.3 run of commit 7692d1a, and those of release 1.4 from its whole runs in
+the development build of commit d270b8b. Cells give lane / top.
+
+.. csv-table::
+   :file: results_to_1.4.csv
+   :header-rows: 1
+
+11. Limits of all releases
+==========================
 
 The following limits hold for all releases and stay listed.
 
@@ -388,8 +429,8 @@ The following limits hold for all releases and stay listed.
   not over its area. Current density is not checked, because the kit has no
   limits for it.
 - Releases 1.0 to 1.2 read the same ``ID`` (``0x41525301``), so software
-  cannot tell them apart (Design Review of the Plan, finding S5). Release 1.3
-  reads ``0x41525303``.
+  cannot tell them apart (Design Review of the Plan, finding S5). Releases 1.3
+  to 1.6 read ``0x41525303`` to ``0x41525306``.
 - DRC runs on a sample of windows at each level, 36 of 176 in the lane and
   231 of 1,152 at the top, which is the sign-off command's choice. The SRAMs
   are black boxes in DRC and LVS and have typical-only timing views, so their

@@ -38,11 +38,15 @@ oversize, which release 1.4 already makes ready. ``ID`` reads ``0x41525305``.
 2. Attempts
 ===========
 
-The mend was laid out seven times on release 1.4's routed lane before it met
-timing. Each attempt read the worst paths through the spares, and each fix
-changed the RTL so that the logic patch became smaller or shallower. The
-attempts are given in the following table, with the flow's setup slack at SS
-(release 1.4: +5.9 ps).
+The mend was laid out nine times on release 1.4's routed lane. Each attempt
+read the worst paths through the spares, and each fix changed the RTL so that
+the logic patch became smaller or shallower. Release 1.5 is attempt span_7.
+After it, a set of -8 to 10 whose ``B(j)`` lay 4 rows below the other lanes'
+was found to stop the block still, because such a lane keeps its rows, and
+attempts span_8 and span_9 mended every set that fails the span check. Both
+missed setup by more than 85 ps, so release 1.5 keeps span_7 and release 1.6,
+laid out anew, carries the full mend. The attempts are given in the following
+table, with the flow's setup slack at SS (release 1.4: +5.9 ps).
 
 =========  ===============================================  ===========  =============================================
 Run        Change                                           Setup SS     Cause of the miss
@@ -60,6 +64,10 @@ span_5     every bank freed where ``ROW_LO`` lies outside   -259.7 ps    synthes
 span_6     the select kept as a net of its own              -2.1 ps      the select's load on the inverter of
                                                                          ``active_row_lo[1]``, in ``run_lo``'s adder
 span_7     bounds -8 to -1, from the top three bits         +5.9 ps      met, +129.8 ps through the spares
+span_8     every set that fails the span check, bound       -93.8 ps     the check as nine spare stages from the
+           bit 11 set, readiness from the shadow set                     shadow set into ``row_ready``
+span_9     as span_8, the check's three terms kept as       -87.4 ps     eight stages, and the loads on the inverters
+           nets of their own                                             of ``active_row_hi[0]`` and ``[1]``
 =========  ===============================================  ===========  =============================================
 
 3. Layout
