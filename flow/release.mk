@@ -75,7 +75,7 @@ signoff-spare-top: signoff-spare-lane signoff-status spare-top spare-src check-s
 
 # Release 1.4 starts from release 1.3's databases and reads its own
 # patched RTL and bench. Its top's run waits for release 1.3's.
-signoff-fix-lane: signoff-spare-lane fix-lane fix-src
+signoff-fix-lane: signoff-spare-lane fix-lane fix-src $(FIX_LANE_SYNTH_DIR)/synth.v
 	signoff run signoff/ars_lane.toml -D variant=fix -D design=designs/ars_lane-fix.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-fix-top: signoff-fix-lane signoff-spare-top fix-top fix-src
@@ -112,7 +112,7 @@ signoff-history: signoff-top signoff-eco-top signoff-status signoff-grade-top si
 # top-level runs, once both lane runs are done.
 CURRENT_TOPS_AFTER = signoff-span-lane signoff-grade-fix-lane span-top
 
-signoff-span-lane: span-lane span-src
+signoff-span-lane: span-lane span-src $(SPAN_LANE_SYNTH_DIR)/synth.v
 	signoff run signoff/ars_lane.toml -D variant=span -D design=designs/ars_lane-span.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-span-top: signoff-span-lane span-top span-src $(CURRENT_TOPS_AFTER)
