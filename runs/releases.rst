@@ -14,17 +14,19 @@ one ``make signoff`` on a fresh clone with an empty build folder, as given in
 the following table. Release 1.2's first run, of commit c3fd3d5, left its top
 open (section 4.1). Release 1.4 was judged by whole runs of its two new
 variants in a development build, and no ``make signoff`` of a fresh clone
-was run for it (section 6).
+was run for it (section 6). The ``make signoff`` run of releases 1.5 and 1.6
+stopped before its top-level runs, which were then run by hand (section 8.1).
 
-=========  =======  ==============================================  =======
+=========  =======  ==============================================  ===========
 Release    Commit   Command                                         Minutes
-=========  =======  ==============================================  =======
+=========  =======  ==============================================  ===========
 Frozen     4247083  ``make signoff SIGNOFF_ARGS=--record``          64
 1.0        c9162dd  ``make -j3 signoff SIGNOFF_ARGS=--release``     133
 1.1        254b801  ``make -j4 signoff SIGNOFF_ARGS=--release``     125
 1.2        d834442  ``make -j4 -k signoff SIGNOFF_ARGS=--release``  129
 1.3        7692d1a  ``make -j4 -k signoff SIGNOFF_ARGS=--release``  177
-=========  =======  ==============================================  =======
+1.5, 1.6   8cce907  ``make -j4 -k signoff SIGNOFF_ARGS=--record``   75, stopped
+=========  =======  ==============================================  ===========
 
 Sign-off means the installed ``signoff`` command. The project checks of a run
 are ``make checks``, ``make checks-eco``, ``make checks-status``, ``make
@@ -317,8 +319,15 @@ with the former file as its default.
 7. Release 1.5
 ==============
 
-Release 1.5 mends the bank release of a lane that sets ``CFG_ERR``
-(specification, section 8.8) in the metal layers of release 1.4 alone. The
+Release 1.5 mends the bank release of a lane that sets ``CFG_ERR`` with a
+``ROW_LO`` outside -8 to -1 (specification, section 8.8) in the metal layers of
+release 1.4 alone. A ``CFG_ERR`` lane with ``ROW_LO`` from -8 to -1 keeps its
+rows, and one whose ``B(j)`` lies more than the lead condition of interface
+section 3 allows below the others still stops the block: release 1.6's
+``cfg_stop`` strip 11 stops release 1.5's RTL. The full mend in spare cells
+missed setup at SS by 94 and 87 ps in two layouts (Release 1.5 ECO record,
+section 2), and a registered flag from a spare flip-flop or an ECO that adds
+cells was not tried. The
 lane's patch takes 50 of the spares that release 1.4 left free, and the top
 moves ``ID`` bit 0 to the other tie cell of its pair, so that ``ID`` reads
 ``0x41525305``. Every cell of release 1.4, fill included, keeps its place,
@@ -332,11 +341,79 @@ record.
 Release 1.6 is the 1.6 GHz grade with every mend (specification, section
 8.9), laid out anew by release 1.2's flow from release 1.1's RTL and one
 patch, ``eco/grade_fix_rtl.patch``. In the development build of commit
-7ab45c6 the lane closed at +13.6 ps of setup at SS and +5.9 ps of hold at FF
-in the flow, and the top at +16.4 ps and +13.1 ps. The lane fills 63.57% of
-its core at the floorplan, as release 1.2's lane does, and stays listed.
+8cce907 the lane closed at +21.3 ps of setup at SS and +6.4 ps of hold at FF
+in the flow, and the top at +36.5 ps and +9.5 ps (runs ``*_grade_fix_1``).
+``make checks-grade-fix`` passed there, with flat timing at +15.7 ps of setup
+at SS and +8.7 ps of hold at FF, and ``make grade-fix-bench`` passed its 24
+runs. The lane fills 63.53% of its core at the floorplan, as release 1.2's
+lane does, and stays listed.
 Release 1.2's layout runs only in ``make signoff-history`` and at commit
 d834442, its release run.
+
+8.1 Sign-off run of releases 1.5 and 1.6
+----------------------------------------
+
+``make -j4 -k signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of commit
+8cce907 with an empty build folder, ``--record`` because the four variants
+had no record yet. It rebuilt the lanes from the frozen release through
+release 1.5 and release 1.6's lane, started both lane runs 5 and 12 minutes
+in, and ended after 75 minutes with exit 2 without reaching the top-level
+runs, for the following reason. The design is therefore not signed off by
+one ``make signoff``.
+
+- ``ars_lane_1600-fix`` gave SIGNOFF PASS with 28 checks.
+- ``ars_lane-span`` gave SIGNOFF FAIL, 26 passed, with gatesim, size and
+  equiv stopped by a missing file: its sign-off file names the patched lane
+  synthesized as the frozen lane was (build/ars_lane_span/synth/synth.v),
+  which no rule of make signoff built. Release 1.4's rule had the same gap,
+  and the development build had made the file by hand. Commit 7aadcda adds
+  the file to both lanes' rules.
+- Every top-level run waits for both lane runs, so make stopped there.
+
+In the same clone the missing netlist was then built and the remaining runs
+were started by hand with make signoff's own commands: ``ars_lane-span``
+again, ``ars_top_1600-fix`` after its layout, and ``ars_top-span``. The
+verdicts of all runs are given in the following table, from each run's last
+line or, for the hand run of ``ars_lane-span``, whose console log a second
+start of the same run overwrote, from its report.json.
+
+======================  =========  ================================================
+Run                     Started    Verdict
+======================  =========  ================================================
+``ars_lane_1600-fix``   by make    SIGNOFF PASS, 28 passed
+``ars_lane-span``       by make    SIGNOFF FAIL, 26 passed, gatesim, size and equiv
+                                   stopped on the missing netlist
+``ars_lane-span``       by hand    SIGNOFF PASS, 29 passed
+``ars_top_1600-fix``    by hand    SIGNOFF PASS, 30 passed (102 minutes)
+``ars_top-span``        by hand    ended by the out-of-memory killer after 20
+                                   minutes, beside three other runs
+``ars_top-span``        by hand    not ended when this record was written
+======================  =========  ================================================
+
+The following figures come from the passing runs' reports.
+
+::
+
+    ars_lane_1600-fix slack: setup SS +26.4 ps, hold SS +21.6 ps, TT +9.1 ps, FF +4.5 ps
+    ars_lane_1600-fix ir: VDD 0.97 %, VSS 0.84 % (at most 1); power 128.3 mW
+    ars_lane_1600-fix mutants: 30 of 30; control 17 of 20 (survivors 95, 98, 101)
+    ars_top_1600-fix slack: setup SS +44.9 ps, hold SS +19.1 ps, TT +10.6 ps, FF +8.9 ps
+    ars_top_1600-fix ir: VDD 1.31 %, VSS 1.66 % (at most 2); power 541.7 mW
+    ars_top_1600-fix mutants: 30 of 30; control 18 of 20 (survivors 91, 101)
+    ars_lane-span slack: setup SS +9.0 ps, hold SS +21.9 ps, TT +14.0 ps, FF +7.9 ps
+    ars_lane-span ir: VDD 0.84 %, VSS 0.77 % (at most 1); power 117.6 mW
+    ars_lane-span frozen: 0 changes; equiv: 6626 of 6626 registers proved equal
+
+The project checks of make signoff all passed in that clone: feed points,
+``make checks-span`` (barred cells, SLVT share, scan, flat timing at +5.9 ps
+of setup at SS and +8.0 ps of hold at FF, reset, latency, route gates, the
+revision flip test with ``0x41525305`` unflipped, both equivalences, the
+mapper's damaged copy, release 1.4's fault tests on release 1.5 and the
+``cfg_stop`` run on release 1.4), ``make checks-grade-fix`` (flat timing at
++15.7 ps and +8.7 ps, with the lane's utilization of 63.53% open), ``make
+grade-fix-bench`` (24 runs), ``make grade-fix-variants``, the grade's pin
+list, and the three unit fault tests and four bench fault runs on release
+1.2, which each failed with their own fault's message.
 
 9. CI and release targets
 =========================

@@ -41,6 +41,20 @@ ars_lane-fix,setup_slack_ns,0.009031
 ars_lane-fix,synth_cells,34521
 ars_lane-fix,timed_endpoints,28430
 ars_lane-fix,wire_length_um,282788
+ars_lane-span,bench_cycles,29136
+ars_lane-span,bench_pixels_per_cycle,4
+ars_lane-span,cell_area_um2,6924.79
+ars_lane-span,core_area_um2,15940.4
+ars_lane-span,die_area_um2,16497.6
+ars_lane-span,excepted_endpoints,0
+ars_lane-span,exceptions,1
+ars_lane-span,hold_slack_ns,0.007873
+ars_lane-span,period_ns,0.689
+ars_lane-span,power_mw,117.603
+ars_lane-span,setup_slack_ns,0.00903
+ars_lane-span,synth_cells,34251
+ars_lane-span,timed_endpoints,28430
+ars_lane-span,wire_length_um,284285
 ars_lane-spare,bench_cycles,29136
 ars_lane-spare,bench_pixels_per_cycle,4
 ars_lane-spare,cell_area_um2,6924.79
@@ -69,6 +83,20 @@ ars_lane_1600,setup_slack_ns,0.019614
 ars_lane_1600,synth_cells,34438
 ars_lane_1600,timed_endpoints,28430
 ars_lane_1600,wire_length_um,242721
+ars_lane_1600-fix,bench_cycles,29976
+ars_lane_1600-fix,bench_pixels_per_cycle,4
+ars_lane_1600-fix,cell_area_um2,6443.5
+ars_lane_1600-fix,core_area_um2,15940.4
+ars_lane_1600-fix,die_area_um2,16497.6
+ars_lane_1600-fix,excepted_endpoints,0
+ars_lane_1600-fix,exceptions,1
+ars_lane_1600-fix,hold_slack_ns,0.00453
+ars_lane_1600-fix,period_ns,0.625
+ars_lane_1600-fix,power_mw,128.263
+ars_lane_1600-fix,setup_slack_ns,0.026433
+ars_lane_1600-fix,synth_cells,34363
+ars_lane_1600-fix,timed_endpoints,28430
+ars_lane_1600-fix,wire_length_um,251263
 ars_top,bench_cycles,29136
 ars_top,bench_pixels_per_cycle,4
 ars_top,cell_area_um2,2119.76
@@ -159,3 +187,18 @@ ars_top_1600,setup_slack_ns,0.019069
 ars_top_1600,synth_cells,7571
 ars_top_1600,timed_endpoints,14093
 ars_top_1600,wire_length_um,233230
+ars_top_1600-fix,bench_cycles,29976
+ars_top_1600-fix,bench_pixels_per_cycle,4
+ars_top_1600-fix,cell_area_um2,2151.67
+ars_top_1600-fix,core_area_um2,110792
+ars_top_1600-fix,die_area_um2,114308
+ars_top_1600-fix,excepted_endpoints,1658
+ars_top_1600-fix,exceptions,7
+ars_top_1600-fix,hold_slack_ns,0.008939
+ars_top_1600-fix,max_delays_ns,10.625
+ars_top_1600-fix,period_ns,0.625
+ars_top_1600-fix,power_mw,541.724
+ars_top_1600-fix,setup_slack_ns,0.044946
+ars_top_1600-fix,synth_cells,7489
+ars_top_1600-fix,timed_endpoints,14093
+ars_top_1600-fix,wire_length_um,230618

@@ -105,3 +105,18 @@ lane_fix_record,ars_lane,whole sign-off with --record of release 1.4 in a develo
 top_fix_record,ars_top,whole sign-off with --record of release 1.4 in a development build on release 1.3's top with release 1.4's lanes (SIGNOFF PASS),27.3,0.0,12.1,0,0,2378,fix_eco.rst
 lane_fix_release,ars_lane,whole sign-off with the release bars of release 1.4 in a development build (SIGNOFF PASS),9.0,0.0,7.9,0,0,6925,fix_eco.rst
 top_fix_release,ars_top,whole sign-off with the release bars of release 1.4 in a development build (SIGNOFF PASS),27.3,0.0,12.1,0,0,2378,fix_eco.rst
+lane_span_1,ars_lane,release 1.5 mend in metal on release 1.4's lane: next_hi forced for a failing set (mapping stopped: no AO21x1 spare left),not run,not run,not run,not run,not run,not run,span_eco.rst
+lane_span_2,ars_lane,release 1.5 mend in metal with the sum kept: full span check on 12 bits of next_hi (flow timing),-756.3,-12767.9,8.0,0,0,not run,span_eco.rst
+lane_span_3,ars_lane,release 1.5 mend in metal: only next_hi[11] forced (flow timing),-194.7,-2131.7,8.0,0,0,not run,span_eco.rst
+lane_span_4,ars_lane,release 1.5 mend in metal: check into row_ready and release bound B(j) (flow timing),-62.6,-932.8,8.0,0,0,not run,span_eco.rst
+lane_span_5,ars_lane,release 1.5 mend in metal: every bank freed for ROW_LO outside -5 to -2 (flow timing),-259.7,-3815.8,8.0,0,0,not run,span_eco.rst
+lane_span_6,ars_lane,release 1.5 mend in metal: the select kept as its own net (flow timing),-2.1,-5.4,8.0,0,0,not run,span_eco.rst
+lane_span_7,ars_lane,release 1.5 mend in metal: bounds -8 to -1 from the top three bits; 50 spares (flow timing; release 1.5),5.9,0.0,8.0,0,0,not run,span_eco.rst
+lane_span_8,ars_lane,full mend in metal: every failing set with bound bit 11 and shadow readiness (flow timing; not taken),-93.8,-845.6,8.0,0,0,not run,span_eco.rst
+lane_span_9,ars_lane,full mend in metal with the check's three terms kept (flow timing; not taken),-87.4,-1586.7,8.0,0,0,not run,span_eco.rst
+top_span_1,ars_top,release 1.5 on release 1.4's top: ID bit 0 moved (flow timing),36.5,0.0,13.2,0,0,not run,span_eco.rst
+lane_grade_fix_1,ars_lane,release 1.6 lane laid out anew from the mended grade RTL at 0.625 ns (flow timing),21.3,0.0,6.4,0,0,not run,releases.rst
+top_grade_fix_1,ars_top,release 1.6 top laid out anew with its own lanes at 0.625 ns (flow timing),36.5,0.0,9.5,0,0,not run,releases.rst
+lane_span_release,ars_lane,whole sign-off with --record of release 1.5 in a fresh clone of 8cce907 (run by hand after make signoff stopped; SIGNOFF PASS),9.0,0.0,7.9,0,0,6925,releases.rst
+lane_grade_fix_release,ars_lane,whole sign-off with --record of release 1.6 in make signoff of a fresh clone of 8cce907 (SIGNOFF PASS),26.4,0.0,4.5,0,0,6444,releases.rst
+top_grade_fix_release,ars_top,whole sign-off with --record of release 1.6 in a fresh clone of 8cce907 (run by hand after make signoff stopped; SIGNOFF PASS),44.9,0.0,8.9,0,0,2152,releases.rst
