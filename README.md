@@ -35,7 +35,7 @@ The following table gives each release and the run that judged it.
 | 1.5, `CFG_ERR` bank release in metal | 8cce907 | `ars_lane-span` SIGNOFF PASS (29 checks) with `--record`, run by hand in a fresh clone after `make signoff` stopped on the lane's missing reference netlist (fixed in 7aadcda); `ars_top-span` has no whole sign-off run (section 3); all project checks passing | [Release 1.5 ECO record](runs/span_eco.rst), [release history](runs/releases.rst) sections 7 and 8.1 |
 | 1.6, mended 1.6 GHz grade | 8cce907 | SIGNOFF PASS at both levels with `--record`: `ars_lane_1600-fix` (28 checks) in `make signoff` of a fresh clone, `ars_top_1600-fix` (30) started by hand in that clone once make had stopped; all project checks passing, the lane's utilization listed open | 75 + 105 min, [release history](runs/releases.rst) sections 8 and 8.1 |
 
-Releases 1.0 to 1.4 and 1.2 carry RTL faults that later releases mend. The
+Releases 1.0 to 1.4, the grade's 1.2 included, carry RTL faults that later releases mend. The
 following table gives the faults (specification, sections 8.7 and 8.8) and
 the releases that carry a mend.
 
@@ -103,11 +103,13 @@ release history or here.
   again). In the same clone, `ars_lane-span`, `ars_top_1600-fix` and
   `ars_top-span` were then run by hand with the same commands. The first hand
   run of `ars_top-span` was ended by the out-of-memory killer after 20
-  minutes, beside three other runs, and the second had not ended when these figures were written. Release 1.5's
-  top therefore has no whole sign-off run; its layout differs from release
-  1.4's top, which passed, only in the one metal connection of `ID` bit 0.
-- Releases 1.0 to 1.4 and 1.2 carry RTL faults that releases 1.5 and 1.6 mend
-  (section 1), and are no longer judged by `make signoff`.
+  minutes, beside three other runs, and the second had not ended when these
+  figures were written. Release 1.5's top therefore has no whole sign-off run.
+  Its own layout differs from release 1.4's top, which passed, only in the
+  metal connection of `ID` bit 0, and it takes release 1.5's lanes.
+- Releases 1.0 to 1.4, the grade's 1.2 included, carry RTL faults that
+  releases 1.5 and 1.6 mend (section 1), and are no longer judged by `make
+  signoff`.
 - The grade's lane fills 63.53% of its core at the floorplan in release 1.6
   (63.58% in release 1.2), 0.03 points above the window for which release
   1.0's fixed outline was sized, because the kit update's bars make the logic
