@@ -372,7 +372,9 @@ one ``make signoff``.
 
 In the same clone the missing netlist was then built and the remaining runs
 were started by hand with make signoff's own commands: ``ars_lane-span``
-again, ``ars_top_1600-fix`` after its layout, and ``ars_top-span``. The
+again, ``ars_top_1600-fix`` after its layout, and ``ars_top-span``. All four
+levels passed, so both releases are signed off by whole runs in that clone,
+though not by one ``make signoff``. The
 verdicts of all runs are given in the following table, from each run's last
 line or, for the hand run of ``ars_lane-span``, whose console log a second
 start of the same run overwrote, from its report.json.
@@ -387,7 +389,7 @@ Run                     Started    Verdict
 ``ars_top_1600-fix``    by hand    SIGNOFF PASS, 30 passed (102 minutes)
 ``ars_top-span``        by hand    ended by the out-of-memory killer after 20
                                    minutes, beside three other runs
-``ars_top-span``        by hand    not ended when this record was written
+``ars_top-span``        by hand    SIGNOFF PASS, 30 passed (61 minutes)
 ======================  =========  ================================================
 
 The following figures come from the passing runs' reports.
@@ -403,6 +405,9 @@ The following figures come from the passing runs' reports.
     ars_lane-span slack: setup SS +9.0 ps, hold SS +21.9 ps, TT +14.0 ps, FF +7.9 ps
     ars_lane-span ir: VDD 0.84 %, VSS 0.77 % (at most 1); power 117.6 mW
     ars_lane-span frozen: 0 changes; equiv: 6626 of 6626 registers proved equal
+    ars_top-span slack: setup SS +27.4 ps, hold SS +38.9 ps, TT +21.5 ps, FF +12.1 ps
+    ars_top-span ir: VDD 1.21 %, VSS 1.52 % (at most 2); power 496.5 mW
+    ars_top-span frozen: 0 changes; mutants: 30 of 30, control 18 of 20 (survivors 91, 101)
 
 The project checks of make signoff all passed in that clone: feed points,
 ``make checks-span`` (barred cells, SLVT share, scan, flat timing at +5.9 ps

@@ -142,6 +142,21 @@ ars_top-fix,setup_slack_ns,0.027309
 ars_top-fix,synth_cells,7488
 ars_top-fix,timed_endpoints,14094
 ars_top-fix,wire_length_um,235643
+ars_top-span,bench_cycles,29136
+ars_top-span,bench_pixels_per_cycle,4
+ars_top-span,cell_area_um2,2378.39
+ars_top-span,core_area_um2,110792
+ars_top-span,die_area_um2,114308
+ars_top-span,excepted_endpoints,1660
+ars_top-span,exceptions,7
+ars_top-span,hold_slack_ns,0.01207
+ars_top-span,max_delays_ns,10.689
+ars_top-span,period_ns,0.689
+ars_top-span,power_mw,496.508
+ars_top-span,setup_slack_ns,0.027368
+ars_top-span,synth_cells,7472
+ars_top-span,timed_endpoints,14094
+ars_top-span,wire_length_um,235642
 ars_top-spare,bench_cycles,29136
 ars_top-spare,bench_pixels_per_cycle,4
 ars_top-spare,cell_area_um2,2378.39

@@ -120,3 +120,4 @@ top_grade_fix_1,ars_top,release 1.6 top laid out anew with its own lanes at 0.62
 lane_span_release,ars_lane,whole sign-off with --record of release 1.5 in a fresh clone of 8cce907 (run by hand after make signoff stopped; SIGNOFF PASS),9.0,0.0,7.9,0,0,6925,releases.rst
 lane_grade_fix_release,ars_lane,whole sign-off with --record of release 1.6 in make signoff of a fresh clone of 8cce907 (SIGNOFF PASS),26.4,0.0,4.5,0,0,6444,releases.rst
 top_grade_fix_release,ars_top,whole sign-off with --record of release 1.6 in a fresh clone of 8cce907 (run by hand after make signoff stopped; SIGNOFF PASS),44.9,0.0,8.9,0,0,2152,releases.rst
+top_span_release,ars_top,whole sign-off with --record of release 1.5 in a fresh clone of 8cce907 (second run by hand after make signoff stopped; SIGNOFF PASS),27.4,0.0,12.1,0,0,2378,releases.rst

@@ -32,7 +32,7 @@ The following table gives each release and the run that judged it.
 | 1.2, 1.6 GHz grade | d834442 | SIGNOFF PASS under the release bars in all seven runs, the grade lane's utilization listed open | 129 min, [Release 1.2 sign-off run](runs/release12_signoff.rst) |
 | 1.3, spares and metal revision | 7692d1a | SIGNOFF PASS under the release bars in all nine runs, all project checks of the five releases passing | 177 min, [Release 1.3 ECO record](runs/spare_eco.rst) |
 | 1.4, RTL mends in metal | d270b8b | SIGNOFF PASS under the release bars in whole runs of `ars_lane-fix` and `ars_top-fix` in the development build; no `make signoff` of a fresh clone | [Release 1.4 ECO record](runs/fix_eco.rst) |
-| 1.5, `CFG_ERR` bank release in metal | 8cce907 | `ars_lane-span` SIGNOFF PASS (29 checks) with `--record`, run by hand in a fresh clone after `make signoff` stopped on the lane's missing reference netlist (fixed in 7aadcda); `ars_top-span` has no whole sign-off run (section 3); all project checks passing | [Release 1.5 ECO record](runs/span_eco.rst), [release history](runs/releases.rst) sections 7 and 8.1 |
+| 1.5, `CFG_ERR` bank release in metal | 8cce907 | SIGNOFF PASS at both levels with `--record`, run by hand in a fresh clone after `make signoff` stopped on the lane's missing reference netlist (fixed in 7aadcda): `ars_lane-span` (29 checks), `ars_top-span` (30); all project checks passing | [Release 1.5 ECO record](runs/span_eco.rst), [release history](runs/releases.rst) sections 7 and 8.1 |
 | 1.6, mended 1.6 GHz grade | 8cce907 | SIGNOFF PASS at both levels with `--record`: `ars_lane_1600-fix` (28 checks) in `make signoff` of a fresh clone, `ars_top_1600-fix` (30) started by hand in that clone once make had stopped; all project checks passing, the lane's utilization listed open | 75 + 105 min, [release history](runs/releases.rst) sections 8 and 8.1 |
 
 Releases 1.0 to 1.4, the grade's 1.2 included, carry RTL faults that later releases mend. The
@@ -60,10 +60,10 @@ checks of the run. Other bracketed checks, and rows without one, come from
 
 | Target | Required | Frozen, `*_release13s_frozen` | 1.0, `*_release13s_eco` | 1.5, `*_span_release` | 1.6 at 0.625 ns, `*_grade_fix_release` |
 | --- | --- | --- | --- | --- | --- |
-| Setup slack, SS, 5% OCV, 20 ps | >= 0 ps at 0.689 ns (1.6 at 0.625 ns) | +47.5 / +27.8 | +9.0 / +27.2 | +9.0 / not ended | +26.4 / +44.9 |
-| Hold slack, SS, 8 ps | >= 0 ps | +19.8 / +37.4 | +21.9 / +38.9 | +21.9 / not ended | +21.6 / +19.1 |
-| Hold slack, TT | >= 0 ps | +11.9 / +21.5 | +14.0 / +21.5 | +14.0 / not ended | +9.1 / +10.6 |
-| Hold slack, FF | >= 0 ps | +8.4 / +8.8 | +7.9 / +13.2 | +7.9 / not ended | +4.5 / +8.9 |
+| Setup slack, SS, 5% OCV, 20 ps | >= 0 ps at 0.689 ns (1.6 at 0.625 ns) | +47.5 / +27.8 | +9.0 / +27.2 | +9.0 / +27.4 | +26.4 / +44.9 |
+| Hold slack, SS, 8 ps | >= 0 ps | +19.8 / +37.4 | +21.9 / +38.9 | +21.9 / +38.9 | +21.6 / +19.1 |
+| Hold slack, TT | >= 0 ps | +11.9 / +21.5 | +14.0 / +21.5 | +14.0 / +21.5 | +9.1 / +10.6 |
+| Hold slack, FF | >= 0 ps | +8.4 / +8.8 | +7.9 / +13.2 | +7.9 / +12.1 | +4.5 / +8.9 |
 | Modes | func, shift | both pass | both pass | both pass | both pass |
 | Flat timing [check-flat] | >= 0 ps | setup +41.6 SS, hold +6.2 FF | setup +5.9 SS, hold +8.0 FF | setup +5.9 SS, hold +8.0 FF | setup +15.7 SS, hold +8.7 FF |
 | Kit-update barred cells [check-forecast, check-eco-banned] | none from 1.0 on | 12,429 / 747 (forecast) | 0 / 0 | 0 / 0 | 0 / 0 |
@@ -77,10 +77,10 @@ checks of the run. Other bracketed checks, and rows without one, come from
 | Die, fixed at RTL freeze [goals, frozen] | rectangle, area goal | 150.498 x 109.620 um (16,498 um2) / 639.522 x 178.740 um (114,308 um2) | same (frozen check) | same (frozen check) | same, top pins and order as 1.1 (frozen check) |
 | Channels between lanes [check_floorplan] | <= 12 um | 11.07 um | same | same | same |
 | Routing layers [routing] | lane M1-M6, top M1-M7 | M2-M6 / M2-M7, grid M7-M9 | same | same | same |
-| Static IR drop, VDD, VSS | lane 1.0%, top 2.0% | 0.84%, 0.77% / 1.19%, 1.50% | 0.84%, 0.77% / 1.21%, 1.52% | 0.84%, 0.77% / not ended | 0.97%, 0.84% / 1.31%, 1.66% |
-| DRC / LVS | no error beyond a stock block's | pass / pass (36 of 176, 231 of 1,152 windows) | pass / pass | pass / not ended | pass / pass |
-| Power, workload | -- | 116.2 / 490.6 mW (4.29 W/mm2) | 117.6 / 496.5 mW | 117.6 mW / not ended | 128.3 / 541.7 mW |
-| Synthesized cells [size] | plan 70,000 / 20,000 | 33,573 / 7,432 | same netlist | 34,251 (patched lane as the frozen one) / not ended | 34,363 / 7,489 |
+| Static IR drop, VDD, VSS | lane 1.0%, top 2.0% | 0.84%, 0.77% / 1.19%, 1.50% | 0.84%, 0.77% / 1.21%, 1.52% | 0.84%, 0.77% / 1.21%, 1.52% | 0.97%, 0.84% / 1.31%, 1.66% |
+| DRC / LVS | no error beyond a stock block's | pass / pass (36 of 176, 231 of 1,152 windows) | pass / pass | pass / pass | pass / pass |
+| Power, workload | -- | 116.2 / 490.6 mW (4.29 W/mm2) | 117.6 / 496.5 mW | 117.6 / 496.5 mW | 128.3 / 541.7 mW |
+| Synthesized cells [size] | plan 70,000 / 20,000 | 33,573 / 7,432 | same netlist | 34,251 (patched lane as the frozen one) / 7,472 (patched reference) | 34,363 / 7,489 |
 | Placed cells, no fill or taps | about 300,000 in all | 40,786 / 15,024 (178,168 in all) | 52,235 / 16,079 (225,019 in all) | 52,636 / 17,684 (228,228 in all), none added | 42,071 / 15,040 (183,324 in all) |
 
 ## 3. Open items
@@ -101,12 +101,10 @@ release history or here.
   of commit 8cce907 stopped before the top-level runs, because nothing built
   `ars_lane-span`'s reference netlist (fixed in 7aadcda, which was not run
   again). In the same clone, `ars_lane-span`, `ars_top_1600-fix` and
-  `ars_top-span` were then run by hand with the same commands. The first hand
-  run of `ars_top-span` was ended by the out-of-memory killer after 20
-  minutes, beside three other runs, and the second had not ended when these
-  figures were written. Release 1.5's top therefore has no whole sign-off run.
-  Its own layout differs from release 1.4's top, which passed, only in the
-  metal connection of `ID` bit 0, and it takes release 1.5's lanes.
+  `ars_top-span` were then run by hand with the same commands, and all four
+  levels passed. The first hand run of `ars_top-span` was ended by the
+  out-of-memory killer after 20 minutes, beside three other runs, and a
+  second run passed.
 - Releases 1.0 to 1.4, the grade's 1.2 included, carry RTL faults that
   releases 1.5 and 1.6 mend (section 1), and are no longer judged by `make
   signoff`.
