@@ -25,7 +25,7 @@ SPAN_LANE_CORNERS = LIB_FILES="$(call span_lane_libs,SS)" $(LANE_CORNERS)
 SPAN_TOP_CORNERS  = LIB_FILES="$(call span_top_libs,SS)" TYPICAL_LIB_FILES="$(call span_top_libs,TT)" \
                    FAST_LIB_FILES="$(call span_top_libs,FF)"
 
-.PHONY: span span-lane span-top span-lane-views span-top-views span-lane-report check-span-map-bad
+.PHONY: span span-lane span-top span-lane-views span-top-views span-lane-report
 
 span: span-lane span-top
 
@@ -36,38 +36,39 @@ span: span-lane span-top
 $(SPAN_LANE_DIR)/patch.txt: $(SPAN_LANE_REF_DIR)/synth.v $(FIX_LANE_DIR)/final.def $(SPAN_INPUTS)
 	mkdir -p $(SPAN_LANE_DIR)/reports
 	python3 flow/eco/logic_patch.py --reference $< --def $(FIX_LANE_DIR)/final.def \
-	  --lib $(call span_lane_libs,SS) --clock clk --skip-port 'scan_out*' --same-support --prefix span_ \
+	  --lib $(call span_lane_libs,SS) --clock clk --skip-port 'scan_out*' --same-support --flavor L --prefix span_ \
 	  --out $@.tmp --except-out $(SPAN_LANE_DIR)/patch_except.txt > $(SPAN_LANE_DIR)/reports/patch.log \
 	  || { tail -20 $(SPAN_LANE_DIR)/reports/patch.log; exit 1; }
 	mv $@.tmp $@
 	grep -E '^logic patch:' $(SPAN_LANE_DIR)/reports/patch.log
 
-# latest arrival of every net at SS, for the mapper
-$(SPAN_LANE_DIR)/arrivals.txt: $(SPAN_LANE_DIR)/start.sha256 flow/spare/trial.tcl
+# The new cells take free sites beside the cells that they connect to,
+# with every cell of release 1.4 locked, and only the touched nets are
+# routed again. The patch adds no register, so the scan chains stay those of
+# the frozen lane.
+$(SPAN_LANE_DIR)/1_span.odb: $(SPAN_LANE_DIR)/patch.txt $(SPAN_LANE_DIR)/start.sha256 flow/eco/status.tcl $(ECO_INPUTS) \
+                             $(LANE_TIMING) flow/scan/trace.tcl
+	@$(call need_input,span lane,$(LANE_DIR)/scan_chains.txt)
 	mkdir -p $(SPAN_LANE_DIR)/logs $(SPAN_LANE_DIR)/reports
-	@$(call eco_run,ars_lane,lane,flow/spare/trial.tcl,arrivals,$(SPAN_LANE_DIR),IN_DB=$(SPAN_LANE_START) \
-	  TRIAL_STEP=arrivals SWAP_LABEL=span ARRIVALS=$@.tmp $(SPAN_LANE_CORNERS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) DRC_REPORT=/dev/null)
-	mv $@.tmp $@
+	@$(call eco_run,ars_lane,lane,flow/eco/status.tcl,1_span,$(SPAN_LANE_DIR),IN_DB=$(SPAN_LANE_START) OUT_DB=$@ \
+	  ECO_LABEL=span ECO_TAPS=1 PATCH=$(SPAN_LANE_DIR)/patch.txt CHAIN_IN=$(LANE_DIR)/scan_chains.txt \
+	  CHAIN_OUT=$(SPAN_LANE_DIR)/scan_chains.txt $(SPAN_LANE_CORNERS) ECO_HOOKS=$(ECO_HOOKS) \
+	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) KIT_UPDATE=$(KIT_UPDATE) DRC_REPORT=$(SPAN_LANE_DIR)/reports/route_drc.rpt)
+	cp $(SPAN_LANE_DIR)/logs/1_span.log $(SPAN_LANE_DIR)/reports/span.log
+	grep -E '^span (before|routed|removed|taps|nets)|^span:' $(SPAN_LANE_DIR)/reports/span.log
 
-$(SPAN_LANE_DIR)/swap.txt: $(SPAN_LANE_DIR)/patch.txt $(SPAN_LANE_DIR)/arrivals.txt $(SPAN_INPUTS)
-	python3 flow/fix/fix_map.py map --def $(FIX_LANE_DIR)/final.def --patch $< --patch-prefix span_ --prefix span_ \
-	  --spares $(SPARE_LANE_DIR)/spares.txt --lib $(call span_lane_libs,SS) --arrivals $(SPAN_LANE_DIR)/arrivals.txt \
-	  --out $@.tmp --used $(SPAN_LANE_DIR)/used.txt > $(SPAN_LANE_DIR)/reports/map.log \
-	  || { tail -20 $(SPAN_LANE_DIR)/reports/map.log; exit 1; }
-	mv $@.tmp $@
-	grep -E '^fix map:' $(SPAN_LANE_DIR)/reports/map.log
+$(SPAN_LANE_DIR)/patch_except.txt: $(SPAN_LANE_DIR)/patch.txt ;
 
-$(SPAN_LANE_DIR)/used.txt: $(SPAN_LANE_DIR)/swap.txt ;
+# fill, final database, DEF and netlist, by the lane's own final stage
+$(SPAN_LANE_DIR)/10_final.odb: $(SPAN_LANE_DIR)/1_span.odb flow/lane/final.tcl flow/lane/settings.tcl
+	@$(call eco_run,ars_lane,lane,flow/lane/final.tcl,10_final,$(SPAN_LANE_DIR),IN_DB=$< OUT_DB=$@ \
+	  OUT_DEF=$(SPAN_LANE_DIR)/final.def OUT_NETLIST=$(SPAN_LANE_DIR)/final.v)
 
-# swap by connections alone, routing of the touched nets
-$(SPAN_LANE_DIR)/1_span.odb: $(SPAN_LANE_DIR)/swap.txt $(call SPAN_SWAP_INPUTS,lane) $(LANE_TIMING)
-	@$(call eco_run,ars_lane,lane,flow/spare/trial.tcl,1_span,$(SPAN_LANE_DIR),IN_DB=$(SPAN_LANE_START) OUT_DB=$@ \
-	  TRIAL_STEP=swap SWAP_LABEL=span SWAP=$< OUT_DEF=$(SPAN_LANE_DIR)/final.def OUT_NETLIST=$(SPAN_LANE_DIR)/final.v \
-	  $(SPAN_LANE_CORNERS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) DRC_REPORT=$(SPAN_LANE_DIR)/reports/route_drc.rpt)
-	cp $(SPAN_LANE_DIR)/logs/1_span.log $(SPAN_LANE_DIR)/reports/route.log
-	grep -E '^span|^routed' $(SPAN_LANE_DIR)/reports/route.log
+$(SPAN_LANE_DIR)/final.def $(SPAN_LANE_DIR)/final.v: $(SPAN_LANE_DIR)/10_final.odb ;
 
-$(SPAN_LANE_DIR)/final.def $(SPAN_LANE_DIR)/final.v: $(SPAN_LANE_DIR)/1_span.odb ;
+# the cells that the patch adds, for the picture
+$(SPAN_LANE_DIR)/added.txt: $(SPAN_LANE_DIR)/patch.txt
+	awk '$$1 == "inst" || $$1 == "register" { print $$2 }' $< > $@
 
 $(SPAN_LANE_DIR)/final.gds: $(SPAN_LANE_DIR)/final.def flow/stream_gds.py
 	$(or $(PYTHON_EXE),python3) flow/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -76,22 +77,22 @@ $(SPAN_LANE_DIR)/final.gds: $(SPAN_LANE_DIR)/final.def flow/stream_gds.py
 	  || { tail -20 $(SPAN_LANE_DIR)/logs/stream_gds.log; exit 1; }
 	tail -1 $(SPAN_LANE_DIR)/logs/stream_gds.log
 
-$(SPAN_LANE_DIR)/views/ars_lane.lef: $(SPAN_LANE_DIR)/1_span.odb flow/abstract.tcl
+$(SPAN_LANE_DIR)/views/ars_lane.lef: $(SPAN_LANE_DIR)/10_final.odb flow/abstract.tcl
 	mkdir -p $(@D)
 	@$(call eco_run,ars_lane,lane,flow/abstract.tcl,abstract,$(SPAN_LANE_DIR),IN_DB=$< OUT_LEF=$@)
 
-$(SPAN_LANE_DIR)/views/ars_lane_%.lib: $(SPAN_LANE_DIR)/1_span.odb flow/lane/views.tcl flow/constraints/ars_lane.sdc $(LANE_HOOKS)
+$(SPAN_LANE_DIR)/views/ars_lane_%.lib: $(SPAN_LANE_DIR)/10_final.odb flow/lane/views.tcl flow/constraints/ars_lane.sdc $(LANE_HOOKS)
 	mkdir -p $(@D)
 	@$(call eco_run,ars_lane,lane,flow/lane/views.tcl,views_$*,$(SPAN_LANE_DIR),IN_DB=$< OUT_LIB=$@ CORNER=$* \
 	  LIB_FILES="$(call span_lane_libs,$*)" LANE_HOOKS=$(LANE_HOOKS))
 
-$(SPAN_LANE_DIR)/reports/route_%.log: $(SPAN_LANE_DIR)/1_span.odb flow/lane/report_route.tcl $(LANE_TIMING)
+$(SPAN_LANE_DIR)/reports/route_%.log: $(SPAN_LANE_DIR)/10_final.odb flow/lane/report_route.tcl $(LANE_TIMING)
 	@$(call eco_run,ars_lane,lane,flow/lane/report_route.tcl,report_route_$*,$(SPAN_LANE_DIR),IN_DB=$< CORNER=$* \
 	  LIB_FILES="$(call span_lane_libs,$*)" LANE_HOOKS=$(LANE_HOOKS))
 	cp $(SPAN_LANE_DIR)/logs/report_route_$*.log $@
 	grep -E '^final:' $@
 
-$(SPAN_LANE_DIR)/reports/shift_SS.log: $(SPAN_LANE_DIR)/1_span.odb flow/lane/report_route.tcl $(LANE_TIMING)
+$(SPAN_LANE_DIR)/reports/shift_SS.log: $(SPAN_LANE_DIR)/10_final.odb flow/lane/report_route.tcl $(LANE_TIMING)
 	@$(call eco_run,ars_lane,lane,flow/lane/report_route.tcl,report_shift_SS,$(SPAN_LANE_DIR),IN_DB=$< CORNER=SS \
 	  ARS_MODE=shift LIB_FILES="$(call span_lane_libs,SS)" LANE_HOOKS=$(LANE_HOOKS))
 	cp $(SPAN_LANE_DIR)/logs/report_shift_SS.log $@
@@ -194,22 +195,18 @@ span-top: $(SPAN_TOP_DIR)/final.def $(SPAN_TOP_DIR)/final.gds span-top-views $(S
 span-top-views: $(SPAN_TOP_DIR)/views/ars_top.lef $(foreach corner,SS TT FF,$(SPAN_TOP_DIR)/views/ars_top_$(corner).lib)
 
 # ----------------------------------------------------------------------------
-# Mapper check
+# Removed cells
 # ----------------------------------------------------------------------------
 
-# A mapped gate given another function must fail the mapper's own random
-# comparison.
-check-span-map-bad: $(SPAN_LANE_DIR)/patch.txt $(SPAN_LANE_DIR)/arrivals.txt
-	@mkdir -p $(SPAN_LANE_DIR)/bad
-	@python3 flow/fix/fix_map.py map --def $(FIX_LANE_DIR)/final.def --patch $(SPAN_LANE_DIR)/patch.txt --patch-prefix span_ --prefix span_ \
-	  --spares $(SPARE_LANE_DIR)/spares.txt --lib $(call span_lane_libs,SS) --arrivals $(SPAN_LANE_DIR)/arrivals.txt \
-	  --damage --out $(SPAN_LANE_DIR)/bad/swap.txt --used $(SPAN_LANE_DIR)/bad/used.txt > $(SPAN_LANE_DIR)/bad/map.log; \
-	  status=$$?; \
-	  if [ $$status -ne 0 ] && grep -q 'differ from the patch' $(SPAN_LANE_DIR)/bad/map.log; then \
-	    grep -E 'damaged|differ from' $(SPAN_LANE_DIR)/bad/map.log; echo "span map bad: fails as it must"; \
-	  else \
-	    tail -5 $(SPAN_LANE_DIR)/bad/map.log; echo "span map bad: FAIL, the damaged gate was not caught (exit $$status)"; exit 1; \
-	  fi
+# The lane's sign-off file names the cells that the change removes, and must
+# name exactly those of the patch.
+check-span-except-lane: $(SPAN_LANE_DIR)/patch_except.txt
+	@python3 -c 'import sys, tomllib; listed = tomllib.load(open(sys.argv[2], "rb"))["frozen"].get("except", []); \
+	  made = open(sys.argv[1]).read().split(); \
+	  print("span except: the sign-off file lists %d names, the patch %d, %s" % (len(listed), len(made), "the same" if listed == made else "they DIFFER")); \
+	  sys.exit(listed != made)' $< signoff/ars_lane.span.toml
+
+.PHONY: check-span-except-lane
 
 # ----------------------------------------------------------------------------
 # Checks of release 1.5
@@ -226,18 +223,18 @@ SPAN_RESET_SOURCES = $(SPAN_SRC)/rtl/top/ars_revision.sv $(SPARE_MODELS) \
 SPAN_CHECK_VARS = CHECKS_DIR=$(SPAN_CHECKS_DIR) ECO_CHECKS_DIR=$(SPAN_CHECKS_DIR) \
                  ECO_BANNED_DEF_ars_lane=$(SPAN_LANE_DIR)/final.def ECO_BANNED_DEF_ars_top=$(SPAN_TOP_DIR)/final.def \
                  SLVT_DEF_ars_lane=$(SPAN_LANE_DIR)/final.def SLVT_DEF_ars_top=$(SPAN_TOP_DIR)/final.def \
-                 SCAN_DB_ars_lane=$(SPAN_LANE_DIR)/1_span.odb SCAN_DB_ars_top=$(SPAN_TOP_DIR)/1_span.odb \
+                 SCAN_DB_ars_lane=$(SPAN_LANE_DIR)/10_final.odb SCAN_DB_ars_top=$(SPAN_TOP_DIR)/1_span.odb \
                  SCAN_CHAINS_ars_top=$(STATUS_DIR)/scan_chains.txt \
                  FLAT_DIR=$(BUILD)/flat-span FLAT_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
-                 FLAT_DB_ars_lane=$(SPAN_LANE_DIR)/1_span.odb FLAT_DB_ars_top=$(SPAN_TOP_DIR)/1_span.odb \
+                 FLAT_DB_ars_lane=$(SPAN_LANE_DIR)/10_final.odb FLAT_DB_ars_top=$(SPAN_TOP_DIR)/1_span.odb \
                  FLAT_NETLIST_ars_lane=$(SPAN_LANE_DIR)/final.v FLAT_NETLIST_ars_top=$(SPAN_TOP_DIR)/final.v \
-                 GATE_DB_ars_lane=$(SPAN_LANE_DIR)/1_span.odb GATE_DRC_ars_lane=$(SPAN_LANE_DIR)/reports/route_drc.rpt \
+                 GATE_DB_ars_lane=$(SPAN_LANE_DIR)/10_final.odb GATE_DRC_ars_lane=$(SPAN_LANE_DIR)/reports/route_drc.rpt \
                  GATE_TIMING_ars_lane="$(foreach corner,SS TT FF,$(SPAN_LANE_DIR)/reports/route_$(corner).log)" \
                  GATE_DIR_ars_lane=$(SPAN_CHECKS_DIR)/ars_lane/gate \
                  GATE_DB_ars_top=$(SPAN_TOP_DIR)/1_span.odb GATE_TIMING_ars_top=$(SPAN_TOP_DIR)/reports/route.log \
                  GATE_DRC_ars_top=$(SPAN_TOP_DIR)/reports/route_drc.rpt GATE_DIR_ars_top=$(SPAN_CHECKS_DIR)/ars_top/gate
 
-SPAN_CHECKS := lane top flat reset latency gate flip equiv map units bench-old
+SPAN_CHECKS := lane top flat reset latency gate flip equiv except units bench-old
 
 .PHONY: checks-span $(foreach name,$(SPAN_CHECKS),check-span-$(name))
 
@@ -266,8 +263,8 @@ check-span-flip:
 check-span-equiv:
 	@$(MAKE) -s --no-print-directory equiv-span-lane equiv-span-top
 
-check-span-map:
-	@$(MAKE) -s --no-print-directory check-span-map-bad
+check-span-except:
+	@$(MAKE) -s --no-print-directory check-span-except-lane
 
 # release 1.4's fault tests, which release 1.5 must still pass
 check-span-units: span-src

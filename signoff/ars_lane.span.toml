@@ -24,9 +24,19 @@ rcx  = "build/kit_update/rcx_patterns.rules"
 name = "FF"
 rcx  = "build/kit_update/rcx_patterns.rules"
 
-# A change in the metal layers alone: every cell of release 1.4, fill
-# included, in its place, and the ports, pins and outline as they were.
+# The mend adds cells in free sites and removes the gates of release 1.4
+# that drove only the replaced readiness; every other cell stays in its
+# place, and the ports, pins, outline and clock tree stay as they were.
 [frozen]
 start  = "build/ars_lane_fix/final.def"
-keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.5: the row readiness and bank release of a lane that sets CFG_ERR are mended with spare cells that release 1.4 left free, connected in the metal layers alone; no cell is added, removed or moved"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.5: the row readiness and bank release of a lane whose set fails the span check are mended with new cells in free sites; no cell of release 1.4 moves, and the gates that drove only the replaced readiness are removed"
+except = [
+  "spare_lane_g00_02_4",
+  "spare_lane_ctrl_118",
+  "spare_lane_g00_01_7",
+  "spare_lane_g00_01_4",
+  "spare_lane_ctrl_43",
+  "spare_lane_ctrl_52",
+  "spare_lane_g00_02_15",
+]

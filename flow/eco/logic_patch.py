@@ -341,6 +341,8 @@ def main():
     parser.add_argument("--prefix", default="status_")
     parser.add_argument("--same-support", action="store_true")
     parser.add_argument("--damage", action="store_true")
+    parser.add_argument("--flavor", choices=["R", "L"],
+                        help="threshold flavor of the copied gates, where the library has it")
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -515,6 +517,10 @@ def main():
             fail(f"reference net {ref_net} has no twin in the database and no cell to copy")
         inst, pin = source
         master = reference.masters[inst]
+        if args.flavor:
+            flavored = re.sub(r"_ASAP7_75t_(R|L)$", "_ASAP7_75t_" + args.flavor, master)
+            if flavored in cells:
+                master = flavored
         name = args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", inst).strip("_")
         while name in database.masters:
             name += "_"

@@ -1,6 +1,9 @@
 # ============================================================================
-# status.tcl : register change of release 1.1 on the routed top
+# status.tcl : logic patch with new cells on a routed level
 # ============================================================================
+
+# Release 1.1's register change on the top and release 1.5's bank release on
+# the lane. ECO_LABEL names the change in the log (default "status").
 
 source $::env(LEVEL_SETTINGS)
 source [file join [file dirname [info script]] .. lane corners.tcl]
@@ -10,6 +13,17 @@ source [file join [file dirname [info script]] .. scan trace.tcl]
 source $::env(LAYOUT_HOOKS)
 source $::env(ECO_HOOKS)
 source $::env(KIT_UPDATE)/dont_use.tcl
+
+set label [expr {[info exists ::env(ECO_LABEL)] ? $::env(ECO_LABEL) : "status"}]
+
+# The lane's settings name its routing layers and threads as one range and
+# one count.
+if {![info exists route_threads]} {
+  set route_threads $place_threads
+}
+if {![info exists route_layer_min]} {
+  lassign [split $signal_layers -] route_layer_min route_layer_max
+}
 
 read_corner_libraries
 read_db $::env(IN_DB)
@@ -40,7 +54,7 @@ proc distance {a b} {
 # ----------------------------------------------------------------------------
 
 extract_routed $::env(RC_RULES)
-report_stage_timing "status before"
+report_stage_timing "$label before"
 report_checks -path_delay max -group_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
 
@@ -117,7 +131,7 @@ while {[gets $fh line] >= 0} {
           dict set touched [$net getName] $net
         }
       }
-      puts "status removed: [$inst getName] [[$inst getMaster] getName], [join [lrange $words 2 end] " "]"
+      puts "$label removed: [$inst getName] [[$inst getMaster] getName], [join [lrange $words 2 end] " "]"
       odb::dbInst_destroy $inst
     }
     default {
@@ -135,6 +149,52 @@ foreach name [dict keys $touched] {
     odb::dbNet_destroy $net
   }
 }
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# Under ECO_TAPS every old net that new cells read feeds them through a
+# buffer beside its driver, so that the old net carries one small load
+# more. Without it, the lane's reads of u_ctrl.shadow_row_hi[0] cost its
+# next_hi paths 14 ps at SS. The taps come first in the list of new cells,
+# so that each is placed while its driver is its only placed neighbour.
+set taps {}
+if {[info exists ::env(ECO_TAPS)] && $::env(ECO_TAPS)} {
+  set tap_master [$db findMaster BUFx2_ASAP7_75t_L]
+  foreach name [lsort [dict keys $touched]] {
+    set net [dict get $touched $name]
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver getTypeName] ne "dbITerm" || [lsearch -exact $new_cells [$driver getInst]] >= 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set index [llength $taps]
+    set buffer [odb::dbInst_create $block $tap_master ${label}_tap_$index]
+    set out [odb::dbNet_create $block ${label}_tap_${index}_y]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    lappend taps $buffer
+    dict set touched [$out getName] $out
+  }
+  set new_cells [concat $taps $new_cells]
+}
+puts "$label taps: [llength $taps] old nets read through a buffer beside their driver"
 
 # ----------------------------------------------------------------------------
 # Places of the new cells
@@ -205,7 +265,7 @@ foreach inst $registers {
   set net [lindex $best 0]
   [$inst findITerm CLK] connect $net
   dict set touched [$net getName] $net
-  puts "status clock: [$inst getName] on [$net getName], [format %.1f [expr {[lindex $best 1] / double($dbu)}]] um from its buffer"
+  puts "$label clock: [$inst getName] on [$net getName], [format %.1f [expr {[lindex $best 1] / double($dbu)}]] um from its buffer"
 }
 
 # The new registers join the core clock's chains, each to the shortest
@@ -275,7 +335,7 @@ foreach inst $registers {
     dict set touched [$net getName] $net
   }
   lset chains $index 2 [linsert $order [expr {$position + 1}] [$inst getName]]
-  puts "status scan: [$inst getName] on chain [lindex $chains $index 0] after [lindex $order $position], [format %.1f [expr {$best / double($dbu)}]] um"
+  puts "$label scan: [$inst getName] on chain [lindex $chains $index 0] after [lindex $order $position], [format %.1f [expr {$best / double($dbu)}]] um"
 }
 
 set fh [open $::env(CHAIN_OUT) w]
@@ -290,7 +350,7 @@ foreach chain $chains {
 }
 close $fh
 foreach chain $chains {
-  puts "status chain [lindex $chain 0] ([lindex $chain 1]): [llength [lindex $chain 2]] flops"
+  puts "$label chain [lindex $chain 0] ([lindex $chain 1]): [llength [lindex $chain 2]] flops"
 }
 
 # ----------------------------------------------------------------------------
@@ -299,12 +359,12 @@ foreach chain $chains {
 
 global_connect
 set dropped [drop_wires [dict values $touched]]
-puts "status nets rerouted: [dict size $touched], wires dropped: $dropped"
+puts "$label nets rerouted: [dict size $touched], wires dropped: $dropped"
 global_route -end_incremental
 detailed_route {*}$route_args -verbose 1
 check_routes
 extract_routed $::env(RC_RULES)
-report_stage_timing "status routed"
+report_stage_timing "$label routed"
 report_checks -path_delay max -group_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
 
@@ -321,7 +381,7 @@ report_checks -path_delay max -through [get_pins -quiet $change_pins] -group_pat
 report_checks -path_delay min -through [get_pins -quiet $change_pins] -group_path_count 3 -digits 1
 
 set counts [compare_cells $block $start_cells]
-puts "status: [llength $new_cells] cells added, [dict get $counts moved] moved, [dict get $counts resized] resized"
+puts "$label: [llength $new_cells] cells added, [dict get $counts moved] moved, [dict get $counts resized] resized"
 
 foreach name $held {
   set inst [$block findInst $name]
