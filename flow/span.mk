@@ -66,9 +66,9 @@ $(SPAN_LANE_DIR)/10_final.odb: $(SPAN_LANE_DIR)/1_span.odb flow/lane/final.tcl f
 
 $(SPAN_LANE_DIR)/final.def $(SPAN_LANE_DIR)/final.v: $(SPAN_LANE_DIR)/10_final.odb ;
 
-# the cells that the patch adds, for the picture
-$(SPAN_LANE_DIR)/added.txt: $(SPAN_LANE_DIR)/patch.txt
-	awk '$$1 == "inst" || $$1 == "register" { print $$2 }' $< > $@
+# the cells that the mend adds, taps included, for the picture
+$(SPAN_LANE_DIR)/added.txt: $(SPAN_LANE_DIR)/final.def
+	awk '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } on && $$1 == "-" && $$2 ~ /^span_/ { print $$2 }' $< > $@
 
 $(SPAN_LANE_DIR)/final.gds: $(SPAN_LANE_DIR)/final.def flow/stream_gds.py
 	$(or $(PYTHON_EXE),python3) flow/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -285,7 +285,8 @@ checks-span:
 # Picture of release 1.5
 # ----------------------------------------------------------------------------
 
-# the lane with the spares that the mends take in orange
-doc/img/ars_lane_span_placed.png: $(SPAN_LANE_DIR)/final.def $(SPAN_LANE_DIR)/used.txt flow/spare/spare_map.py
-	python3 flow/spare/spare_map.py --def $< --lef $(ars_lane_LEFS) --blocks ctrl --used $(SPAN_LANE_DIR)/used.txt --out $@
+# the lane with the cells that the mend adds in orange, and the spares
+doc/img/ars_lane_span_placed.png: $(SPAN_LANE_DIR)/final.def $(SPAN_LANE_DIR)/added.txt flow/spare/spare_map.py
+	python3 flow/spare/spare_map.py --def $< --lef $(ars_lane_LEFS) --blocks ctrl --used $(SPAN_LANE_DIR)/added.txt \
+	  --used-label "cells added" --out $@
 	$(call picture_shrink,$@)

@@ -79,6 +79,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--blocks", nargs="*", default=[])
     parser.add_argument("--used", help="list of the spares that a fix takes, drawn apart")
+    parser.add_argument("--used-label", default="spares taken", help="what the cells of --used are, in the summary")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -131,9 +132,9 @@ def main():
     missing = len(used) - counts["used"]
     print(f"spare map: {args.out}, {width} by {height} pixels, "
           f"{counts['grid']} grid spares, {counts['block']} block spares, {counts['revision']} revision cells, "
-          f"{counts['used']} spares taken")
+          f"{counts['used']} {args.used_label}")
     if missing:
-        sys.exit(f"spare map: {missing} spares of {args.used} are not in the DEF")
+        sys.exit(f"spare map: {missing} cells of {args.used} are not in the DEF")
 
 
 if __name__ == "__main__":
