@@ -85,9 +85,7 @@ the same output row, so the renderer must let any slice lead another by up to
 section 4.4) differs by at most 7 between any two lanes at every output row. A
 lane that sets ``CFG_ERR`` does not count in this condition, because it frees
 its rows at every output row and waits for none of them (specification,
-section 4.7). In release 1.5 this holds where the lane's ``ROW_LO`` lies
-outside -8 to -1, and a lane with ``ROW_LO`` from -8 to -1 counts with
-``B(j) + ROW_LO + 8``. A renderer that couples its slices more tightly
+section 4.7). A renderer that couples its slices more tightly
 stalls the block at rotations above about 1 mrad.
 
 ``src_ready`` is 0 while the core is in reset and while ``CTRL.ENABLE`` is 0.

@@ -341,10 +341,8 @@ next output row's row set is full with the go side's tag. A set that fails
 the span check of section 4.4, and so sets ``CFG_ERR``, is ready at once,
 because the scheduler must not wait for a lane whose pixels are unspecified.
 Such a set can need more than twelve banks with the next set's new rows, and
-its lane does not keep its rows. Release 1.5 takes as ready at once only a set
-of more than ``TAPS + 3`` rows or one whose ``ROW_LO`` lies outside -8 to -1
-(section 8.8). For a row that starts a strip the next row's parameters are the
-committed shadow set and the tag is the other one.
+its lane does not keep its rows. For a row that starts a strip the next row's
+parameters are the committed shadow set and the tag is the other one.
 
 The slot table maps each of the ``TAPS + 3`` slots of the running row's set to
 the bank that holds its row. Its window runs from the set's first row to that
@@ -356,8 +354,8 @@ with row ``j``'s own tag whose row is below ``max(0, B(j) + ROW_LO)`` is freed.
 The release waits for that slot because the previous row may read its banks
 until edge ``E + 19``. Where row ``j``'s set fails the span check, every full
 bank with row ``j``'s tag is freed instead, so that a lane that sets ``CFG_ERR``
-never holds its slice behind the rows that the other lanes need. Release 1.5
-does so only where row ``j``'s ``ROW_LO`` lies outside -8 to -1. Once the last slot of a strip's last row has passed,
+never holds its slice behind the rows that the other lanes need. Once the
+last slot of a strip's last row has passed,
 every full bank of that row's tag is freed and the tag is closed. A row that the
 writer completes under a closed tag, including one completed at that same edge,
 is freed instead of becoming full, because the renderer may deliver source rows
@@ -1052,8 +1050,8 @@ of ``ars_lane`` and ``ars_top``. Their ``[frozen]`` tables start from release
 pin order and outline. Equivalence is against the patched RTL, and the top
 takes release 1.4's lanes.
 
-8.8 Bank release of a ``CFG_ERR`` lane in metal (release 1.5)
---------------------------------------------------------------
+8.8 Bank release of a ``CFG_ERR`` lane (release 1.5)
+----------------------------------------------------
 
 Release 1.5 mends a fault that the RTL of releases 1.0 to 1.4 and of the
 grade's release 1.2 carries. A lane whose set sets ``CFG_ERR`` freed a bank
@@ -1065,31 +1063,31 @@ renderer keeping to the lead of interface section 3 delivers. A lane with a
 set such as -8 to 10 whose ``B(j)`` lay 4 rows below the others' held its slice
 in the same way. Every slice then stopped.
 
-Release 1.5 frees every bank of a lane whose ``ROW_LO`` lies outside -8 to -1
-at each output row and takes such a set as ready at once, as it does a set of
-more than ``TAPS + 3`` rows. Every legal set has a ``ROW_LO`` from -5 to -2. A
-lane that sets ``CFG_ERR`` with ``ROW_LO`` from -8 to -1 keeps its rows from
-``B(j) - 8`` up and waits for none above ``B(j) + 7`` unless its set is wider
-than the banks, so it holds no slice while it counts in the lead condition of
-interface section 3. Only release 1.6 frees the banks of every set that fails
-the span check. Release 1.5's narrower bounds take the top three bits of
-``ROW_LO`` alone. The full check in spare cells took eight to nine stages and
-loaded the low bits of the row-set adders, whose paths set the lane's worst
-slack, and missed setup at SS by 87 to 94 ps in two layouts.
+Release 1.5 frees every full bank of its tag at each output row in a lane
+whose set fails the span check of section 4.4, and takes a next set that fails
+it as ready at once (section 4.7). The check is made on the running set and on
+the shadow set: ``ROW_LO`` from -5 to -2, ``ROW_HI`` from 3 to 6, and a size of
+at most ``TAPS + 3`` rows, told by the two low bits of each bound's step from
+its limit. The release bound of such a lane has bit 11 set, and the bank map
+compares it unsigned, so every full bank of the tag is freed.
 
 The mend is an RTL patch on release 1.4's patched copy, which also sets
-``ID`` to ``0x41525305``. The flag that selects the release bound keeps a net
-of its own. The change is made as release 1.4's was: the logic patch against
-release 1.4's routed lane rebuilds the twelve bits of ``release_lo`` and
-``row_ready``, its gates take the nearest spares that release 1.4 left free,
-and ``ID`` bit 0 moves to the other tie cell of its pair. No cell of release
-1.4 is added, removed or moved.
+``ID`` to ``0x41525305``. The logic patch against release 1.4's routed lane
+replaces the next states of ``row_ready`` and ``release_lo[11]`` with 29 new
+gates in the LVT flavor and removes the 7 spare gates of release 1.4 that drove
+only the old ``row_ready``. Each of the 44 old nets that the new gates read
+feeds them through a ``BUFx2`` placed beside its driver, so that the old paths
+carry one small load more. The new cells take free sites beside the cells that
+they connect to, with every cell of release 1.4 locked, and only the touched
+nets are routed again. The top changes ``ID`` bit 0 alone, by moving it to the
+other tie cell of its pair in the metal layers.
 
 Release 1.5 signs off as ``ars_lane-span`` and ``ars_top-span`` with the limits
 of ``ars_lane`` and ``ars_top``. Their ``[frozen]`` tables start from release
-1.4's databases and keep the base layers, placement, clock tree, ports, pins,
-pin order and outline. Equivalence is against the patched RTL, and the top
-takes release 1.5's lanes.
+1.4's databases. The lane's keeps the placement, clock tree, ports, pins, pin
+order and outline, and names the 7 removed gates. The top's also keeps the
+base layers. Equivalence is against the patched RTL, and the top takes release
+1.5's lanes.
 
 8.9 Mended speed grade (release 1.6)
 ------------------------------------
@@ -1097,7 +1095,7 @@ takes release 1.5's lanes.
 Release 1.6 is the 1.6 GHz grade of section 8.5 with every mend of releases
 1.4 and 1.5: the slot window's saturation, the ``hresetn`` gate on the bridge
 request, the oversize set ready at once and the bank release of a ``CFG_ERR``
-lane, the last for every set that fails the span check (section 4.7). Release 1.2 has no spare cells, so release 1.6 is a new layout of both
+lane. Release 1.2 has no spare cells, so release 1.6 is a new layout of both
 levels by release 1.2's flow, settings and kit update, in release 1.2's
 outlines and with release 1.1's pins. Its RTL is release 1.1's patched copy
 with one patch that carries the four mends as plain logic and sets ``ID`` to

@@ -319,21 +319,23 @@ with the former file as its default.
 7. Release 1.5
 ==============
 
-Release 1.5 mends the bank release of a lane that sets ``CFG_ERR`` with a
-``ROW_LO`` outside -8 to -1 (specification, section 8.8) in the metal layers of
-release 1.4 alone. A ``CFG_ERR`` lane with ``ROW_LO`` from -8 to -1 keeps its
-rows, and one whose ``B(j)`` lies more than the lead condition of interface
-section 3 allows below the others still stops the block: release 1.6's
-``cfg_stop`` strip 11 stops release 1.5's RTL. The full mend in spare cells
-missed setup at SS by 94 and 87 ps in two layouts (Release 1.5 ECO record,
-section 2), and a registered flag from a spare flip-flop or an ECO that adds
-cells was not tried. The
-lane's patch takes 50 of the spares that release 1.4 left free, and the top
-moves ``ID`` bit 0 to the other tie cell of its pair, so that ``ID`` reads
-``0x41525305``. Every cell of release 1.4, fill included, keeps its place,
-and the flow's timing of both levels is release 1.4's. The seven layout
-attempts, the patch and the layout figures are in the Release 1.5 ECO
+Release 1.5 mends the bank release of a lane that sets ``CFG_ERR``
+(specification, section 8.8) on release 1.4's routed databases. A lane whose
+set fails the span check frees every full bank of its tag at each output row,
+and a next set that fails the check is ready at once. The lane's logic patch
+adds 29 LVT gates and 44 buffer taps in free sites and removes 7 spares that
+release 1.4 had taken. Every other cell of release 1.4 keeps its place, and
+the flow's timing of the lane is release 1.4's (+5.9 ps of setup at SS,
++8.0 ps of hold at FF). The top moves ``ID`` bit 0 to the other tie cell of
+its pair in the metal layers, so that ``ID`` reads ``0x41525305``. The twelve
+layout attempts, the patch and the layout figures are in the Release 1.5 ECO
 record.
+
+Commit 8cce907 carried an earlier release 1.5 made in the metal layers alone,
+from 50 spares, which freed the banks only of a lane whose ``ROW_LO`` lay
+outside -8 to -1. Release 1.6's ``cfg_stop`` strip 11 stopped its RTL, and
+the full check in spares missed setup by 94 and 87 ps. Its sign-off runs are
+in section 8.1, and its scripts run at commit ce93e1d.
 
 8. Release 1.6
 ==============
@@ -350,10 +352,11 @@ lane does, and stays listed.
 Release 1.2's layout runs only in ``make signoff-history`` and at commit
 d834442, its release run.
 
-8.1 Sign-off run of releases 1.5 and 1.6
-----------------------------------------
+8.1 Sign-off run of commit 8cce907
+----------------------------------
 
-``make -j4 -k signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of commit
+This run judged the earlier release 1.5, made in metal alone (section 7), and
+release 1.6. ``make -j4 -k signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of commit
 8cce907 with an empty build folder, ``--record`` because the four variants
 had no record yet. It rebuilt the lanes from the frozen release through
 release 1.5 and release 1.6's lane, started both lane runs 5 and 12 minutes
@@ -451,9 +454,12 @@ list, and the three unit fault tests and four bench fault runs on release
   input, the fault tests on release 1.4 and on release 1.3, and the patched
   bench's fault runs on release 1.3)
 - for release 1.5, in release 1.3's group after release 1.4, the patched
-  copies, their bench and coverage, the mend in metal at both levels and
-  ``make checks-span`` (as release 1.4's, with release 1.4's fault tests on
-  release 1.5 and the patched bench's ``cfg_stop`` run on release 1.4)
+  copies, their bench and coverage, the lane's ECO with new cells, the top's
+  ``ID`` change in metal and ``make checks-span`` (barred cells, SLVT share,
+  scan, flat timing, reset, latency, route gates, the revision flip test,
+  both equivalences, the sign-off file's removed cells, release 1.4's fault
+  tests on release 1.5 and the patched bench's ``cfg_stop`` run on release
+  1.4)
 - for release 1.6, in a separate group beside the rest, ``make
   grade-fix-bench`` (every run at 0.625 and 0.627 ns), ``make
   grade-fix-variants``, the three unit fault tests on release 1.6 and on

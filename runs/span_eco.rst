@@ -1,5 +1,5 @@
 .. ============================================================================
-.. span_eco.rst : CFG_ERR bank release of release 1.5 in metal
+.. span_eco.rst : CFG_ERR bank release of release 1.5
 .. ============================================================================
 
 ==============================
@@ -7,10 +7,12 @@ Release 1.5 ECO record
 ==============================
 
 Release 1.5 mends the bank release of a lane that sets ``CFG_ERR``
-(specification, section 8.8) in the metal layers of release 1.4, from the
-spare cells that release 1.4 left free. The layout figures below come from
-the development build of commit 1e32b0a, whose layouts the release run
-rebuilds.
+(specification, section 8.8) on release 1.4's routed databases: the lane with
+new cells, the top's ``ID`` in the metal layers alone. The figures of runs
+span_1 to span_9 come from development builds of the spare-cell mend, whose
+scripts run at commit ce93e1d. Those of span_10 to span_12 and of section 3
+come from the development build of commit 5f0328f, whose layouts the release
+run rebuilds.
 
 1. Fault and mend
 =================
@@ -21,32 +23,36 @@ lane with ``ROW_LO`` of -28 and ``B(j) = 4 + j`` kept rows 0 to 11 in its twelve
 banks until ``B(j)`` reached 29, so its writer took no beat of row 12, its
 slice fell more than 8 rows behind the others, and a renderer that keeps to
 that lead stopped every slice after output row 13. Reading the bank map for
-every set that the ``ROWSPAN`` fields can hold showed two more kinds of set
-that stop the block the same way: a set far below ``B(j)`` with at most nine
-rows (``ROW_LO`` = ``ROW_HI`` = -32, not oversize, so it also waited for rows
-that its own release had freed), and a set far above ``B(j)`` (``ROW_LO`` 20,
-``ROW_HI`` 28), which waited for rows that the lead never lets its slice
-reach.
+every set that the ``ROWSPAN`` fields can hold showed more kinds of set that
+stop the block the same way: a set far below ``B(j)`` with at most nine rows
+(``ROW_LO`` = ``ROW_HI`` = -32, not oversize, so it also waited for rows that
+its own release had freed), a set far above ``B(j)`` (``ROW_LO`` 20, ``ROW_HI``
+28), which waited for rows that the lead never lets its slice reach, and a set
+such as -8 to 10 whose ``B(j)`` lies 4 rows below the other lanes'.
 
-``eco/span_rtl.patch`` frees every bank of a lane whose running set has a
-``ROW_LO`` outside -8 to -1 at each output row, and makes a next set with such
-a ``ROW_LO`` ready at once. Every legal set has a ``ROW_LO`` from -5 to -2,
-and a set that sets ``CFG_ERR`` with ``ROW_LO`` from -8 to -1 keeps its rows
-from ``B(j) - 8`` up and waits for none above ``B(j) + 7`` unless it is
-oversize, which release 1.4 already makes ready. ``ID`` reads ``0x41525305``.
+``eco/span_rtl.patch`` frees every full bank of its tag at each output row in
+a lane whose running set fails the span check, by setting bit 11 of the
+release bound, and makes a next set that fails the check ready at once. The
+check on the running and the shadow set is the same as release 1.6's. ``ID``
+reads ``0x41525305``.
 
 2. Attempts
 ===========
 
-The mend was laid out nine times on release 1.4's routed lane. Each attempt
-read the worst paths through the spares, and each fix changed the RTL so that
-the logic patch became smaller or shallower. Release 1.5 is attempt span_7.
-After it, a set of -8 to 10 whose ``B(j)`` lay 4 rows below the other lanes'
-was found to stop the block still, because such a lane keeps its rows, and
-attempts span_8 and span_9 mended every set that fails the span check. Both
-missed setup by more than 85 ps, so release 1.5 keeps span_7 and release 1.6,
-laid out anew, carries the full mend. The attempts are given in the following
-table, with the flow's setup slack at SS (release 1.4: +5.9 ps).
+The mend was laid out twelve times on release 1.4's routed lane. Attempts
+span_1 to span_9 mapped the logic patch onto the spares that release 1.4 left
+free, in the metal layers alone. Each read the worst paths through the
+spares, and each fix changed the RTL so that the patch became smaller or
+shallower. Span_7 met timing with bounds of -8 to -1 on ``ROW_LO`` alone, which
+leave a ``CFG_ERR`` lane with ``ROW_LO`` from -8 to -1 keeping its rows, and
+such a lane with a set of -8 to 10 four rows below the others still stopped
+the block. Span_8 and span_9 mapped the full check onto spares and missed
+setup by more than 85 ps: the spares are single-drive cells spread over a
+30 um grid and a block near the control registers, and the check took eight
+to nine of them in a row. Span_10 to span_12 add new cells instead, placed in
+free sites beside the cells that they connect to. Release 1.5 is span_12. The
+attempts are given in the following table, with the flow's setup slack at SS
+(release 1.4: +5.9 ps).
 
 =========  ===============================================  ===========  =============================================
 Run        Change                                           Setup SS     Cause of the miss
@@ -63,41 +69,68 @@ span_5     every bank freed where ``ROW_LO`` lies outside   -259.7 ps    synthes
            -5 to -2
 span_6     the select kept as a net of its own              -2.1 ps      the select's load on the inverter of
                                                                          ``active_row_lo[1]``, in ``run_lo``'s adder
-span_7     bounds -8 to -1, from the top three bits         +5.9 ps      met, +129.8 ps through the spares
+span_7     bounds -8 to -1, from the top three bits         +5.9 ps      met, but a ``CFG_ERR`` lane with ``ROW_LO``
+                                                                         from -8 to -1 keeps its rows
 span_8     every set that fails the span check, bound       -93.8 ps     the check as nine spare stages from the
            bit 11 set, readiness from the shadow set                     shadow set into ``row_ready``
 span_9     as span_8, the check's three terms kept as       -87.4 ps     eight stages, and the loads on the inverters
            nets of their own                                             of ``active_row_hi[0]`` and ``[1]``
+span_10    the full check of span_8 as 29 new gates in      -43.3 ps     nine RVT gates from ``shadow_row_lo[0]`` into
+           free sites, 7 spares of release 1.4 removed                   ``row_ready`` (``AND5x1`` 98 ps, ``OR5x1``
+                                                                         73 ps)
+span_11    the new gates in the LVT flavor                  -7.9 ps      the new loads on ``shadow_row_hi[0]``'s
+                                                                         ``QN`` (130 ps) slowed release 1.4's
+                                                                         ``next_hi`` adder path; through the new
+                                                                         gates +84.3 ps
+span_12    each of the 44 old nets read by the new gates    +5.9 ps      met; +95.0 ps through the new cells
+           through a ``BUFx2`` beside its driver
 =========  ===============================================  ===========  =============================================
 
 3. Layout
 =========
 
-Each level was swapped and routed in one session by ``flow/spare/trial.tcl``
-under the label ``span``, from release 1.4's final database. The figures of
-each level are given in the following table, from reports/compare.txt,
-reports/map.log and reports/route.log of each level's folder, at the update's
-capacitance.
+The lane's change is made by ``flow/eco/status.tcl``, the script of release
+1.1's change on the top, under the label ``span`` with the taps of span_12:
+the fill is removed, every cell of release 1.4 is locked, the new cells start
+at the middle of the cells that they connect to and are legalized into free
+sites, the touched nets are routed again, and the lane's own final stage puts
+the fill back. The top's ``ID`` bit 0 moves to the other tie cell of its pair
+by ``flow/spare/trial.tcl``, in the metal layers alone. The figures of each
+level are given in the following table, from reports/compare.txt,
+reports/span.log, reports/route_*.log and reports/route.log of each level's
+folder, at the update's capacitance.
 
 =============================  ================  ================
 Figure                         Lane              Top
 =============================  ================  ================
-End points changed             13                0
-Spares taken                   50 (ctrl 43,      none
-                               grid 7)
+End points changed             2                 0
+Cells added                    73 (29 gates,     0
+                               44 taps)
+Cells removed                  7 spares taken    0
+                               by release 1.4
 Revision bits moved            none              bit 0
-Cells added, removed           0, 0              0, 0
 Cells moved or resized         0                 0
-Fill cells, before and after   115,697           1,350,423
-Cells reconnected              63                2
-Nets added                     50                0
+Fill cells, before and after   115,697,          1,350,423
+                               115,503
+Nets added, removed            73, 7             0, 0
+Nets with other wires          58                1
 Setup at SS, before and after  +5.9, +5.9 ps     +36.5, +36.5 ps
 Hold at SS, before and after   +21.9, +21.9 ps   +39.5, +39.5 ps
 Hold at FF, before and after   +8.0, +8.0 ps     +13.2, +13.2 ps
-Through the spares, setup SS   +129.8 ps         no spare taken
-Through the spares, hold FF    +86.0 ps          no spare taken
+Through the new cells, SS      setup +95.0 ps,   none
+                               hold +78.5 ps
 =============================  ================  ================
 
-The lane's spares are 12 ``AND2x2``, 27 ``INVx1``, 4 ``NAND2x1``, 4 ``NOR2x1``,
-2 ``OR2x2`` and 1 ``OA21x2``. After release 1.5 the lane has 322 spares free
-and the top 1,519.
+The new gates are 4 ``INVx1``, 3 ``AO22x1``, 3 ``AND5x1``, 2 each of
+``OR3x1``, ``AND3x1``, ``OA211x2``, ``OR4x1``, ``AO221x1``, ``OR2x2`` and
+``OR5x1``, and one each of ``AO21x1``, ``AND4x1``, ``OAI21x1``, ``AO222x2`` and
+``NOR2x1``, all LVT. The 7 removed gates are spares that release 1.4 took for
+its oversize readiness, which the new ``row_ready`` logic replaces. After
+release 1.5 the lane keeps the 372 spares that release 1.4 left free, and the
+top 1,519.
+
+.. figure:: ../doc/img/ars_lane_span_placed.png
+
+   Release 1.5's lane (make doc/img/ars_lane_span_placed.png): the 73 new
+   cells in orange, beside the control registers, the spare block in red and
+   the grid spares in blue.

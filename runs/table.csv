@@ -114,6 +114,9 @@ lane_span_6,ars_lane,release 1.5 mend in metal: the select kept as its own net (
 lane_span_7,ars_lane,release 1.5 mend in metal: bounds -8 to -1 from the top three bits; 50 spares (flow timing; release 1.5),5.9,0.0,8.0,0,0,not run,span_eco.rst
 lane_span_8,ars_lane,full mend in metal: every failing set with bound bit 11 and shadow readiness (flow timing; not taken),-93.8,-845.6,8.0,0,0,not run,span_eco.rst
 lane_span_9,ars_lane,full mend in metal with the check's three terms kept (flow timing; not taken),-87.4,-1586.7,8.0,0,0,not run,span_eco.rst
+lane_span_10,ars_lane,full mend with new cells on release 1.4's lane: 29 patch gates in the RVT flavor (flow timing; not taken),-43.3,-53.6,8.0,0,0,not run,span_eco.rst
+lane_span_11,ars_lane,full mend with new cells: patch gates in the LVT flavor (flow timing; not taken),-7.9,-7.9,8.0,0,0,not run,span_eco.rst
+lane_span_12,ars_lane,full mend with new cells: LVT gates and 44 taps beside the old drivers (flow timing; release 1.5),5.9,0.0,8.0,0,0,not run,span_eco.rst
 top_span_1,ars_top,release 1.5 on release 1.4's top: ID bit 0 moved (flow timing),36.5,0.0,13.2,0,0,not run,span_eco.rst
 lane_grade_fix_1,ars_lane,release 1.6 lane laid out anew from the mended grade RTL at 0.625 ns (flow timing),21.3,0.0,6.4,0,0,not run,releases.rst
 top_grade_fix_1,ars_top,release 1.6 top laid out anew with its own lanes at 0.625 ns (flow timing),36.5,0.0,9.5,0,0,not run,releases.rst
