@@ -1,9 +1,9 @@
 # ============================================================================
-# span.mk : release 1.5, the bank release of a CFG_ERR lane in metal
+# span.mk : release 1.5, the bank release of a CFG_ERR lane
 # ============================================================================
 
-# Both levels start from release 1.4's routed databases, and the mend takes
-# spares that release 1.4 left free. The top changes only its ID bits.
+# Both levels start from release 1.4's routed databases. The lane's mend adds
+# new cells, and the top changes only its ID bits, in the metal layers.
 # SPAN_LANE_DIR and SPAN_TOP_DIR are set in the Makefile.
 SPAN_LANE_START ?= $(FIX_LANE_DIR)/1_fix.odb
 SPAN_TOP_START  ?= $(FIX_TOP_DIR)/1_fix.odb
