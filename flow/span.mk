@@ -234,7 +234,7 @@ SPAN_CHECK_VARS = CHECKS_DIR=$(SPAN_CHECKS_DIR) ECO_CHECKS_DIR=$(SPAN_CHECKS_DIR
                  GATE_DB_ars_top=$(SPAN_TOP_DIR)/1_span.odb GATE_TIMING_ars_top=$(SPAN_TOP_DIR)/reports/route.log \
                  GATE_DRC_ars_top=$(SPAN_TOP_DIR)/reports/route_drc.rpt GATE_DIR_ars_top=$(SPAN_CHECKS_DIR)/ars_top/gate
 
-SPAN_CHECKS := lane top flat reset latency gate flip equiv except units bench-old
+SPAN_CHECKS := lane top flat reset latency gate flip equiv except units release bench-old
 
 .PHONY: checks-span $(foreach name,$(SPAN_CHECKS),check-span-$(name))
 
@@ -269,6 +269,11 @@ check-span-except:
 # release 1.4's fault tests, which release 1.5 must still pass
 check-span-units: span-src
 	@tests/units/fix/run.sh $(SPAN_SRC)
+
+# the failing sets' release bound and readiness, on release 1.5 and 1.6 and
+# on releases 1.4 and 1.2, where the bench must fail
+check-span-release:
+	@$(MAKE) -s --no-print-directory span-units span-units-old
 
 check-span-bench-old:
 	@$(MAKE) -s --no-print-directory span-bench-old

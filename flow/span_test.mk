@@ -8,7 +8,7 @@ GRADE_FIX_RTL     ?= $(GRADE_FIX_SRC)
 GRADE_OLD_RTL     ?= $(STATUS_SRC)
 GRADE_FAULT_TESTS := tb_slot_table tb_oversize_ready tb_reset_cut
 
-.PHONY: span-bench-old grade-fix-units grade-fix-units-old grade-fix-bench-old
+.PHONY: span-bench-old span-units span-units-old grade-fix-units grade-fix-units-old grade-fix-bench-old
 
 # ----------------------------------------------------------------------------
 # Release 1.5's bench against release 1.4
@@ -25,6 +25,31 @@ span-bench-old: $(SPAN_SRC)/tb.ok $(SPAN_OLD_RTL)/rtl.ok
 	  --only lock,design,bench -j $(THREADS) --out $(SPAN_TEST_DIR)/bench-old > $(SPAN_TEST_DIR)/bench-old.log 2>&1; \
 	  tail -n 8 $(SPAN_TEST_DIR)/bench-old.log
 	@python3 tests/units/fix/bench_old.py judge $(SPAN_TEST_DIR)/bench-old --runs span
+
+# ----------------------------------------------------------------------------
+# Release bound and readiness of failing row sets
+# ----------------------------------------------------------------------------
+
+span-units: $(SPAN_SRC)/rtl.ok $(GRADE_FIX_RTL)/rtl.ok
+	tests/units/span/run.sh $(SPAN_SRC)
+	tests/units/span/run.sh $(GRADE_FIX_RTL)
+
+# The bench must run and fail on releases 1.4 and 1.2. A build failure or a
+# run without a verdict fails this target.
+span-units-old: $(SPAN_OLD_RTL)/rtl.ok $(GRADE_OLD_RTL)/rtl.ok
+	@mkdir -p $(SPAN_TEST_DIR)
+	@missed=0; \
+	for root in $(SPAN_OLD_RTL) $(GRADE_OLD_RTL); do \
+	  tests/units/span/run.sh $$root > $(SPAN_TEST_DIR)/span-units-old.log 2>&1; \
+	  cat $(SPAN_TEST_DIR)/span-units-old.log; \
+	  if grep -q "^tb_span_release: FAIL (" $(SPAN_TEST_DIR)/span-units-old.log; then \
+	    echo "span-units-old: tb_span_release fails on $$root"; \
+	  else \
+	    echo "span-units-old: FAIL, tb_span_release did not fail on $$root"; \
+	    missed=1; \
+	  fi; \
+	done; \
+	exit $$missed
 
 # ----------------------------------------------------------------------------
 # Unit tests on the 1.6 GHz grade
