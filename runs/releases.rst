@@ -458,8 +458,9 @@ list, and the three unit fault tests and four bench fault runs on release
   ``ID`` change in metal and ``make checks-span`` (barred cells, SLVT share,
   scan, flat timing, reset, latency, route gates, the revision flip test,
   both equivalences, the sign-off file's removed cells, release 1.4's fault
-  tests on release 1.5 and the patched bench's ``cfg_stop`` run on release
-  1.4)
+  tests on release 1.5, the unit bench of failing row sets on releases 1.5
+  and 1.6 and its failure on releases 1.4 and 1.2, and the patched bench's
+  ``cfg_stop`` run on release 1.4)
 - for release 1.6, in a separate group beside the rest, ``make
   grade-fix-bench`` (every run at 0.625 and 0.627 ns), ``make
   grade-fix-variants``, the three unit fault tests on release 1.6 and on
