@@ -134,3 +134,38 @@ top 1,519.
    Release 1.5's lane (make doc/img/ars_lane_span_placed.png): the 73 new
    cells in orange, beside the control registers, the spare block in red and
    the grid spares in blue.
+
+4. Tests
+========
+
+The tests of the mend, run in the development build of commit 1b36fa5, are
+given in the following table.
+
+==========================================  ===============================================
+Test                                        Result
+==========================================  ===============================================
+Release 1.5's bench, 12 runs (``bench``     pass, ``cfg_stop`` with strip 11's ``CFG_ERR``
+and ``coverage``)                           lanes 7, 4 and 1 rows below at the 8-row lead
+``make span-bench-old`` (``cfg_stop`` on    fails as it must: watchdog at strip 2, slice 3
+release 1.4)                                at source row 12 holds slices 0 1 2 at their lead
+``tb_span_release`` on releases 1.5 and     pass, 4,117 sets
+1.6 (``make span-units``)
+``tb_span_release`` on releases 1.4 and     fails as it must, 4,100 failing sets each
+1.2 (``make span-units-old``)
+``make check-span-except`` with one name    fails as it must: the file lists 6 names, the
+left out of a copy of the sign-off file     patch 7
+``make checks-span``                        pass (flat timing +5.9 ps setup SS, +8.0 ps
+                                            hold FF; flip test ``0x41525305``; both
+                                            equivalences)
+==========================================  ===============================================
+
+``tb_span_release`` runs the lane controller with its bank map on 21 listed
+sets and on every pair of ``ROW_LO`` and ``ROW_HI`` at four base rows, and
+loads the banks itself. It checks the release bound, the banks that each row
+frees, ``next_bad`` and ``row_ready``. It was also run once by hand on the
+earlier release 1.5 of commit 8cce907, with that copy's ``next_lo_bad`` port
+renamed to ``next_bad``. It failed there, on the set -8 to 10 among others,
+though most of its 4,100 findings on that copy flag the bound of 2047 for
+having bit 11 clear, which frees the same banks. Its limits are strips of
+two rows with a row step of 1.0, bases below 2,016, banks loaded without the
+lane's writer, and one seed.
