@@ -14,8 +14,10 @@ one ``make signoff`` on a fresh clone with an empty build folder, as given in
 the following table. Release 1.2's first run, of commit c3fd3d5, left its top
 open (section 4.1). Release 1.4 was judged by whole runs of its two new
 variants in a development build, and no ``make signoff`` of a fresh clone
-was run for it (section 6). The ``make signoff`` run of releases 1.5 and 1.6
-stopped before its top-level runs, which were then run by hand (section 8.1).
+was run for it (section 6). The ``make signoff`` run of commit 8cce907, which
+judged an earlier release 1.5 and release 1.6, stopped before its top-level
+runs, which were then run by hand (section 8.1). Releases 1.5 and 1.6 were
+judged by ``make signoff`` of commit 5f0328f (section 8.2).
 
 =========  =======  ==============================================  ===========
 Release    Commit   Command                                         Minutes
@@ -26,6 +28,7 @@ Frozen     4247083  ``make signoff SIGNOFF_ARGS=--record``          64
 1.2        d834442  ``make -j4 -k signoff SIGNOFF_ARGS=--release``  129
 1.3        7692d1a  ``make -j4 -k signoff SIGNOFF_ARGS=--release``  177
 1.5, 1.6   8cce907  ``make -j4 -k signoff SIGNOFF_ARGS=--record``   75, stopped
+1.5, 1.6   5f0328f  ``make -j4 -k signoff SIGNOFF_ARGS=--record``   12 + 206
 =========  =======  ==============================================  ===========
 
 Sign-off means the installed ``signoff`` command. The project checks of a run
@@ -422,6 +425,66 @@ mapper's damaged copy, release 1.4's fault tests on release 1.5 and the
 grade-fix-bench`` (24 runs), ``make grade-fix-variants``, the grade's pin
 list, and the three unit fault tests and four bench fault runs on release
 1.2, which each failed with their own fault's message.
+
+8.2 Sign-off run of commit 5f0328f
+----------------------------------
+
+``make -j4 -k signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of commit
+5f0328f with an empty build folder, ``--record`` because release 1.5's lane
+is a new layout. The first start built every lane layout and the first
+stages of the top's, and was stopped by hand after 12 minutes, because its
+lane runs read the lock as not applicable: the clone had no locked limits
+beside it. The locked limits were then put beside the clone and make was
+started again in the same build folder. It built the rest, started both lane
+runs at once and both top-level runs 2 minutes after the lanes ended, and
+ran the project checks. Every final DEF is byte for byte that of the
+development build of the same commit. The verdicts are given in the following
+table.
+
+======================  ===============  =========================================
+Run                     Minutes          Verdict
+======================  ===============  =========================================
+``ars_lane-span``       75               SIGNOFF PASS, 29 passed
+``ars_lane_1600-fix``   74               SIGNOFF PASS, 28 passed
+``ars_top-span``        107              SIGNOFF PASS, 30 passed
+``ars_top_1600-fix``    110              SIGNOFF PASS, 30 passed
+======================  ===============  =========================================
+
+The following figures come from the runs' reports.
+
+::
+
+    ars_lane-span slack: setup SS +9.0 ps, hold SS +21.9 ps, TT +14.0 ps, FF +7.9 ps
+    ars_lane-span ir: VDD 0.84 %, VSS 0.77 % (at most 1); power 117.6 mW
+    ars_lane-span frozen: placement with 7 excepted changes; cells added 73, removed 7, moved 0, resized 0
+    ars_lane-span mutants: 30 of 30; control 17 of 20 (survivors 95, 98, 101)
+    ars_top-span slack: setup SS +27.3 ps, hold SS +38.9 ps, TT +21.5 ps, FF +12.1 ps
+    ars_top-span ir: VDD 1.21 %, VSS 1.52 % (at most 2); power 496.5 mW
+    ars_top-span mutants: 30 of 30; control 18 of 20 (survivors 91, 101)
+    ars_lane_1600-fix slack: setup SS +26.4 ps, hold SS +21.6 ps, TT +9.1 ps, FF +4.5 ps
+    ars_lane_1600-fix ir: VDD 0.97 %, VSS 0.84 % (at most 1); power 128.3 mW
+    ars_top_1600-fix slack: setup SS +44.9 ps, hold SS +19.1 ps, TT +10.6 ps, FF +8.9 ps
+    ars_top_1600-fix ir: VDD 1.31 %, VSS 1.66 % (at most 2); power 541.7 mW
+
+Make ended with exit 0 after 206 minutes and printed "releases 1.5 and 1.6
+at every level and every project check passed". The project checks were the
+feed points, ``make checks-span`` (barred cells, SLVT share of 16.9% and
+8.9%, scan, flat timing at +5.9 ps of setup at SS and +8.0 ps of hold at FF,
+reset, latency of 15 cycles, route gates, the revision flip test with
+``0x41525305`` unflipped, both equivalences, the sign-off file's 7 removed
+cells, release 1.4's fault tests on release 1.5 and the ``cfg_stop`` run on
+release 1.4, which failed as it must), ``make checks-grade-fix`` (flat timing
+at +15.7 ps and +8.7 ps, with the lane's utilization of 63.53% open), ``make
+grade-fix-bench`` (24 runs), ``make grade-fix-variants``, the grade's pin
+list, and the three unit fault tests and four bench fault runs on release
+1.2, which each failed with their own fault's message. The unit bench of
+failing row sets (``make span-units`` and ``span-units-old``) joined ``make
+checks-span`` in commit 1b36fa5, after this run, and passed there in the
+development build.
+
+``make handoff`` then ran in the same build and exited 0. build/handoff holds
+release15 and release16, each with both levels (GDS, abstract LEF, Liberty at
+SS, TT and FF, netlist, SPEF at SS and FF, and SDC of both modes).
 
 9. CI and release targets
 =========================

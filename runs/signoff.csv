@@ -43,18 +43,18 @@ ars_lane-fix,timed_endpoints,28430
 ars_lane-fix,wire_length_um,282788
 ars_lane-span,bench_cycles,29136
 ars_lane-span,bench_pixels_per_cycle,4
-ars_lane-span,cell_area_um2,6924.79
+ars_lane-span,cell_area_um2,6930.41
 ars_lane-span,core_area_um2,15940.4
 ars_lane-span,die_area_um2,16497.6
 ars_lane-span,excepted_endpoints,0
 ars_lane-span,exceptions,1
 ars_lane-span,hold_slack_ns,0.007873
 ars_lane-span,period_ns,0.689
-ars_lane-span,power_mw,117.603
+ars_lane-span,power_mw,117.602
 ars_lane-span,setup_slack_ns,0.00903
-ars_lane-span,synth_cells,34251
+ars_lane-span,synth_cells,33363
 ars_lane-span,timed_endpoints,28430
-ars_lane-span,wire_length_um,284285
+ars_lane-span,wire_length_um,282964
 ars_lane-spare,bench_cycles,29136
 ars_lane-spare,bench_pixels_per_cycle,4
 ars_lane-spare,cell_area_um2,6924.79
@@ -152,8 +152,8 @@ ars_top-span,exceptions,7
 ars_top-span,hold_slack_ns,0.01207
 ars_top-span,max_delays_ns,10.689
 ars_top-span,period_ns,0.689
-ars_top-span,power_mw,496.508
-ars_top-span,setup_slack_ns,0.027368
+ars_top-span,power_mw,496.504
+ars_top-span,setup_slack_ns,0.027324
 ars_top-span,synth_cells,7472
 ars_top-span,timed_endpoints,14094
 ars_top-span,wire_length_um,235642

@@ -120,7 +120,11 @@ lane_span_12,ars_lane,full mend with new cells: LVT gates and 44 taps beside the
 top_span_1,ars_top,release 1.5 on release 1.4's top: ID bit 0 moved (flow timing),36.5,0.0,13.2,0,0,not run,span_eco.rst
 lane_grade_fix_1,ars_lane,release 1.6 lane laid out anew from the mended grade RTL at 0.625 ns (flow timing),21.3,0.0,6.4,0,0,not run,releases.rst
 top_grade_fix_1,ars_top,release 1.6 top laid out anew with its own lanes at 0.625 ns (flow timing),36.5,0.0,9.5,0,0,not run,releases.rst
-lane_span_release,ars_lane,whole sign-off with --record of release 1.5 in a fresh clone of 8cce907 (run by hand after make signoff stopped; SIGNOFF PASS),9.0,0.0,7.9,0,0,6925,releases.rst
+lane_span_release,ars_lane,whole sign-off with --record of the earlier release 1.5 (mend in metal) in a fresh clone of 8cce907 (run by hand after make signoff stopped; SIGNOFF PASS),9.0,0.0,7.9,0,0,6925,releases.rst
 lane_grade_fix_release,ars_lane,whole sign-off with --record of release 1.6 in make signoff of a fresh clone of 8cce907 (SIGNOFF PASS),26.4,0.0,4.5,0,0,6444,releases.rst
 top_grade_fix_release,ars_top,whole sign-off with --record of release 1.6 in a fresh clone of 8cce907 (run by hand after make signoff stopped; SIGNOFF PASS),44.9,0.0,8.9,0,0,2152,releases.rst
-top_span_release,ars_top,whole sign-off with --record of release 1.5 in a fresh clone of 8cce907 (second run by hand after make signoff stopped; SIGNOFF PASS),27.4,0.0,12.1,0,0,2378,releases.rst
+top_span_release,ars_top,whole sign-off with --record of the earlier release 1.5 (mend in metal) in a fresh clone of 8cce907 (second run by hand after make signoff stopped; SIGNOFF PASS),27.4,0.0,12.1,0,0,2378,releases.rst
+lane_span_release2,ars_lane,whole sign-off with --record of release 1.5 (lane with new cells) in make signoff of a fresh clone of 5f0328f (SIGNOFF PASS),9.0,0.0,7.9,0,0,6930,releases.rst
+top_span_release2,ars_top,whole sign-off with --record of release 1.5 in make signoff of a fresh clone of 5f0328f (SIGNOFF PASS),27.3,0.0,12.1,0,0,2378,releases.rst
+lane_grade_fix_release2,ars_lane,whole sign-off with --record of release 1.6 in make signoff of a fresh clone of 5f0328f (SIGNOFF PASS),26.4,0.0,4.5,0,0,6443,releases.rst
+top_grade_fix_release2,ars_top,whole sign-off with --record of release 1.6 in make signoff of a fresh clone of 5f0328f (SIGNOFF PASS),44.9,0.0,8.9,0,0,2152,releases.rst
