@@ -154,7 +154,9 @@ release 1.4, and release 1.2's layout runs only there and at its release
 commit d834442. `make handoff` collects the hand-off views of releases 1.5
 and 1.6, and `make handoff-history` those of the earlier releases. `make
 spare-trial` rebuilds release 1.1's change from release 1.3's spares in metal
-and judges it. `make model` runs the Murphi models of the bank ownership
+and judges it. An earlier release 1.5, which mended the bank release in metal
+from 50 spares and only for a `ROW_LO` outside -8 to -1, runs at commit
+ce93e1d. `make model` runs the Murphi models of the bank ownership
 protocol. These targets run outside CI.
 
 ## 5. Tools
