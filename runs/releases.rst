@@ -535,7 +535,9 @@ SS, TT and FF, netlist, SPEF at SS and FF, and SDC of both modes).
 
 Release 1.2's layout and its checks left CI when release 1.6 replaced it.
 
-A clean run of commit d270b8b passed its 49 steps in 75 minutes, beside a
+A clean run of commit 7a4afd2 passed its 55 steps in 93 minutes, beside the
+top-level runs of the release run of section 8.2, and one of commit 140f0f4
+in 95 minutes. A clean run of commit d270b8b passed its 49 steps in 75 minutes, beside a
 whole sign-off run of release 1.4's top, and one of commit 8c0f18d in 72
 minutes, beside those of its lane.
 

@@ -142,8 +142,9 @@ checks. The ECOs of releases 1.0, 1.1 and 1.3 to 1.5 run with their checks,
 releases 1.3 to 1.5 as a group of their own once release 1.1's top exists,
 and release 1.6's layout, benches, variants and fault tests run as a group
 apart. The [release history](runs/releases.rst), section 9, lists the steps.
-A clean run of commit 90cc95d passed its 55 steps in 88 minutes, beside the
-sign-off runs of releases 1.5 and 1.6.
+A clean run of commit 7a4afd2 passed its 55 steps in 93 minutes, beside the
+top-level sign-off runs of `make signoff`. Later commits change documents
+only.
 
 `make signoff` rebuilds every level from the frozen release through every ECO
 to release 1.5, and release 1.6 under build/grade_fix, then runs the whole
